@@ -1,0 +1,21 @@
+// ============================================================================
+// clock_mux.sv
+// Static test clock select
+// ============================================================================
+
+module clock_mux (
+  input  logic functional_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  // The select is static within a mode, so a plain kit mux is safe
+  sg13g2_mux2_2 u_cell (
+    .A0 (functional_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
