@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings of the architecture and their fixes
+.. ===========================================================================
+
+==========================================
+Chachani-CNS Design Review
+==========================================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work began, by working
+concrete cases through it and recomputing its budgets, and its admission
+and gating rules were read again once the interfaces were fixed. Rows 1
+to 17 come from the first review and rows R1 to R3 from the second. A
+serious finding loses frames, cells or power budget in normal operation,
+and a minor one is a wrong figure or a rare case. Each finding, its fix
+and the run that covers it are given in the following table.
+
+====  ========  ============================================  ============================================  ============================================
+No.   Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ============================================
+1     Serious   A PD frame goes to three ports and two of     Reader counts change only in one              ``+test=multicast``, and the pipeline model
+                them release it in adjacent cycles. Both      read-modify-write pipeline in ``u_qm``, and   of ``make model``
+                read a reader count of 3 before either        a release whose head has a write-back in
+                write-back lands and both write 2, so the     flight takes the pending value through an
+                frame is never freed. About 256 such frames   address compare and bypass.
+                empty the buffer.
+
+2     Serious   Port 4 is idle with its core gate closed      Ungated wake synchronizers in ``u_clk`` for   ``+test=idle`` and ``+test=partial``
+                when a frame arrives. The receive FIFO        receive activity, transmit start and the SPI
+                synchronizer sits behind the closed gate, so  request, and a lookup wake to the slices,
+                nothing opens it and the frame is lost.       drive the root-gate enables.
+                Transmit start into a closed RMII side and
+                an SPI request into a closed ``u_regs`` fail
+                the same way.
+
+3     Serious   BIST starts while port 2 sends and port 5     BIST entry stops the ports at frame           ``+test=bist``
+                holds three MD descriptors. The reader        boundaries, holds the datapath of both
+                captures March data and the framer gives it   domains in reset through BIST and init,
+                a good FCS. After init the stale descriptors  keeps every ``A_MEN`` low around the
+                point at free cells, and their releases free  ``A_BIST_EN`` edges and reports done after
+                live ones. The macro's rule of no access      init.
+                within a cycle of an ``A_BIST_EN`` edge is
+                broken.
+
+4     Serious   Two egress ports behind slow shapers hold     A PD reserve that MD cannot take, and frames  ``+test=admission``
+                1,522-byte MD frames and need 768 cells       cut at 1,522 bytes.
+                against 512. One oversize frame can also
+                take all 512. Every PD frame is then
+                dropped.
+
+5     Serious   The core soft-reset bit resets itself, so     The soft-reset register and the core half of  ``+test=resets``
+                the reset lasts only the delay of the reset   the SPI handshake sit in ``u_clk``, reset by
+                tree. The SPI side still holds the request    ``rst_n`` only. The write is acknowledged
+                and repeats the write after release, again    before the reset asserts, and a counter
+                and again.                                    holds the reset for its minimum length.
+
+6     Serious   An RMII reset takes the write pointer of      Each ``async_fifo`` takes both resets, a      ``+test=reset_crossing``
+                port 2 from Gray 1101 to 0000 while the core  reset of either side clears both pointers
+                read pointer stays at 9. Three bits fall      and both synchronizers, and the side that
+                together, the synchronizer can capture 1000,  stays up aborts its frame.
+                and the core reads seven stale entries as
+                frame data.
+
+7     Serious   A slice needs about 880 flops at 63.5 um2,    Each region is sized from its own estimate    per-region density at the first placement,
+                about 87,000 um2 with logic, tree and repair  at about 55%, with side bands of 220 um and   in ``runs/``
+                (estimate), against 97,500 um2 in a 140 um    north and south bands of 150 um.
+                side band. That is 89% in the side bands
+                while the north and south bands sit near
+                40%.
+
+8     Serious   Sixteen port units and the bus registers      A 230 um spine, ``u_regs``, ``u_mbist`` and   global-route congestion map of the spine, in
+                need about 209,000 um2 at 52% against         ``u_qm`` in the control row beside the link   ``runs/``
+                195,000 um2 of spine. Only Metal2 and Metal4  SRAM, and port configuration and counters in
+                run north-south, both blocked over the        the slices on a narrow register bus.
+                strips, so the north slices' streams, table
+                access and BIST all crowd the spine.
+
+9     Serious   Full load draws only about 6 to 7 mW in       All root gates sit in ``u_clk`` at the        idle and partial ratios of
+                standard cells (estimate). A trunk balanced   distribution point of the trunk, so only the  ``scripts/power.py``, to be run on the
+                out to about 35 root gates at their units     trunk from the pad to them runs while idle.   routed database
+                keeps about 5 pF running (0.85 mW, about
+                13%), and with gates that cannot close idle
+                reaches about 60%.
+
+10    Minor     The cut-through budget left out the           The missing rows are budgeted, and an idle    ``+test=cut_through`` over the phase between
+                descriptor FIFO write, the second             port's PD decision bypasses its FIFO          ``clk_rmii`` and ``clk_core``
+                destination cycle of each synchronizer and    (specification, section 8.1).
+                the crossing wires, so its margin was 1.6
+                cycles rather than 6.
+
+11    Minor     With one index for both ways, a third key on  Each way has its own hash of the key.         ``+test=table``, with keys that collide in
+                a set cannot be loaded, about 8 of 256                                                      one way
+                random keys.
+
+12    Minor     A mask of 0xFF wraps the 3-bit reader count   The ingress bit is cleared from the mask      ``+test=multicast``, with mask 0xFF
+                to 0.                                         before a frame is queued, so a frame has at
+                                                              most seven readers.
+
+13    Minor     Bounding a Gray pointer by the destination    Every crossing is bounded by the shorter of   ``signoff run --early`` on the SDC
+                period allows the core-to-RMII pointer 20     its two periods, 8.70 ns for every crossing
+                ns, which spans two core writes.              with the core.
+
+14    Minor     A table write within 4.45 us of the end of a  Init is the table arbiter's first requester,  ``+test=table``, with a table access in the
+                reset or of BIST can be overwritten by init.  and table accesses are refused until it is    first cycle after each reset
+                                                              done.
+
+15    Minor     A stopped shaper tick freezes an empty        The tick stops only when every bucket of the  ``+test=shaping``, across an idle gap
+                bucket, so the first MD frame after an idle   port is full.
+                gap waits as if no time had passed.
+
+16    Minor     The link SRAM was given as 784 x 191 um.      Corrected to 236.80 x 191.34 um in the        ``scripts/check_floorplan.py``
+                                                              floorplan.
+
+17    Minor     Signals were planned on Metal2 to Metal5,     Signals route on Metal1 to Metal5.            ``scripts/check_floorplan.py``
+                where the requirements give Metal1 to
+                Metal5.
+
+R1    Serious   An egress port sends a 1,522-byte MD frame    Slices report descriptor space, the reader    ``+test=multicast``, with a full PD FIFO
+                while 18 PD frames arrive for it. Its PD      count is the number of accepted ports, a
+                FIFO takes 8, but the refused copies still    frame with none is freed, and each refused
+                count as readers, so about 10 cells leak per  copy is a drop at its egress port. A mask
+                long frame and the buffer is empty after      left empty by clearing the ingress bit is
+                about 50.                                     handled the same way.
+
+R2    Serious   A reserve checked when the first cell is      An unclassified frame may take its first      ``+test=admission``
+                taken cannot protect PD, because the first    cell from the reserve. At the decision an MD
+                cell is needed at byte 8 and the class is     frame with the free count at or below the
+                known only after byte 58.                     reserve is aborted and its cell freed, and
+                                                              MD takes further cells only above the
+                                                              reserve.
+
+R3    Serious   An MD descriptor for an idle egress port is   Every enqueue is a wake event. ``u_qm``       ``+test=shaping``, with an MD frame to an
+                lost because its slice gate has closed again  raises ``enq_wake`` for the target slice one  idle port
+                when the enqueue comes, 13,500 cycles after   cycle before it drives the enqueue bus.
+                the lookup opened it.
+====  ========  ============================================  ============================================  ============================================
+
+2. Coverage
+===========
+
+Testbench runs are selected with ``+test=NAME``. ``make model`` runs the
+Murphi models under ``model/murphi``. The density and congestion figures
+are kept in the run records under ``runs/``. The power ratios of finding 9
+have not been measured yet.

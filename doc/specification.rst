@@ -1,0 +1,677 @@
+.. ===========================================================================
+.. specification.rst
+.. Chachani-CNS design, floorplan, clocking and budgets
+.. ===========================================================================
+
+==========================================
+Chachani-CNS Design Specification
+==========================================
+
+Chachani-CNS is an eight-port 100 Mb/s TRDP consist network switch built
+as one flat level, ``chachani``, on IHP SG13G2 at 115 MHz. The core holds
+eight port slices in bands along the die edges, a shared buffer of 64-byte
+cells in mid-die and the switching logic in a vertical spine between two
+columns of SRAM strips. Process data (PD) is forwarded cut-through at
+strict priority and message data (MD) store-and-forward from shaped
+queues. Behaviour at the pins and registers is specified in the
+`Chachani-CNS Interface Specification <interface.rst>`_, and the buffer
+protocol with its model checks in `Chachani-CNS Buffer Protocol
+<buffer_protocol.rst>`_.
+
+1. Design
+=========
+
+1.1 Rates
+---------
+
+The buffer has one 64-bit write bus and one 64-bit read bus, each moving
+one word per core cycle. The rates that size the design are given in the
+following table.
+
+======================================================  ==============================================
+Quantity                                                Value
+======================================================  ==============================================
+Core clock period                                       8.6957 ns (115 MHz)
+Minimum frame on the wire, preamble and gap included    84 bytes = 6.72 us = 772.8 core cycles per port
+Eight ports at line rate with minimum frames            one frame every 96.6 core cycles
+Write bus load at full load                             8 words per 96.6 cycles = 8.3%
+Read bus load, unicast                                  8.3%
+Read bus load, every frame to seven ports               56 words per 96.6 cycles = 58%
+Table load                                              2 cycles per lookup = 2.1%
+======================================================  ==============================================
+
+Line rate does not depend on the number of MD queues per port
+(``MSG_QUEUES``, 1 to 3, planned 2).
+
+1.2 Units
+---------
+
+Every module is in its own file under ``rtl/``. SRAMs, clock gates,
+synchronizers, asynchronous FIFOs and clock muxes are used only through the
+wrappers ``sram_512x64``, ``sram_512x16``, ``clock_gate``, ``sync_cell``,
+``reset_sync``, ``async_fifo`` and ``clock_mux``. The units and their
+instance names, which the floorplan and clock scripts query, are given in
+the following table.
+
+=================================  =====================  ==========  ===========================================
+Instance                           Module                 Domain      Function
+=================================  =====================  ==========  ===========================================
+``chachani``                       ``chachani``           all         pad ring of 86 pads around ``u_core``
+``u_core.u_clk``                   ``clock_reset``        all         test clock muxes, reset synchronizers,
+                                                                      soft-reset register and counter, SPI
+                                                                      handshake core half, wake synchronizers,
+                                                                      every root clock gate
+``u_core.u_port[p].u_slice``       ``port_slice``         RMII, core  one per port, beside its pads
+``...u_rmii_rx``                   ``rmii_rx``            RMII        dibit capture, SFD search, bytes into
+                                                                      the receive FIFO
+``...u_rmii_tx``                   ``rmii_tx``            RMII        preamble and SFD, dibit output, gap
+``...u_parser``                    ``rx_parser``          core        FCS check, header parse, key and set
+                                                                      indexes, lookup request
+``...u_framer``                    ``tx_framer``          core        FCS regeneration and stomping
+``...u_queues``                    ``egress_queues``      core        one PD and ``MSG_QUEUES`` MD descriptor
+                                                                      FIFOs of 8 entries
+``...u_shaper[q]``                 ``shaper``             core        token bucket of each MD queue
+``...u_sched``                     ``egress_scheduler``   core        PD first, then eligible MD queues
+``...u_port_regs``                 ``port_registers``     core        port configuration and counters
+``u_core.u_rx_asm[p].u_unit``      ``rx_assembler``       core        bytes to words, cell requests, link
+                                                                      words, admission, frame cut at 1,522
+``u_core.u_tx_rd[p].u_unit``       ``tx_reader``          core        cell chain walk, words to bytes,
+                                                                      read-while-write limit, release
+``u_core.u_wr_arb``                ``write_arbiter``      core        round robin over eight assemblers
+``u_core.u_rd_arb``                ``read_arbiter``       core        round robin over eight readers, read
+                                                                      data OR tree
+``u_core.u_bank[b].u_unit``        ``buffer_bank``        core        one 512x64 SRAM, capture register,
+                                                                      BIST collar
+``u_core.u_cls``                   ``classifier``         core        lookup arbiter, two table ways,
+                                                                      compare, parity, decision bus
+``u_core.u_qm``                    ``queue_manager``      core        free list and count, PD reserve, link
+                                                                      SRAM, reader-count pipeline, enqueue
+                                                                      bus, init sequencer
+``u_core.u_mbist``                 ``mbist_controller``   core        BIST entry, March C- and exit
+``u_core.u_regs``                  ``register_file``      core        global registers, table access,
+                                                                      interrupt, register bus to the slices
+``u_core.u_spi``                   ``spi_slave``          SPI         mode 0 shift logic and request toggle
+=================================  =====================  ==========  ===========================================
+
+``MSG_QUEUES`` is set from the first synthesis to come nearest 32,000
+instances. The instance count of the first synthesis is to be entered
+here.
+
+1.3 Data flow
+-------------
+
+A frame enters on RMII and is assembled into bytes in the RMII domain of
+its slice. The bytes cross into the core domain through the receive
+``async_fifo``, where ``rx_parser`` checks the FCS and parses the headers.
+As soon as the ComId has arrived the parser sends one lookup request with
+the key and both set indexes to the classifier, and it streams every byte
+to its receive assembler in the spine. The assembler packs bytes into
+64-bit words, asks the queue manager for cells and writes the words over
+the write bus into the banks.
+
+The classifier reads both table ways in one cycle and puts its decision
+(ingress port, hit, mask, class, queue) on the decision bus. For a PD hit
+the queue manager works out the accepted egress ports at once and puts the
+descriptor on the enqueue bus, so the egress ports can start reading while
+the frame is still being written. An MD frame is queued by the queue
+manager when the assembler has stored its last byte and found it good.
+
+Each egress scheduler takes PD first and then the eligible MD queues, and
+starts its transmit reader with a descriptor. The reader walks the cell
+chain, reads words over the read bus and hands bytes back to the slice,
+where ``tx_framer`` drops the stored FCS and appends a new one. The bytes
+cross into the RMII domain through the transmit ``async_fifo``. When the
+reader has handed over the last byte it releases the frame, and the last
+release of a frame returns its cells to the free list. No 64-bit bus
+leaves the spine and the pin channels. Each slice exchanges only byte
+streams, a lookup key, the decision, the enqueue bus and a narrow register
+bus with the spine.
+
+2. Memories
+===========
+
+2.1 SRAMs
+---------
+
+The eleven SRAMs are single-port kit macros with BIST ports. They are
+given in the following table.
+
+=============================  ===================================  ================  ==================================
+Wrapper                        Macro                                Size (um)         Contents
+=============================  ===================================  ================  ==================================
+``u_bank[b].u_unit.u_ram``     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34   word b of every cell, row = cell
+``u_cls.u_way[w].u_ram``       ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34   table way w, row = set
+``u_qm.u_link``                ``RM_IHPSG13_1P_512x16_c2_bm_bist``  236.80 x 191.34   one link word per cell
+=============================  ===================================  ================  ==================================
+
+The macro is the instance ``u_ram`` inside each wrapper. The table entry
+format is the one given in the interface specification, section 5.1.
+
+2.2 Cells
+---------
+
+A cell's eight words are striped over the eight banks. Word w of cell c
+holds bytes 8w to 8w+7 of the cell in row c of bank w, with byte 8w in
+bits 7:0. Frames are stored whole, FCS included, so a 1,522-byte frame
+takes 24 cells. The PD reserve of 192 cells at reset is one such frame for
+each port.
+
+2.3 Link words
+--------------
+
+The link SRAM holds one 16-bit word per cell, in the format given in the
+following table. The reader count is held only in a frame's head cell.
+
+=======  ===========================  =================================
+Bits     Cell that is not the last    Last cell of a frame
+=======  ===========================  =================================
+15       0                            frame bad
+14:13    0                            0
+12:10    reader count                 reader count
+9        0                            1
+8:6      next cell [8:6]              0
+5:0      next cell [5:0]              bytes in the cell minus 1
+=======  ===========================  =================================
+
+The ingress port is cleared from the mask before a frame is queued, so a
+frame has at most seven readers and the count fits in 3 bits.
+
+2.4 Access rules
+----------------
+
+An SRAM is enabled (``A_MEN``) only in a cycle in which it is read or
+written, and its clock pin is behind its own root gate. ``A_DLY`` is tied
+high. Functional writes are whole words, so the bit masks are tied high.
+The slow-corner clock-to-output of these macros is 6.4 to 6.6 ns of the
+8.70 ns period, and ``A_DOUT`` may drive only 64 fF. Each ``A_DOUT`` bit
+therefore drives one capture flop placed under its pin, with no logic
+between, and read data is used from the next cycle on. A bank's capture
+register drives ``bank_data`` as zero unless the bank was read, so the
+read arbiter merges the banks with an OR tree.
+
+Because a cell is striped over the banks, a word access enables one bank
+of eight, and the table and the link SRAM are enabled only for a lookup,
+a table access or a link access. This is the banked-memory method
+described in "Low-Power Design of an Embedded Processor Micro-Kernel"
+(Application Research of Computers, vol. 24, no. 4, 2007), section 2.1,
+where a partitioned micro-operation ROM keeps all but one partition idle.
+The descriptor FIFOs and the free list are pointer-addressed and never
+shifted, as recommended for the micro-stack in section 2.2 of the same
+paper.
+
+3. Clocks, Modes and Resets
+===========================
+
+3.1 Clocks and crossings
+------------------------
+
+The clocks, their pins and the modes are given in the interface
+specification, section 2. The clocks reach their domains as given in the
+following table.
+
+=============  ================================  ===========================================
+Clock          Func and bist                     Shift
+=============  ================================  ===========================================
+``clk_core``   core logic and every SRAM         every scan flop, at 50 ns
+``clk_rmii``   RMII side of the eight slices     replaced by ``clk_core`` in ``clock_mux``
+``clk_spi``    ``u_spi``                         replaced by ``clk_core`` in ``clock_mux``
+=============  ================================  ===========================================
+
+Every crossing between clocks uses ``sync_cell`` (two flops) or
+``async_fifo`` (Gray pointers through ``sync_cell``). Each crossing is
+bounded by the shorter of its two periods, which is 8.70 ns for every
+crossing with the core, so a Gray pointer never changes twice within its
+bound.
+
+3.2 Reset network
+-----------------
+
+The reset signals are given in the following table. In test mode every
+reset is taken from ``rst_n`` directly through the bypass in
+``reset_sync``.
+
+====================  ==============================  ===================  ==========================================
+Signal                Asserted by                     Released through     Resets
+====================  ==============================  ===================  ==========================================
+``rst_spi_n``         ``rst_n``                       none (asynchronous)  ``u_spi``, whose frame logic is also reset
+                                                                           while ``spi_cs_n`` is high
+``rst_core_n``        ``rst_n``, core soft reset      ``reset_sync``,      ``u_regs``, ``u_mbist``, BIST fail flags
+                                                      ``clk_core``
+``rst_datapath_n``    ``rst_core_n``, ``bist_hold``   follows its inputs   core side of every slice, spine,
+                                                                           classifier, queue manager
+``rst_rmii_n``        ``rst_n``, RMII soft reset,     ``reset_sync``,      RMII side of every slice
+                      ``bist_hold``                   ``clk_rmii``
+soft-reset register   ``rst_n`` only                  ``reset_sync``,      ``SOFT_RESET``, its counter and the
+                                                      ``clk_core``         core half of the SPI handshake
+====================  ==============================  ===================  ==========================================
+
+The soft-reset register sits in ``u_clk`` and is reset by ``rst_n`` only,
+so a core soft reset cannot clear its own request. A soft-reset write is
+acknowledged to the SPI side first, then the counter holds the selected
+reset and clears the bit when it expires. The SPI side has seen its
+acknowledge by then, so the write is never repeated.
+
+The minimum lengths are given in the interface specification, section
+9.1, and they are long enough for the following chains. A soft reset
+lasts 27 whole RMII cycles. It must reach the RMII side through a two-flop
+synchronizer (at most 3 RMII cycles), let a transmitter end its frame (4
+RMII cycles) and let the core see the RMII side in reset through the FIFO
+synchronizers (3 core cycles). The minimum of ``rst_n`` is 10 RMII cycles
+and 23 core cycles, and it asserts every reset asynchronously, so it also
+holds while ``spi_sclk`` is stopped.
+
+3.3 Reset of one domain alone
+-----------------------------
+
+Each ``async_fifo`` takes the resets of both of its sides. A reset of
+either side is synchronized into the other, and it clears both pointers
+and both pointer synchronizers, so a pointer is never compared against a
+stale copy of the other. The side that stays up sees a peer reset and
+marks its frame aborted. On the receive side the parser ends the frame
+with ``rx_bad``, and on the transmit side the reader reads the frame to
+its end and releases it. The core soft reset leaves ``u_clk`` running, so
+the root gates, the wake synchronizers and the SPI handshake keep working.
+The outcome seen at the pins is given in the interface specification,
+section 9.2.
+
+After ``rst_datapath_n`` is released, the init sequencer in the queue
+manager is the table arbiter's first requester. It writes both ways of one
+set per cycle invalid and links all 512 cells into the free list in 512
+cycles. ``init_done`` then sets ``frame_accept`` (``init_done`` and not
+``frame_stop``), and table accesses wait for it, so a table write can never
+be overwritten by init.
+
+3.4 Clock gating and wake events
+--------------------------------
+
+Gating is hierarchical. Every port slice has a core and an RMII root gate,
+every assembler, reader, bank, table way, the link SRAM and every spine and
+control unit has its own, and the leaf gates that synthesis infers from
+register enables sit below them. All root gates are ``clock_gate``
+instances in ``u_clk`` at the distribution point of the core clock trunk,
+with ``test_enable`` tied to ``scan_en``. The enable of each root gate is
+its unit's combinational ``clock_request``, or ``test_mode``, or one of
+its wake terms. A unit raises ``clock_request`` in every cycle in which it
+needs the next edge, from its own state and its input valids, and the
+request is correct while its clock is stopped.
+
+A gated domain cannot see a crossing that sits behind its own closed gate.
+Every event that must open a gate is therefore seen first by logic that
+runs ungated, as given in the following table.
+
+=============================  ==================================================  ====================================
+Event                          Seen by                                             Opens
+=============================  ==================================================  ====================================
+receive activity on port p     ``rmii_crs_dv[p]`` through ``sync_cell`` on the     core gate of slice p
+                               free core clock, held 16 cycles after it falls
+transmit start on port p       ``tx_start_toggle[p]`` through ``sync_cell`` on     RMII gate of slice p
+                               the free RMII clock, until ``tx_start_seen[p]``
+                               follows it
+SPI request                    the ``spi_req_toggle`` synchronizer in ``u_clk``    ``u_regs``
+lookup decision                ``lookup_pending``, one cycle before ``dec_valid``  core gate of every slice
+enqueue to port p              ``enq_wake[p]``, one cycle before ``enq_valid``     core gate of slice p
+=============================  ==================================================  ====================================
+
+The enqueue wake is needed because an MD frame is queued at its end, which
+can come long after its lookup decision opened the egress slices. Only the
+wake and handshake flops and the soft-reset counter in ``u_clk``, the reset
+synchronizers, the RMII input capture flops and ``u_spi`` run ungated. All
+other flops are behind a root gate. Shaper buckets are refilled from a
+coarse tick instead of every cycle, and the tick stops only when every
+bucket of the port is full, so no counter or timer toggles while the
+switch is idle. Clock gating as the main method of lowering the power of a
+small controller is discussed in "Design of an 8-bit Low-Power Embedded
+Microcontroller and Mixed-Signal Simulation" (master's thesis, Zhejiang
+University), abstract.
+
+3.5 BIST sequence
+-----------------
+
+A write of 1 to ``CONTROL[0]`` starts ``u_mbist``, which takes the
+following steps.
+
+#. ``frame_stop`` rises, which clears ``frame_accept``. Frames in progress
+   finish, and ``u_mbist`` waits until every slice reports ``frame_idle``
+   or its wait limit is reached.
+#. ``bist_hold`` rises and holds ``rst_datapath_n`` and ``rst_rmii_n``, so
+   every ``A_MEN`` is low.
+#. ``bist_mode`` (``A_BIST_EN``) rises one cycle later, so no functional
+   access falls within a cycle of its edge.
+#. March C- runs on all eleven SRAMs in parallel through their BIST ports,
+   once with data background 0 and once with all ones. The link SRAM takes
+   bits 15:0. Each unit compares its capture register with
+   ``bist_expect`` when ``bist_compare`` is high, two cycles after the read
+   was issued, and a mismatch sets its sticky ``bist_fail``. The fail flags
+   are reset by ``rst_core_n`` because the datapath is in reset throughout.
+#. ``bist_mode`` falls, and ``bist_hold`` falls one cycle later.
+#. Init runs. After ``init_done`` the result is reported, the interrupt is
+   raised and ``frame_stop`` falls.
+
+With one operation per cycle, March C- takes 10 x 512 cycles per
+background, so the test itself takes about 10,240 cycles (89 us). This is
+an estimate until the BIST run measures it. Every SRAM unit includes
+``bist_mode`` in its ``clock_request``.
+
+4. Buffer Management
+====================
+
+4.1 Allocation and admission
+----------------------------
+
+The admission rules seen at the registers are given in the interface
+specification, section 8. They are carried out as follows.
+
+An assembler asks for a cell with ``alloc_req`` and states with
+``alloc_md`` whether the frame is an MD frame past its decision. The queue
+manager grants MD only while the free count is above ``PD_RESERVE`` and
+any other request while a cell is free, and it publishes the MD condition
+as the registered ``md_admit``. The first cell of a frame is needed when its
+first word is complete at byte 8, but the class comes from the table
+decision, after byte 58 of a tagged frame.
+The reserve therefore cannot be applied to the first cell. Instead the
+assembler aborts an MD frame at its decision if ``md_admit`` is low and
+frees its cell, and an unclassified frame that needs a second cell is
+aborted.
+
+Each slice reports registered ``pd_space`` and ``md_space`` flags, which
+mean that the FIFO can take a descriptor in this cycle and one more in the
+next, so the queue manager needs no look-ahead. The reader count of a
+frame is the number of accepted ports only. A copy refused by a full FIFO
+is not counted, because a reader that never comes would keep the frame
+stored for good. A frame with no accepted port is freed at once.
+
+For a PD hit the queue manager computes the accepted ports from the
+decision bus and ``wr_head``, queues the descriptor and answers the
+assembler with ``pd_admit_valid`` and the reader count. The assembler
+writes the count into the head cell's link word once the next cell or the
+end of the frame is known. For MD the assembler raises ``md_enq_req`` at
+the frame end, and the queue manager writes the head link word with the
+count inserted before it drives the enqueue bus.
+
+4.2 Cut-through and read-while-write
+------------------------------------
+
+A PD descriptor is on the egress port's queue while its frame is still
+being written. Each assembler publishes ``wr_busy``, ``wr_head`` and
+``wr_bytes``. A reader whose frame has the head ``wr_head[i]`` while
+``wr_busy[i]`` is high reads only bytes below ``wr_bytes[i]``.
+``wr_busy`` falls only after the frame's last link word has been
+accepted, so a reader that sees it low always finds the final link words.
+The read pipeline returns data with ``rd_valid`` exactly 4 cycles after
+``rd_grant``, and a reader may keep several reads in flight.
+
+4.3 Stomped FCS
+---------------
+
+An assembler marks the last link word of a bad or aborted frame with the
+frame-bad bit. A reader that finds it passes ``tx_bad`` with the last byte,
+and ``tx_framer`` then sends the CRC of the bytes sent with every bit
+inverted. A cut-through copy therefore never leaves with a good FCS when
+its frame turns out bad after the copy started.
+
+4.4 Release
+-----------
+
+Reader counts are changed only by one read-modify-write pipeline in the
+queue manager. A release whose head cell has a write-back still in flight
+takes the pending value through an address compare and bypass, so two
+readers that finish in adjacent cycles both count. The last release of a
+frame returns its chain to the free list. The protocol, and what its
+Murphi models check and leave out, are given in `Chachani-CNS Buffer
+Protocol <buffer_protocol.rst>`_.
+
+5. Floorplan
+============
+
+5.1 Die
+-------
+
+The pad ring sits 140 um inside the die edge, behind the seal ring and
+bond pads. Pads are 80 um wide and 180 um deep, and the corner cells are
+180 x 180 um. The pads are placed by edge as given in the following table.
+
+=======  =========================================================  =============================  =====
+Edge     Signal pads                                                Supply pads                    Sites
+=======  =========================================================  =============================  =====
+North    ports 0 and 1 (14), ``spi_sclk``, ``spi_cs_n``,            ``VDD``, ``VSS``               24
+         ``spi_mosi``, ``spi_miso``, ``irq_n``, ``rst_n``,
+         ``test_mode``, ``scan_en``
+East     ports 2 and 3 (14), ``clk_rmii``                           2 ``VDD``, 2 ``VSS``,          21
+                                                                    ``IOVDD``, ``IOVSS``
+South    ``clk_core`` (west end), ports 4 and 5 (14)                2 ``VDD``, ``VSS``,            20
+                                                                    ``IOVDD``, ``IOVSS``
+West     ports 6 and 7 (14)                                         ``VDD``, 2 ``VSS``,            21
+                                                                    2 ``IOVDD``, 2 ``IOVSS``
+=======  =========================================================  =============================  =====
+
+The pads set the smallest die. The north edge needs 24 sites, so the die
+is at least 2 x (140 + 180) + 24 x 80 = 2,560 um wide, and the east and
+west edges need 21 sites, so it is at least 640 + 21 x 80 = 2,320 um high.
+The core is larger than that, so the die is set by the core. Between the
+pads and the core, 30 um hold the core ring, so the die is the core plus
+2 x (140 + 180 + 30) = 700 um in each direction. With the core of section
+5.2 this gives a die of 2,940 x 2,500 um, and the spare pad sites are
+filled with I/O fillers.
+
+5.2 Core
+--------
+
+The SRAMs are horizontal strips in two columns. Each pin is on the long
+bottom edge, so facing pairs share a 90 um pin channel, with the upper
+macro in R0 and the lower one in MX. Back-to-back strips are 30 um apart,
+and every macro has a 10 um halo. The columns are filled as given in the
+following table.
+
+=======  ===========================  ==============================  ===========================
+Column   North slot                   Middle slot                     South slot
+=======  ===========================  ==============================  ===========================
+West     bank 0 / bank 1, channel A   way 0 / way 1, channel T        bank 2 / bank 3, channel B
+East     bank 4 / bank 5, channel C   link SRAM at the spine end,     bank 6 / bank 7, channel D
+                                      control row beside it
+=======  ===========================  ==============================  ===========================
+
+A pair is 2 x 191.34 + 90 = 472.68 um high, and a column of three slots
+with two back-to-back gaps is 3 x 472.68 + 2 x 30 = 1,478.04 um. The east
+middle slot keeps the height of a pair, so both columns line up. The core
+is then derived from the bands and the spine as follows.
+
+* Width: west band 220 + column 784.48 + spine 230 + column 784.48 + east
+  band 220 = 2,238.96 um, rounded up to 2,240 um.
+* Height: south band 150 + column 1,478.04 + north band 150 = 1,778.04 um,
+  rounded up to 1,800 um, the extra 21.96 um going to the north and south
+  bands.
+
+Each pin channel holds its pair's capture registers, the 2:1 read merge,
+the write-data register and the BIST collars, and channel T also holds the
+classifier's compare stage. The control row beside the link SRAM holds
+``u_qm``, ``u_regs`` and ``u_mbist``. ``u_spi`` sits in the north band
+beside its pads.
+
+5.3 Spine and bands
+-------------------
+
+The spine is a 230 um vertical channel between the columns. It holds the
+assemblers, the readers, both arbiters, the read-data OR tree and the
+write and read buses. Metal1 to Metal4 are blocked over the strips, and
+Metal2 and Metal4 are the vertical layers, so every north-south wire runs
+in the spine or in a side band. At the 0.48 um pitch of Metal2 and Metal4
+the spine offers 2 x 230 / 0.48 = 958 vertical tracks.
+
+The bands along the north and south edges are 150 um deep and those along
+the west and east edges 220 um, and each holds two slices beside their
+pads. Each band is sized from its own estimate of a slice, about 880 flops
+and 87,000 um2 of cells with logic, clock tree and repair (estimate). A
+side band runs the 1,478 um height of the columns, so a slice gets 739 um
+of it, or 210 x 739 = 155,190 um2 after the 10 um halo of the column,
+which puts the slice at 56%. With the rounding of section 5.2 a north or
+south band is 161 um deep, and a slice gets 161 x 1,120 = 180,320 um2 less
+about 8,000 um2 of halo, or 50%.
+
+5.4 Utilization
+---------------
+
+Standard cells must fill 52% of the core area left free by the macros and
+their halos. The areas are given in the following table.
+
+====================================================  ===========
+Area                                                  um2
+====================================================  ===========
+Core, 2,240 x 1,800                                   4,032,000
+Ten 512x64 macros with halos, 10 x 804.48 x 211.34    1,700,188
+Link SRAM with halo, 256.80 x 211.34                  54,272
+Free of macros and halos                              2,277,540
+Standard cells at 52%                                 1,184,321
+====================================================  ===========
+
+At 32,000 instances the 52% figure allows an average of 37 um2 per
+instance. The core is re-sized region by region from the first synthesis,
+so that the whole core holds 52% and each region about 55%. Standard-cell
+area of the first synthesis and the resulting core are to be entered
+here.
+
+6. Clocking Plan
+================
+
+The core clock pad sits at the first south site beside the southwest
+corner, because the board keeps its oscillator where the previous part had
+its clock pin. The tree must reach the northeast slices past all eleven
+strips. Metal1 to Metal4 are blocked over the strips, so every branch runs
+in the bands, the channels and the spine.
+
+The trunk is built by script. Its buffers are placed along the south band
+from the pad to the foot of the spine, about 1,110 um, and up the spine to
+the die centre, about 830 um. All root gates sit in ``u_clk`` at this
+distribution point, so while the switch is idle only the trunk from the
+pad to the gates is clocked. Balanced branches run from the gates to the
+eight slices, the bank pairs at their channel mouths, the table ways, the
+link SRAM and the spine units. The longest branch, to the far corner of a
+northeast slice, is about 2,000 um. The targets are given in the following
+table, and both are measured on the routed tree.
+
+==================================  =======
+Target                              Value
+==================================  =======
+Insertion from the pad, at most     3.5 ns
+Skew between sinks, at most         0.6 ns
+==================================  =======
+
+Placing the gates at the unit ends of the branches would keep about 5 pF
+of balanced trunk running while idle, about 0.85 mW or 13% of full load
+(estimate), which alone would use most of the idle budget.
+
+The RMII clock runs from its pad in the middle of the east edge to the die
+centre and out to the eight slices as a balanced tree, because every RMII
+port register is held within one skew window. The SPI clock serves only
+``u_spi`` beside its pad.
+
+7. Power Grid
+=============
+
+The grid has a core ring fed by the six ``VDD`` and six ``VSS`` pads,
+Metal1 rails along the rows and straps on Metal5, TopMetal1 and TopMetal2.
+A Metal5 grid across each SRAM reaches the macro's Metal4 supply pins.
+TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side
+by side for more than 50 um (TM2.bR), which applies to the ring and the
+straps as much as to signals. Signals route on Metal1 to Metal5. The strap
+widths and pitches are set in the power-grid script.
+
+8. Budgets
+==========
+
+8.1 Cut-through latency
+-----------------------
+
+The cut-through limit of 26 core cycles (226.1 ns) is measured as defined
+in the interface specification, section 4.4. It crosses two clock
+boundaries, the table read and the egress arbitration, so deeper
+pipelining cannot absorb it. It is budgeted in the following table.
+
+====================================================================  ======  ===================
+Stage                                                                 Domain  Budget
+====================================================================  ======  ===================
+Pin to capture flop, byte assembly, receive FIFO write                RMII    38 ns
+Write pointer through the synchronizer, worst phase                   core    4 cycles (34.8 ns)
+FIFO read, parse, key and set indexes to ``lk_req``                   core    2 cycles
+Grant and table address, SRAM read and capture, compare and parity    core    3 cycles
+PD admission, queue bypass of an idle port, ``tx_start_toggle``       core    1 cycle
+Start toggle through the synchronizer, worst phase, state register,   RMII    85 ns
+``rmii_tx_en`` at the pad
+Wires between slices and spine                                        both    2 ns
+Total                                                                         212.2 ns, 24.4 cycles
+Margin                                                                        1.6 cycles (13.9 ns)
+====================================================================  ======  ===================
+
+The margin is small, so no stage may be added to this path, and the
+cut-through run is repeated over the phase between ``clk_rmii`` and
+``clk_core``.
+
+8.2 Port timing
+---------------
+
+Port delays are taken against the clock at its pin and are given in the
+interface specification, section 1.3. The 16 mA pad takes about 4.3 ns
+into 10 pF at the slow corner. That load is beyond the pad's Liberty limit
+but inside its tables, so the figure is an estimate.
+``spi_miso`` is launched on the rising ``spi_sclk`` edge and sampled by the
+host on the next one, which leaves 100 - 45 = 55 ns for the clock input,
+the launch flop and the pad. A launch on the falling edge would leave
+50 - 45 = 5 ns, less than the pad alone. An RMII output has 20 - 8 = 12 ns
+for the clock insertion, the flop and the pad.
+
+The clock uncertainties are given in the following table. Setup
+uncertainty is 3% of each period.
+
+=============  ==========  =========  ========
+Clock          Period      Setup      Hold
+=============  ==========  =========  ========
+``clk_core``   8.6957 ns   0.261 ns   0.05 ns
+``clk_core``   50 ns       1.5 ns     0.05 ns
+(shift)
+``clk_rmii``   20 ns       0.6 ns     0.05 ns
+``clk_spi``    100 ns      3.0 ns     0.05 ns
+=============  ==========  =========  ========
+
+Setup is checked at the slow corner (1.08 V, 125 C) with OCV, and hold at
+the slow and fast corners.
+
+8.3 IR drop
+-----------
+
+Static IR drop must stay within 2% of each core rail at 1.25 times
+full-load power. Drop scales with current, so at full-load power each rail
+is held to 2 / 1.25 = 1.6%, about 19 mV of the 1.2 V rail. The chip is
+flat, so the whole share belongs to this level, from the pads through the
+ring and grid to the cell rails, and ``VDD`` and ``VSS`` are each held to
+it.
+
+8.4 Power
+---------
+
+The power targets are given in the following table. Full load, idle and
+partial load are defined in the requirements of the workload runs.
+
+====================================================  ==============================
+Target                                                Limit
+====================================================  ==============================
+Standard-cell power at idle                           at most 15% of full load
+Standard-cell power at partial load                   at most 30% of full load
+Flops behind clock gates                              at least 95%
+SRAM enabled in a cycle without an access             never, in all three workloads
+====================================================  ==============================
+
+Full load draws about 6 to 7 mW in standard cells (estimate). At idle the
+clock load is mainly the trunk, about 1 pF or 0.17 mW at 115 MHz and
+1.2 V, about 3% of full load (estimate), with the ungated flops on top. The ratios are to be run on the routed
+database by the power script.
+
+9. Scan Test
+============
+
+The scan chains are eight, and each holds flops of one clock domain only.
+In test mode chain k enters on ``rmii_rxd[2k]`` and leaves on
+``rmii_txd[2k]`` through a ``test_mode`` mux. Shift runs at 20 MHz on
+``clk_core`` with the other clocks muxed to it, and every signal pin is
+timed against ``clk_core`` with a tester budget of 20 ns input and 20 ns
+output delay, leaving 30 ns of the 50 ns period for each. Chain lengths
+and their split over the domains are set at scan stitching and are to be
+entered here.
