@@ -1,0 +1,191 @@
+// ============================================================================
+// egress_scheduler.sv
+// Frame selection and transmit start of one port
+// ============================================================================
+
+module egress_scheduler #(
+  parameter int MSG_QUEUES = chachani_pkg::MSG_QUEUES
+) (
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+  input  logic                                       port_enable,
+
+  // Queues
+  input  logic                                       pd_empty,
+  input  chachani_pkg::descriptor_t                  pd_head,
+  output logic                                       pd_pop,
+  input  logic [MSG_QUEUES-1:0]                      md_empty,
+  input  chachani_pkg::descriptor_t [MSG_QUEUES-1:0] md_head,
+  output logic [MSG_QUEUES-1:0]                      md_pop,
+  input  logic                                       pd_bypass_valid,
+  input  chachani_pkg::descriptor_t                  pd_bypass_desc,
+  output logic                                       pd_bypass_take,
+
+  // Shapers
+  input  logic [MSG_QUEUES-1:0]                      shaper_eligible,
+  input  logic [MSG_QUEUES-1:0]                      shaper_filling,
+  output logic                                       shaper_tick,
+  output logic [MSG_QUEUES-1:0]                      shaper_charge,
+  output logic [chachani_pkg::LENGTH_BITS-1:0]       charge_length,
+
+  // Transmit reader
+  output logic                                       tx_start,
+  output chachani_pkg::descriptor_t                  tx_desc,
+  input  logic                                       tx_idle,
+
+  // RMII transmitter (tx_start_seen is in the clk_rmii domain)
+  output logic                                       tx_start_toggle,
+  input  logic                                       tx_start_seen,
+  input  logic                                       rmii_reset,
+
+  output logic                                       clock_request
+);
+
+  import chachani_pkg::*;
+
+  localparam int TICK_BITS = 10;
+
+  localparam logic [TICK_BITS-1:0] TICK_LAST = TICK_BITS'(SHAPER_TICK_CYCLES - 1);
+
+  // ==========================================================================
+  // Shaper tick
+  // ==========================================================================
+
+  logic                 counting;
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 tick_due;
+
+  // Any bucket below its burst keeps the tick running, so an idle gap refills
+  assign counting = |shaper_filling;
+  assign tick_due = tick_count == TICK_LAST;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+    end else if (counting || tick_count != '0) begin
+      tick_count <= counting ? tick_count + 1'b1 : '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shaper_tick <= 1'b0;
+    end else begin
+      shaper_tick <= counting & tick_due;
+    end
+  end
+
+  // ==========================================================================
+  // Transmitter status
+  // ==========================================================================
+
+  logic seen_sync;
+  logic transmitter_free;
+
+  sync_cell u_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tx_start_seen),
+    .q     (seen_sync)
+  );
+
+  // Free once the transmitter has taken the last start and the reader is done
+  assign transmitter_free = tx_idle & (tx_start_toggle == seen_sync) & ~rmii_reset;
+
+  // ==========================================================================
+  // Selection
+  // ==========================================================================
+
+  logic                  ready;
+  logic [MSG_QUEUES-1:0] md_ready;
+  logic [MSG_QUEUES-1:0] md_start;
+  logic                  md_any;
+  logic                  start;
+  descriptor_t           selected;
+
+  assign ready = port_enable & transmitter_free;
+
+  // An MD start is held off the cycle before a tick and the tick cycle, so its
+  // charge never reaches a shaper while the shaper adds or limits a refill.
+  assign md_ready = ~md_empty & shaper_eligible & {MSG_QUEUES{~tick_due & ~shaper_tick}};
+
+  always_comb begin
+    md_start = '0;
+    for (int queue = MSG_QUEUES - 1; queue >= 0; queue--) begin
+      if (md_ready[queue]) md_start = MSG_QUEUES'(1) << queue;
+    end
+  end
+
+  assign md_any = |md_ready;
+
+  assign pd_pop         = ready & ~pd_empty;
+  assign pd_bypass_take = ready & pd_empty & pd_bypass_valid;
+  assign md_pop         = md_start & {MSG_QUEUES{ready & pd_empty & ~pd_bypass_valid}};
+  assign start          = ready & (~pd_empty | pd_bypass_valid | md_any);
+
+  always_comb begin
+    selected = pd_bypass_desc;
+    if (!pd_empty) selected = pd_head;
+    if (pd_empty && !pd_bypass_valid) begin
+      for (int queue = 0; queue < MSG_QUEUES; queue++) begin
+        if (md_start[queue]) selected = md_head[queue];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_start <= 1'b0;
+    end else begin
+      tx_start <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) tx_desc <= selected;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shaper_charge <= '0;
+    end else begin
+      shaper_charge <= md_pop;
+    end
+  end
+
+  assign charge_length = tx_desc.length;
+
+  // The transmitter clears its seen flag in reset, so the toggle is cleared
+  // with it to keep the two in step afterwards.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_start_toggle <= 1'b0;
+    end else if (rmii_reset) begin
+      tx_start_toggle <= 1'b0;
+    end else if (start) begin
+      tx_start_toggle <= ~tx_start_toggle;
+    end
+  end
+
+  // ==========================================================================
+  // Clock request
+  // ==========================================================================
+
+  logic waiting;
+
+  assign waiting = port_enable & (~pd_empty | pd_bypass_valid | ~&md_empty);
+
+  assign clock_request = waiting
+                       | (tx_start_toggle != seen_sync)
+                       | (rmii_reset & tx_start_toggle)
+                       | counting
+                       | (tick_count != '0)
+                       | shaper_tick
+                       | (|shaper_charge)
+                       | tx_start;
+
+endmodule
