@@ -214,6 +214,7 @@ module chachani_core
       .clk_rmii_free   (clk_rmii_free),
       .rst_core_n      (rst_datapath_n),
       .rst_rmii_n      (rst_rmii_n),
+      .test_mode       (test_mode),
       .rmii_rxd        (rmii_rxd[2*port+1:2*port]),
       .rmii_crs_dv     (rmii_crs_dv[port]),
       .rmii_rx_er      (rmii_rx_er[port]),
