@@ -4,21 +4,21 @@
 // ============================================================================
 
 module chachani (
-  input  logic [15:0] rmii_rxd,
-  input  logic [7:0]  rmii_crs_dv,
-  input  logic [7:0]  rmii_rx_er,
-  output logic [15:0] rmii_txd,
-  output logic [7:0]  rmii_tx_en,
-  input  logic        clk_core,
-  input  logic        clk_rmii,
-  input  logic        spi_sclk,
-  input  logic        spi_cs_n,
-  input  logic        spi_mosi,
-  output logic        spi_miso,
-  output logic        irq_n,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en
+  input wire  [15:0] rmii_rxd,
+  input wire  [7:0]  rmii_crs_dv,
+  input wire  [7:0]  rmii_rx_er,
+  output wire  [15:0] rmii_txd,
+  output wire  [7:0]  rmii_tx_en,
+  input wire         clk_core,
+  input wire         clk_rmii,
+  input wire         spi_sclk,
+  input wire         spi_cs_n,
+  input wire         spi_mosi,
+  output wire         spi_miso,
+  output wire         irq_n,
+  input wire         rst_n,
+  input wire         test_mode,
+  input wire         scan_en
 );
 
   // Core side of the pads
