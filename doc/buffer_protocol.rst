@@ -1,0 +1,228 @@
+===============
+Buffer Protocol
+===============
+
+1. Design
+=========
+
+Frames are stored in 64-byte cells of the shared buffer and chained through
+the link SRAM, one 16-bit word per cell. The receive assemblers take cells
+from the queue manager and write the link words. The queue manager owns the
+free list, the free-cell count and every reader count. The transmit readers
+walk a frame's chain and release it when their last byte has been handed
+over. The last release of a frame returns its cells to the free list.
+
+The messages between the units are given in the following table. Every
+request is held with its data until its grant.
+
+============================  ==================  ==================================================
+Message                       From, to            Meaning
+============================  ==================  ==================================================
+``alloc_req``                 assembler, QM       Next cell (``alloc_md`` marks an MD frame after its decision)
+``link_req``                  assembler, QM       Link word of a full cell, or the last word of a frame
+decision (``dec_valid``)      classifier, all     PD admission in the QM, abort or continue in the assembler
+``pd_admit_valid``            QM, assembler       Reader count of a PD frame (0 aborts it)
+``md_enq_req``                assembler, QM       A good MD frame is complete
+``md_enq_grant``              QM, assembler       Reader count of the MD frame (0: the QM has freed it)
+``free_req``                  assembler, QM       Return the chain head to tail of an aborted frame
+enqueue (``enq_valid``)       QM, slices          Descriptor into a PD or MD FIFO
+``next_req``                  reader, QM          Link word of one cell
+``release_req``               reader, QM          One reader has finished a frame
+============================  ==================  ==================================================
+
+2. Normal Operation
+===================
+
+2.1 Allocation
+--------------
+
+Allocation is granted from a prefetch FIFO of two free cells, so a grant
+needs no SRAM read. The FIFO is refilled from the head of the free list, which
+is linked through the link SRAM, with one read per cell. One cell is granted
+per cycle. A frame's first cell is granted whenever a cell is free. A PD frame
+takes further cells while any cell is free. An MD frame takes a further cell
+only while ``FREE_CELLS`` is above ``PD_RESERVE``. ``md_admit`` is registered
+from the next value of the count, so it is exact in every cycle.
+``FREE_CELLS`` counts the free list and the prefetch FIFO.
+
+2.2 Linking and Read While Write
+--------------------------------
+
+The assembler writes the link word of a cell when the next cell is known, and
+the last word (bytes in the last cell, bad flag) when the frame ends. A PD
+head word carries the reader count, so it is written after ``pd_admit_valid``.
+An MD head word gets its count from the queue manager, which writes
+``md_enq_head_link`` with the count inserted before the descriptor is put on
+the enqueue bus.
+
+A reader compares its descriptor's head with ``wr_head`` of the descriptor's
+ingress port. While that port's ``wr_busy`` is high and the heads match, the
+following limits hold:
+
+* a word of the frame is read only when all its bytes are below ``wr_bytes``,
+* the link word of cell k is read only when ``wr_bytes`` is above 64 (k + 1),
+* the frame's last byte is handed over only once its length is known from the
+  last link word.
+
+The second limit needs a rule on the assembler side: ``wr_bytes`` must count
+no byte of cell k + 1 before the link word of cell k has been granted. Once
+``wr_busy`` is low, or the heads differ, all link words of the frame are
+final and the reader walks the chain without limits.
+
+2.3 Release
+-----------
+
+A release is a read-modify-write of the head's link word in one pipeline, in
+which no other unit changes a reader count. Its schedule on the single SRAM
+port is given in the following table, for a release granted in cycle t.
+
+=======  =======================================================================
+Cycle    Action
+=======  =======================================================================
+t        ``release_grant``, read of the head word (``A_MEN``, ``A_REN``)
+t + 1    ``A_DOUT`` into the capture flops
+t + 2    Count from the capture flops or the bypass, write-back of count - 1
+t + 3    The write-back register holds the head and the written count
+=======  =======================================================================
+
+The write-back in cycle t + 2 has the port before every other requester. A
+second release of the same head can be granted in cycle t + 1, and its read
+then returns the old count. In its cycle t + 3 the head is compared with the
+write-back register, and on a match the registered count is used in place of
+the capture flops. No other write can fall between a release's read and its
+write-back, so this one register is the only bypass. When the count reaches
+zero, the chain head to tail becomes a free job.
+
+2.4 Free Engine
+---------------
+
+Free jobs come from the last release, from ``free_req`` and from an MD frame
+that no port accepted. They wait in a queue of two. The engine walks each
+chain to count its cells, with one link read per cell and no read for the
+tail, which is compared by address (an MD frame freed by the queue manager
+stops at the last flag instead). It then splices the chain onto the tail of
+the free list with one write and adds the count to ``FREE_CELLS``. A release,
+a free request or a zero MD enqueue is accepted only while the queued jobs
+and the releases in the pipeline leave a job slot, so a job is never lost.
+
+Splicing onto an empty list sets head and tail and writes nothing, because
+the old tail cell may already be in the prefetch FIFO or in a frame. A
+refill read that takes the last cell of the list leaves the head unchanged
+when its data returns, so a splice in between is kept.
+
+The port priority, highest first, is: reader-count write-back, init, MD head
+write, assembler link writes, splice, next reads, release reads, walk reads,
+refill reads.
+
+3. Special Cases
+================
+
+A frame aborted before its decision (first cell refused, or an unclassified
+frame needing a second cell) still receives its decision. An assembler that
+holds cells frees them, after the decision if the frame is PD, so that the
+queue manager never enqueues a freed head. A frame that was refused its
+first cell owns no cell, and ``wr_head`` then still names an older frame. The
+queue manager therefore keeps one bit per ingress port, set by the grant of a
+frame's first cell and cleared by its last link write or its free grant. A
+PD decision for a port whose bit is clear enqueues nothing and answers a
+reader count of 0.
+
+A PD frame that is aborted or bad after its admission keeps its readers. The
+assembler writes the last link word at the current cell with the bad flag,
+and every reader ends the frame with ``tx_bad``. The readers then release it
+in the usual way.
+
+A reset of the datapath clears every unit at once, and init relinks all 512
+cells, so no message survives a reset.
+
+4. Model Checking
+=================
+
+Two Murphi models are run by ``make model`` (rumur, ``--deadlock-detection
+stuck``, C compiled with ``gcc -O2 -mcx16``, 4 threads). The first,
+``model/murphi/buffer_protocol.m``, has the messages of section 1 with every
+request and answer as one atomic step. The second,
+``model/murphi/qm_pipeline.m``, has the link SRAM port of the queue manager
+cycle by cycle: link words, ``A_DOUT`` and capture flops, the two read stages,
+the write-back register, free-list head and tail, prefetch FIFO, free count,
+job queue, walk and splice. It has one assembler and the readers as
+requesters. Idle fields are undefined in both models.
+
+The properties are listed in the following table.
+
+=============================================  ===================  ==================
+Property                                       buffer_protocol      qm_pipeline
+=============================================  ===================  ==================
+A cell is free or in exactly one frame         yes                  yes
+``FREE_CELLS`` equals the free cells           yes                  yes
+Reader reads no unwritten or freed word        yes                  no
+Words of a frame read in order, none missing   yes                  no
+No release lost or counted twice               yes                  yes
+Every cell free when traffic stops             yes                  yes
+Traffic can always drain (liveness)            yes                  yes
+No state without a successor                   yes                  yes
+=============================================  ===================  ==================
+
+The sizes and run times are given in the following table (one run of
+``make model``).
+
+==================  ===========================================================  ==========  =======
+Model               Size                                                         States      Time
+==================  ===========================================================  ==========  =======
+buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     714,450     17 s
+                    1 or 2 cells, 1 descriptor per egress port, reserve 1
+qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,129,378   12 s
+                    frames of 1 or 2 cells
+==================  ===========================================================  ==========  =======
+
+5. Limits of the Models
+=======================
+
+The message model with two assemblers did not finish within five minutes
+(more than 60 million states with three cells), so both models have one
+assembler. Two assemblers competing for the last cell, or for the reserve,
+are therefore not checked, and must be covered by the testbench. With one
+assembler the ingress bit of the mask is never set, so the mask clear is not
+checked either. The separate PD and MD FIFOs are one FIFO per egress port,
+and a cell holds one word. Resets are left out of both models, because a
+datapath reset returns every unit to the start state. Init is taken as done
+in the pipeline model. The pipeline model does not check data or byte order,
+and its assembler writes link words in order without the read-while-write
+limits of section 2.2. Neither model has the read arbiter, the banks or
+``tx_ready``.
+
+6. Findings
+===========
+
+The findings below came from the models and from the decisions taken while
+writing them. Each is a testbench test.
+
+=====  ===========================================================  ==================================================
+No.    Failing case                                                 Rule taken, and the test
+=====  ===========================================================  ==================================================
+1      Two readers release one head in adjacent cycles. Without     Write-back register and address compare (section
+       the bypass the second read returns the old count, both       2.3). Test: multicast to three, then to seven
+       write 1, and the frame is never freed (qm_pipeline,          ports, releases in adjacent cycles, ``FREE_CELLS``
+       "reader count lost a decrement", 14 rules).                  back to 512.
+2      A PD frame refused its first cell gets a PD hit. The queue   Per-port bit of a held frame in the queue manager
+       manager enqueues ``wr_head``, which names an older frame     (section 3). Test: buffer full, PD frame arrives
+       (buffer_protocol, "read of undefined value in a.head",       and is refused, its decision enqueues nothing,
+       2 rules).                                                    and the older frame is sent once.
+3      A reader reads the link word of a cell while its next       Link word of cell k granted before ``wr_bytes``
+       cell is being written, before the assembler's link write.   passes 64 (k + 1) (section 2.2). Test: long PD
+       The word is stale and the walk leaves the frame.             frame cut through while the link port is busy.
+4      A splice onto an empty list writes the old tail's link       No write when the list is empty, and a refill of
+       word, while that cell is already allocated.                  the last cell does not move the head. Test: buffer
+                                                                    drained to 0 free cells, then frees and
+                                                                    allocations in adjacent cycles.
+5      Frees from releases, aborts and zero MD enqueues meet in     Job queue of two and a slot check at each grant
+       one cycle and a job is lost.                                 (section 2.4). Test: abort and last release of
+                                                                    another frame in the same cycle.
+6      An MD frame aborted with a link write pending loses the      An abort takes effect between cells, never with
+       pending cell.                                                a link write pending. Test: MD frame aborted by
+                                                                    the reserve while it takes its second cell.
+=====  ===========================================================  ==================================================
+
+Findings 1 and 2 are counterexamples found by removing the rule from the
+model. Findings 3 to 6 are rules built into the models from the start, which
+then found no error.
