@@ -1,0 +1,1251 @@
+// ============================================================================
+// chachani_tb.sv
+// Self-checking testbench of the switch at its pins
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module chachani_tb;
+
+  import frame_pkg::*;
+  import scoreboard_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] REG_ID            = 16'h0000;
+  localparam logic [15:0] REG_CONTROL       = 16'h0004;
+  localparam logic [15:0] REG_STATUS        = 16'h0008;
+  localparam logic [15:0] REG_FREE_CELLS    = 16'h000C;
+  localparam logic [15:0] REG_PD_RESERVE    = 16'h0010;
+  localparam logic [15:0] REG_IRQ_STATUS    = 16'h0014;
+  localparam logic [15:0] REG_IRQ_ENABLE    = 16'h0018;
+  localparam logic [15:0] REG_SOFT_RESET    = 16'h001C;
+  localparam logic [15:0] REG_TABLE_LOW     = 16'h0020;
+  localparam logic [15:0] REG_TABLE_HIGH    = 16'h0024;
+  localparam logic [15:0] REG_TABLE_CTRL    = 16'h0028;
+  localparam logic [15:0] REG_BIST_RESULT   = 16'h002C;
+  localparam logic [15:0] REG_PARITY_ERRORS = 16'h0030;
+  localparam logic [15:0] REG_UNUSED        = 16'h0040;
+
+  localparam logic [7:0]  PORT_CONTROL      = 8'h00;
+  localparam logic [7:0]  SHAPER_RATE       = 8'h10;
+  localparam logic [7:0]  SHAPER_BURST      = 8'h14;
+  localparam logic [7:0]  RX_FRAMES         = 8'h40;
+  localparam logic [7:0]  RX_ERRORS         = 8'h44;
+  localparam logic [7:0]  DROPS             = 8'h48;
+  localparam logic [7:0]  TX_FRAMES         = 8'h4C;
+
+  localparam logic [31:0] CHIP_ID           = 32'h434E_5301;
+  localparam int          CELLS             = 512;
+  localparam int          PD_RESERVE_RESET  = 192;
+  localparam int          MSG_QUEUES        = chachani_pkg::MSG_QUEUES;
+
+  localparam logic [7:0]  SPI_DONE          = 8'h01;
+  localparam logic [7:0]  SPI_REFUSED       = 8'h02;
+
+  localparam realtime     RMII_PERIOD       = 20.0;
+  localparam int          LINE_RATE_CYCLES  = 336;
+  localparam int          CUT_THROUGH_LIMIT = 26;
+  localparam int          TICK_CYCLES       = 1024;
+
+  function automatic logic [15:0] port_register(int port, logic [7:0] offset);
+    return 16'h1000 + 16'(port * 256) + {8'h00, offset};
+  endfunction
+
+  function automatic logic [15:0] shaper_register(int port, int queue, logic [7:0] offset);
+    return port_register(port, offset + 8'(8 * queue));
+  endfunction
+
+  // ==========================================================================
+  // Pins and design
+  // ==========================================================================
+
+  wire  [15:0] rmii_rxd;
+  wire  [7:0]  rmii_crs_dv;
+  wire  [7:0]  rmii_rx_er;
+  wire  [15:0] rmii_txd;
+  wire  [7:0]  rmii_tx_en;
+  logic        clk_core  = 1'b0;
+  logic        clk_rmii  = 1'b0;
+  wire         spi_sclk;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq_n;
+  logic        rst_n     = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+
+  chachani dut (
+    .rmii_rxd    (rmii_rxd),
+    .rmii_crs_dv (rmii_crs_dv),
+    .rmii_rx_er  (rmii_rx_er),
+    .rmii_txd    (rmii_txd),
+    .rmii_tx_en  (rmii_tx_en),
+    .clk_core    (clk_core),
+    .clk_rmii    (clk_rmii),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .irq_n       (irq_n),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
+  );
+
+  for (genvar port = 0; port < PORTS; port++) begin : gen_phy
+    rmii_phy u_phy (
+      .clk_rmii   (clk_rmii),
+      .port_index (port),
+      .rxd        (rmii_rxd[2*port +: 2]),
+      .crs_dv     (rmii_crs_dv[port]),
+      .rx_er      (rmii_rx_er[port]),
+      .txd        (rmii_txd[2*port +: 2]),
+      .tx_en      (rmii_tx_en[port])
+    );
+  end
+
+  spi_host u_host (
+    .sclk (spi_sclk),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  // ==========================================================================
+  // Run settings, random numbers and clocks
+  // ==========================================================================
+
+  real         period_ns   = 8.6957;
+  string       test_name   = "workload";
+  int unsigned seed        = 1;
+  int unsigned random_state;
+  real         rmii_offset;
+  longint      core_cycles = 0;
+  bit          reset_seen  = 1'b0;
+
+  // xorshift keeps runs repeatable on every simulator
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1;
+    repeat (4) void'(random_next());
+    rmii_offset = real'(random_range(0, 19999)) / 1000.0;
+    $display("test %s, seed %0d, core period %0.4f ns, RMII offset %0.3f ns", test_name, seed,
+             period_ns, rmii_offset);
+    fork
+      forever begin
+        #(period_ns / 2.0) clk_core = ~clk_core;
+      end
+      begin
+        #(rmii_offset);
+        forever #(RMII_PERIOD / 2.0) clk_rmii = ~clk_rmii;
+      end
+    join_none
+  end
+
+  always @(posedge clk_core) core_cycles++;
+
+  // ==========================================================================
+  // Case files from the reference model
+  // ==========================================================================
+
+  logic [63:0] table_words   [0:63];
+  logic [7:0]  frame_bytes   [0:16383];
+  logic [7:0]  error_cases   [0:511];
+  logic [31:0] error_counters [0:31];
+
+  initial begin
+    $readmemh("tests/cases/table.hex", table_words);
+    $readmemh("tests/cases/frames.hex", frame_bytes);
+    $readmemh("tests/cases/errors.hex", error_cases);
+    $readmemh("tests/cases/errors_counters.hex", error_counters);
+  end
+
+  function automatic logic [63:0] slot_entry(int slot);
+    return table_words[2*slot];
+  endfunction
+
+  function automatic int slot_mask(int slot);
+    return int'(table_words[2*slot][18:11]);
+  endfunction
+
+  function automatic int slot_class(int slot);
+    return int'(table_words[2*slot][10]);
+  endfunction
+
+  function automatic int slot_queue(int slot);
+    int queue = int'(table_words[2*slot][9:8]);
+    return (queue >= MSG_QUEUES) ? MSG_QUEUES - 1 : queue;
+  endfunction
+
+  // The builder must agree byte for byte with the reference model
+  task automatic check_reference_frames();
+    int   offset = 0;
+    int   count  = 0;
+    frame built;
+    while (frame_bytes[offset] != 8'hFF) begin
+      int ingress = frame_bytes[offset];
+      int kind    = frame_bytes[offset+1];
+      int vlan    = {frame_bytes[offset+2], frame_bytes[offset+3]};
+      int comid   = {frame_bytes[offset+4], frame_bytes[offset+5], frame_bytes[offset+6],
+                     frame_bytes[offset+7]};
+      int ident   = {frame_bytes[offset+8], frame_bytes[offset+9], frame_bytes[offset+10],
+                     frame_bytes[offset+11]};
+      int length  = {frame_bytes[offset+12], frame_bytes[offset+13]};
+      offset += 14;
+      built = build_frame(ingress, kind, comid, vlan, ident, length);
+      for (int index = 0; index < length; index++) begin
+        if (built.data[index] != frame_bytes[offset+index]) begin
+          board.error($sformatf("reference frame %0d differs from the model at byte %0d", count,
+                                index));
+          break;
+        end
+      end
+      offset += length;
+      count++;
+    end
+    if (count == 0) board.error("no reference frames read from tests/cases/frames.hex");
+  endtask
+
+  // ==========================================================================
+  // Pin monitors
+  // ==========================================================================
+
+  logic [7:0] irq_enable_shadow = 8'h00;
+  realtime    cs_high_since     = 0.0;
+
+  always @(posedge spi_cs_n) cs_high_since = $realtime;
+
+  always @(negedge clk_rmii) begin
+    if (reset_seen && rst_n) begin
+      if ($isunknown(irq_n) || $isunknown(spi_miso) || $isunknown(rmii_tx_en)) begin
+        board.error($sformatf("unknown output: irq_n %b spi_miso %b tx_en %b", irq_n, spi_miso,
+                              rmii_tx_en));
+      end
+      if (spi_cs_n && $realtime - cs_high_since > 100.0 && spi_miso !== 1'b0) begin
+        board.error("spi_miso not low while spi_cs_n is high");
+      end
+      if (irq_enable_shadow == 8'h00 && irq_n !== 1'b1) begin
+        board.error("irq_n low with every interrupt disabled");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    u_host.write(address, data);
+    if (address == REG_IRQ_ENABLE) irq_enable_shadow = data[7:0];
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    u_host.read(address, data, status);
+    if (status != SPI_DONE) begin
+      board.error($sformatf("read of %04h returned status %02h", address, status));
+    end
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      board.error($sformatf("%s (%04h) read %08h, expected %08h", name, address, data, expected));
+    end
+  endtask
+
+  task automatic expect_status(logic [7:0] expected, string what);
+    logic [7:0] status;
+    u_host.status(status);
+    if (status != expected) begin
+      board.error($sformatf("%s: SPI status %02h, expected %02h", what, status, expected));
+    end
+  endtask
+
+  // The core and rst_n clear the interrupt enables with the rest of the registers
+  task automatic note_core_reset();
+    irq_enable_shadow = 8'h00;
+  endtask
+
+  task automatic wait_init(string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      read_register(REG_STATUS, data);
+      if (data[0]) return;
+    end
+    board.error($sformatf("%s: init done not seen", what));
+  endtask
+
+  task automatic start_chip();
+    // Gated units see a reset edge only if rst_n starts high
+    #(5.0);
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    reset_seen = 1'b1;
+    #(100.0);
+    wait_init("reset");
+  endtask
+
+  // ==========================================================================
+  // Table
+  // ==========================================================================
+
+  task automatic write_entry(logic [63:0] entry, int way, int set_index, bit bad_parity);
+    write_register(REG_TABLE_LOW, entry[31:0]);
+    write_register(REG_TABLE_HIGH, entry[63:32]);
+    write_register(REG_TABLE_CTRL, {1'b1, bad_parity, 13'h0, 1'(way), 7'h0, 9'(set_index)});
+  endtask
+
+  task automatic load_slot(int slot);
+    logic [63:0] entry = slot_entry(slot);
+    logic [63:0] place = table_words[2*slot+1];
+    write_entry(entry, int'(place[16]), int'(place[8:0]), ^entry);
+    expect_status(SPI_DONE, $sformatf("table write of slot %0d", slot));
+  endtask
+
+  task automatic read_entry(int way, int set_index, output logic [63:0] entry);
+    write_register(REG_TABLE_CTRL, {1'b0, 1'b0, 13'h0, 1'(way), 7'h0, 9'(set_index)});
+    read_register(REG_TABLE_LOW, entry[31:0]);
+    read_register(REG_TABLE_HIGH, entry[63:32]);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  int next_ident = 1;
+
+  function automatic frame slot_frame(int ingress, int slot, int length);
+    int   kind  = (slot_class(slot) == 1) ? KIND_MD : KIND_PD;
+    frame item  = build_frame(ingress, kind, int'(table_words[2*slot][62:31]),
+                              int'(table_words[2*slot][30:19]), next_ident, length);
+    next_ident++;
+    item.good_mask     = 8'(slot_mask(slot)) & ~(8'h01 << ingress);
+    item.traffic_class = slot_class(slot);
+    item.queue         = slot_queue(slot);
+    return item;
+  endfunction
+
+  function automatic frame plain_frame(int ingress, int kind, int comid, int vlan, int length);
+    frame item = build_frame(ingress, kind, comid, vlan, next_ident, length);
+    next_ident++;
+    return item;
+  endfunction
+
+  function automatic void send(frame item);
+    board.add(item);
+    send_queue[item.ingress].push_back(item);
+  endfunction
+
+  function automatic bit traffic_active();
+    for (int port = 0; port < PORTS; port++) begin
+      if (send_queue[port].size() != 0 || rmii_crs_dv[port] || rmii_tx_en[port]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Returns once no pin has moved for quiet_ns
+  task automatic wait_quiet(realtime quiet_ns, realtime limit_ns = 2000000.0);
+    realtime last_active = $realtime;
+    realtime start = $realtime;
+    while ($realtime - last_active < quiet_ns) begin
+      @(negedge clk_rmii);
+      if (traffic_active()) last_active = $realtime;
+      if ($realtime - start > limit_ns) begin
+        board.error("traffic did not stop");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(frame item);
+    while (!item.sent) @(negedge clk_rmii);
+  endtask
+
+  task automatic wait_received(frame item, int egress, realtime limit_ns);
+    realtime start = $realtime;
+    while (!item.received_mask[egress] && $realtime - start < limit_ns) @(negedge clk_rmii);
+  endtask
+
+  task automatic wait_tx_count(int egress, int count, realtime limit_ns);
+    realtime start = $realtime;
+    while (tx_count[egress] < count && $realtime - start < limit_ns) @(negedge clk_rmii);
+  endtask
+
+  task automatic expect_free_cells(string what);
+    logic [31:0] data;
+    read_register(REG_FREE_CELLS, data);
+    if (data != CELLS) board.error($sformatf("%s: FREE_CELLS %0d, expected %0d", what, data, CELLS));
+  endtask
+
+  // Sends one frame on each path and expects every copy
+  task automatic probe(int slots[$], string what);
+    frame items[$];
+    foreach (slots[index]) begin
+      int   slot = slots[index];
+      int   ingress = (slot >= 8 && slot < 16) ? slot - 8 : slot;
+      frame item = slot_frame(ingress, slot, 64);
+      items.push_back(item);
+      send(item);
+    end
+    wait_quiet(3000.0);
+    foreach (items[index]) begin
+      if ((items[index].received_mask & items[index].good_mask) != items[index].good_mask) begin
+        board.error($sformatf("%s: probe ident %0d from port %0d not forwarded", what,
+                              items[index].ident, items[index].ingress));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic finish_run();
+    board.account(test_name);
+    $display("frames: %0d good, %0d stomped, %0d truncated; %0d SPI transfers",
+             board.good_seen, board.stomped_seen, board.truncated_seen, u_host.transfers);
+    $display("FIGURE cycles %0d", core_cycles);
+    if (board.errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, board.errors, board.first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    realtime limit = 4000000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    board.account(test_name);
+    $display("BENCH FAIL %s: watchdog at %0.1f ns (%0d errors before, first: %s)", test_name,
+             $realtime, board.errors, board.first_error);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int      frames_per_port = 24;
+    realtime span  = 0.0;
+    int      count = 0;
+    real     utilization;
+    realtime window_start = 0.0;
+    realtime window_end   = 0.0;
+
+    void'($value$plusargs("frames=%d", frames_per_port));
+    start_chip();
+    for (int port = 0; port < PORTS; port++) begin
+      load_slot(port);
+      load_slot(8 + port);
+    end
+
+    // Half PD, half MD, each port to the next one
+    for (int number = 0; number < frames_per_port; number++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        frame item = slot_frame(port, (number % 2 == 0) ? port : 8 + port, 64);
+        if (number == 0) item.hold_cycles = 40 * port;
+        send(item);
+      end
+    end
+    wait_quiet(4000.0);
+
+    // Steady window: skip the first four and last two starts of every port
+    for (int port = 0; port < PORTS; port++) begin
+      int total = tx_starts[port].size();
+      if (total < 8) begin
+        board.error($sformatf("port %0d sent only %0d frames", port, total));
+        continue;
+      end
+      span  += tx_starts[port][total-3] - tx_starts[port][4];
+      count += total - 7;
+      if (port == 0 || tx_starts[port][4] > window_start) window_start = tx_starts[port][4];
+      if (port == 0 || tx_starts[port][total-3] < window_end) window_end = tx_starts[port][total-3];
+    end
+    if (span > 0.0) begin
+      utilization = 100.0 * real'(count) * LINE_RATE_CYCLES * RMII_PERIOD / span;
+      $display("FIGURE line_rate_pct %0.1f", utilization);
+      $display("FIGURE steady_start_ns %0d", longint'(window_start));
+      $display("FIGURE steady_end_ns %0d", longint'(window_end));
+    end
+
+    expect_free_cells("after the workload");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(port_register(port, RX_FRAMES), frames_per_port, $sformatf("RX_FRAMES %0d", port));
+      expect_register(port_register(port, RX_ERRORS), 0, $sformatf("RX_ERRORS %0d", port));
+      expect_register(port_register(port, DROPS), 0, $sformatf("DROPS %0d", port));
+      expect_register(port_register(port, TX_FRAMES), frames_per_port, $sformatf("TX_FRAMES %0d", port));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: idle
+  // ==========================================================================
+
+  task automatic test_idle();
+    realtime idle_ns = 40000.0;
+
+    void'($value$plusargs("idle_ns=%f", idle_ns));
+    start_chip();
+    for (int port = 0; port < PORTS; port++) load_slot((port % 2 == 0) ? port : 8 + port);
+
+    for (int round = 0; round < 2; round++) begin
+      $display("FIGURE idle_start_ns %0d", longint'($realtime));
+      #(idle_ns);
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      for (int port = 0; port < PORTS; port++) begin
+        send(slot_frame(port, (port % 2 == 0) ? port : 8 + port, 64));
+      end
+      wait_quiet(3000.0);
+      board.account($sformatf("idle round %0d", round));
+    end
+    expect_free_cells("after idle");
+  endtask
+
+  // ==========================================================================
+  // Test: partial load
+  // ==========================================================================
+
+  task automatic test_partial();
+    int rounds = 3;
+
+    void'($value$plusargs("rounds=%d", rounds));
+    start_chip();
+    for (int port = 0; port < PORTS; port++) load_slot(port);
+
+    // One minimum frame every ten frame times, ports spread evenly over the cycle
+    $display("FIGURE partial_start_ns %0d", longint'($realtime));
+    for (int round = 0; round < rounds; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        frame item = slot_frame(port, port, 64);
+        item.hold_cycles = (round == 0) ? 420 * port : 0;
+        item.gap_cycles  = 10 * LINE_RATE_CYCLES - 288;
+        send(item);
+      end
+    end
+    wait_quiet(3000.0);
+    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    expect_free_cells("after partial load");
+  endtask
+
+  // ==========================================================================
+  // Test: cut-through
+  // ==========================================================================
+
+  task automatic test_cut_through();
+    int   rounds = 10;
+    int   worst = 0;
+    int   best = 1000;
+    int   worst_port = 0;
+    frame items[$];
+
+    void'($value$plusargs("rounds=%d", rounds));
+    start_chip();
+    for (int port = 0; port < PORTS; port++) load_slot(port);
+
+    // 671 RMII cycles move the ComId edge by 0.3 core periods each round
+    for (int round = 0; round < rounds; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        frame item = slot_frame(port, port, 64);
+        item.hold_cycles = (round == 0) ? 40 * port : 0;
+        item.gap_cycles  = 671 - 288;
+        items.push_back(item);
+        send(item);
+      end
+    end
+    wait_quiet(3000.0);
+
+    foreach (items[index]) begin
+      frame item = items[index];
+      int   egress = (item.ingress + 1) % PORTS;
+      int   cycles;
+      if (!item.received_mask[egress]) continue;
+      cycles = int'($ceil((item.tx_start[egress] - item.comid_time) / period_ns));
+      if (cycles < best) best = cycles;
+      if (cycles > worst) begin
+        worst = cycles;
+        worst_port = item.ingress;
+      end
+    end
+    $display("cut-through from %0d to %0d core cycles, worst from port %0d", best, worst, worst_port);
+    $display("FIGURE cut_through_cycles %0d", worst);
+    if (worst > CUT_THROUGH_LIMIT) begin
+      board.error($sformatf("cut-through took %0d core cycles, limit %0d", worst,
+                            CUT_THROUGH_LIMIT));
+    end
+    if (worst == 0) board.error("no cut-through frame measured");
+  endtask
+
+  // ==========================================================================
+  // Test: table
+  // ==========================================================================
+
+  task automatic test_table();
+    logic [63:0] entry;
+    logic [7:0]  status;
+    int          slots[$] = '{0, 22, 23, 24};
+    frame        first;
+    frame        second;
+    frame        parity_frame;
+
+    // A table access as early as SPI allows after rst_n
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    reset_seen = 1'b1;
+    write_register(REG_TABLE_CTRL, 32'h0000_0000);
+    u_host.status(status);
+    $display("table access right after rst_n: status %02h", status);
+    if (status == SPI_REFUSED) begin
+      wait_init("rst_n");
+      write_register(REG_TABLE_CTRL, 32'h0000_0000);
+      expect_status(SPI_DONE, "table access after init");
+    end else if (status != SPI_DONE) begin
+      board.error($sformatf("table access after rst_n: status %02h", status));
+    end
+    wait_init("rst_n");
+
+    // Registers after reset
+    expect_register(REG_ID, CHIP_ID, "ID");
+    expect_register(REG_STATUS, 32'h1, "STATUS");
+    expect_register(REG_FREE_CELLS, CELLS, "FREE_CELLS");
+    expect_register(REG_PD_RESERVE, PD_RESERVE_RESET, "PD_RESERVE");
+    expect_register(REG_UNUSED, 0, "unlisted address");
+    expect_register(REG_PARITY_ERRORS, 0, "PARITY_ERRORS");
+    expect_register(port_register(3, PORT_CONTROL), 1, "PORT_CONTROL 3");
+    expect_register(shaper_register(2, 0, SHAPER_RATE), 'hFFFF, "SHAPER_RATE 2,0");
+    write_register(REG_PD_RESERVE, 100);
+    expect_register(REG_PD_RESERVE, 100, "PD_RESERVE written");
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    write_register(port_register(5, RX_FRAMES), 100);
+    expect_register(port_register(5, RX_FRAMES), 100, "RX_FRAMES 5 written");
+    write_register(REG_UNUSED, 32'h1234_5678);
+    expect_register(REG_UNUSED, 0, "unlisted address after a write");
+
+    // Load and read back, colliding keys in both ways
+    foreach (slots[index]) load_slot(slots[index]);
+    foreach (slots[index]) begin
+      logic [63:0] place = table_words[2*slots[index]+1];
+      read_entry(int'(place[16]), int'(place[8:0]), entry);
+      if (entry !== slot_entry(slots[index])) begin
+        board.error($sformatf("slot %0d read back %016h, expected %016h", slots[index], entry,
+                              slot_entry(slots[index])));
+      end
+    end
+    if (table_words[2*22+1][16] != 1'b0 || table_words[2*23+1][16] != 1'b1) begin
+      board.error("colliding slots are not in both ways");
+    end
+    read_entry(1, 511, entry);
+    if (entry[63]) board.error("unused set reads valid after init");
+
+    first  = slot_frame(3, 22, 64);
+    second = slot_frame(3, 23, 64);
+    send(first);
+    send(second);
+    send(slot_frame(0, 0, 64));
+    wait_quiet(3000.0);
+    board.account("colliding keys");
+
+    // Parity error: a lookup miss, counted, raising the interrupt
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    write_register(port_register(1, RX_FRAMES), 0);
+    parity_frame = slot_frame(1, 24, 64);
+    parity_frame.good_mask = 8'h00;
+    send(parity_frame);
+    wait_quiet(3000.0);
+    expect_register(REG_PARITY_ERRORS, 1, "PARITY_ERRORS");
+    expect_register(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after a parity error");
+    expect_register(port_register(1, DROPS), 1, "DROPS 1 after a parity miss");
+    expect_register(port_register(1, RX_FRAMES), 1, "RX_FRAMES 1 after a parity miss");
+    if (irq_n !== 1'b0) board.error("irq_n not low after an enabled parity error");
+    write_register(REG_IRQ_STATUS, 32'h2);
+    expect_register(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    if (irq_n !== 1'b1) board.error("irq_n still low after clearing IRQ_STATUS");
+    write_register(REG_PARITY_ERRORS, 0);
+    expect_register(REG_PARITY_ERRORS, 0, "PARITY_ERRORS after a write");
+
+    // Rewritten with good parity, the entry forwards
+    write_entry(slot_entry(24) ^ 64'h80, int'(table_words[2*24+1][16]),
+                int'(table_words[2*24+1][8:0]), 1'b0);
+    expect_status(SPI_DONE, "table rewrite");
+    parity_frame = slot_frame(1, 24, 64);
+    send(parity_frame);
+    wait_quiet(3000.0);
+
+    // Core soft reset, then a table access as early as SPI allows
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    write_register(REG_SOFT_RESET, 32'h1);
+    note_core_reset();
+    write_register(REG_TABLE_CTRL, {1'b0, 1'b0, 13'h0, 1'b0, 7'h0, 9'(table_words[1][8:0])});
+    u_host.status(status);
+    $display("table access right after the core soft reset: status %02h", status);
+    if (status == SPI_REFUSED) begin
+      wait_init("core soft reset");
+    end else if (status != SPI_DONE) begin
+      board.error($sformatf("table access after the core soft reset: status %02h", status));
+    end
+    wait_init("core soft reset");
+    read_entry(0, int'(table_words[1][8:0]), entry);
+    if (entry[63]) board.error("table entry survived the core soft reset");
+    expect_register(port_register(1, RX_FRAMES), 0, "RX_FRAMES 1 after the core soft reset");
+    expect_register(REG_ID, CHIP_ID, "ID after the core soft reset");
+    send(plain_frame(0, KIND_PD, int'(table_words[0][62:31]), 0, 64));
+    wait_quiet(3000.0);
+  endtask
+
+  // ==========================================================================
+  // Test: multicast
+  // ==========================================================================
+
+  task automatic test_multicast();
+    frame        long_frame;
+    int          refused;
+    int          fifo_frames = 10;
+
+    start_chip();
+    load_slot(16);
+    load_slot(17);
+    load_slot(18);
+    load_slot(10);
+
+    // Three idle ports, then all seven
+    send(slot_frame(0, 16, 64));
+    wait_quiet(3000.0);
+    expect_free_cells("after multicast to three ports");
+    send(slot_frame(0, 17, 64));
+    send(slot_frame(5, 17, 200));
+    wait_quiet(3000.0);
+    board.account("multicast");
+    expect_free_cells("after multicast to seven ports");
+
+    // Full PD FIFO on port 3 while it sends a long MD frame
+    long_frame = slot_frame(2, 10, 1000);
+    send(long_frame);
+    wait_sent(long_frame);
+    for (int cycle = 0; cycle < 250 && !tx_busy[3]; cycle++) @(negedge clk_rmii);
+    if (!tx_busy[3]) board.error("long MD frame did not start on port 3");
+    for (int number = 0; number < fifo_frames; number++) begin
+      frame item = slot_frame(0, 18, 64);
+      item.optional_mask = 8'h08;
+      send(item);
+    end
+    wait_quiet(3000.0);
+    refused = board.missing_copies(3);
+    $display("copies refused on port 3: %0d", refused);
+    if (refused == 0) board.error("the PD FIFO of port 3 never filled");
+    expect_register(port_register(3, DROPS), refused, "DROPS 3");
+    expect_register(port_register(0, DROPS), 0, "DROPS 0");
+    expect_register(port_register(5, TX_FRAMES), fifo_frames + 1, "TX_FRAMES 5");
+    expect_free_cells("after refused copies");
+  endtask
+
+  // ==========================================================================
+  // Test: admission
+  // ==========================================================================
+
+  bit cyclic_on = 1'b0;
+
+  // One PD frame per port every period, ports spread over the period
+  task automatic cyclic_pd(int period_cycles);
+    while (cyclic_on) begin
+      for (int port = 0; port < PORTS; port++) begin
+        frame item = slot_frame(port, port, 64);
+        item.hold_cycles = port * period_cycles / PORTS;
+        send(item);
+      end
+      repeat (period_cycles) @(negedge clk_rmii);
+    end
+  endtask
+
+  task automatic test_admission();
+    logic [31:0] data;
+    int          reserve = 472;
+    int          md_frames = 8;
+    frame        oversize;
+    int          md_queue[2];
+
+    start_chip();
+    for (int port = 0; port < PORTS; port++) load_slot(port);
+    load_slot(20);
+    load_slot(21);
+    write_register(REG_PD_RESERVE, reserve);
+    md_queue[0] = slot_queue(20);
+    md_queue[1] = slot_queue(21);
+
+    // Ports 6 and 7 each let one MD frame go, then hold the rest
+    write_register(shaper_register(6, md_queue[0], SHAPER_RATE), 0);
+    write_register(shaper_register(6, md_queue[0], SHAPER_BURST), 0);
+    write_register(shaper_register(7, md_queue[1], SHAPER_RATE), 0);
+    write_register(shaper_register(7, md_queue[1], SHAPER_BURST), 0);
+
+    // Long MD frames one after another under cyclic PD on every port
+    cyclic_on = 1'b1;
+    fork
+      cyclic_pd(500);
+    join_none
+    for (int number = 0; number < md_frames; number++) begin
+      int   port = number % 6;
+      frame md = slot_frame(port, (number % 2 == 0) ? 20 : 21, 640);
+      md.optional_mask = md.good_mask;
+      send(md);
+      if (number == 2) begin
+        oversize = slot_frame(7, 7, 1600);
+        oversize.stomp_mask    = oversize.good_mask;
+        oversize.optional_mask = oversize.good_mask;
+        oversize.good_mask     = 8'h00;
+        send(oversize);
+      end
+      wait_sent(md);
+    end
+    cyclic_on = 1'b0;
+    wait_quiet(4000.0);
+
+    // MD holds the buffer down to the reserve and no further
+    read_register(REG_FREE_CELLS, data);
+    $display("cells held by MD: %0d, reserve %0d", CELLS - int'(data), reserve);
+    if (int'(data) < reserve) board.error($sformatf("MD took the PD reserve: FREE_CELLS %0d", data));
+    // PD frames in flight can refuse an MD frame its last cells, so two of four may be missing
+    if (int'(data) > reserve + 20) begin
+      board.error($sformatf("MD did not fill the buffer to the reserve: FREE_CELLS %0d", data));
+    end
+
+    // PD still served with the buffer at the reserve
+    for (int port = 0; port < PORTS; port++) send(slot_frame(port, port, 64));
+    wait_quiet(3000.0);
+
+    // Release the held frames
+    write_register(shaper_register(6, md_queue[0], SHAPER_RATE), 'hFFFF);
+    write_register(shaper_register(6, md_queue[0], SHAPER_BURST), 'hFFFF);
+    write_register(shaper_register(7, md_queue[1], SHAPER_RATE), 'hFFFF);
+    write_register(shaper_register(7, md_queue[1], SHAPER_BURST), 'hFFFF);
+    wait_quiet(4000.0);
+
+    for (int port = 0; port < 6; port++) begin
+      expect_register(port_register(port, DROPS), board.missing_optional(port),
+                      $sformatf("DROPS %0d (MD frames not forwarded)", port));
+    end
+    expect_register(port_register(7, RX_ERRORS), 1, "RX_ERRORS 7 after the oversize frame");
+    expect_register(port_register(7, DROPS), 0, "DROPS 7");
+    expect_free_cells("after admission");
+  endtask
+
+  // ==========================================================================
+  // Test: shaping
+  // ==========================================================================
+
+  task automatic test_shaping();
+    int      rate  = 32;
+    int      burst = 192;
+    frame    items[$];
+    frame    late;
+    frame    held_first;
+    frame    held_second;
+    frame    passing;
+    frame    idle_port;
+    realtime tick_ns;
+    real     measured;
+
+    start_chip();
+    load_slot(8);
+    load_slot(25);
+    load_slot(12);
+    tick_ns = TICK_CYCLES * period_ns;
+
+    // Eight back-to-back frames into a shaped queue
+    write_register(shaper_register(1, 0, SHAPER_RATE), rate);
+    write_register(shaper_register(1, 0, SHAPER_BURST), burst);
+    for (int number = 0; number < 8; number++) begin
+      frame item = slot_frame(0, 8, 64);
+      items.push_back(item);
+      send(item);
+    end
+    wait_tx_count(1, 8, 200000.0);
+    wait_quiet(2000.0);
+    board.account("shaped burst");
+
+    // The burst leaves at the arrival pace, the rest at the rate
+    if (items[3].tx_start[1] - items[0].tx_start[1] > 3.0 * LINE_RATE_CYCLES * RMII_PERIOD + 1000.0) begin
+      board.error($sformatf("burst of four took %0.0f ns",
+                            items[3].tx_start[1] - items[0].tx_start[1]));
+    end
+    measured = 2.0 * 64.0 * tick_ns / (items[7].tx_start[1] - items[5].tx_start[1]);
+    $display("shaped rate %0.1f bytes per tick, set %0d", measured, rate);
+    if (measured < 0.9 * rate || measured > 1.1 * rate) begin
+      board.error($sformatf("shaped rate %0.1f bytes per tick, expected %0d", measured, rate));
+    end
+
+    // After a long idle the bucket is full again, so the next frame leaves at once
+    write_register(shaper_register(1, 0, SHAPER_RATE), 128);
+    #(6.0 * tick_ns);
+    late = slot_frame(0, 8, 64);
+    send(late);
+    wait_quiet(2000.0);
+    if (late.received_mask[1] && late.tx_start[1] - late.send_end > 2000.0) begin
+      board.error($sformatf("first MD frame after idle waited %0.0f ns",
+                            late.tx_start[1] - late.send_end));
+    end
+
+    // Queue field 3 maps to the last queue, which holds its second frame
+    write_register(shaper_register(1, MSG_QUEUES - 1, SHAPER_RATE), 0);
+    write_register(shaper_register(1, MSG_QUEUES - 1, SHAPER_BURST), 0);
+    held_first  = slot_frame(0, 25, 64);
+    held_second = slot_frame(0, 25, 64);
+    passing     = slot_frame(0, 8, 64);
+    send(held_first);
+    send(held_second);
+    send(passing);
+    wait_quiet(3.0 * tick_ns);
+    if (!held_first.received_mask[1]) board.error("first frame of an empty-bucket queue held");
+    if (held_second.received_mask[1]) board.error("shaper of the last queue did not hold");
+    if (!passing.received_mask[1]) board.error("queue 0 blocked behind a held queue");
+    write_register(shaper_register(1, MSG_QUEUES - 1, SHAPER_BURST), 'hFFFF);
+    wait_received(held_second, 1, 3.0 * tick_ns);
+    if (!held_second.received_mask[1]) board.error("held frame not released by a new burst");
+
+    // MD frame to a port that has never sent
+    idle_port = slot_frame(4, 12, 64);
+    send(idle_port);
+    wait_quiet(3000.0);
+    expect_free_cells("after shaping");
+  endtask
+
+  // ==========================================================================
+  // Test: errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    int offset = 0;
+
+    start_chip();
+    load_slot(0);
+    load_slot(10);
+
+    while (error_cases[offset] != 8'hFF) begin
+      int   ingress  = error_cases[offset];
+      int   kind     = error_cases[offset+1];
+      int   vlan     = {error_cases[offset+2], error_cases[offset+3]};
+      int   comid    = {error_cases[offset+4], error_cases[offset+5], error_cases[offset+6],
+                        error_cases[offset+7]};
+      int   length   = {error_cases[offset+8], error_cases[offset+9]};
+      bit   bad_fcs  = error_cases[offset+10][0];
+      int   rx_er_at = {error_cases[offset+11], error_cases[offset+12]};
+      frame item     = plain_frame(ingress, kind, comid, vlan, length);
+      item.good_mask  = error_cases[offset+13];
+      item.stomp_mask = error_cases[offset+14];
+      item.traffic_class = (kind == KIND_MD) ? 1 : 0;
+      item.queue      = (kind == KIND_MD) ? slot_queue(10) : 0;
+      if (bad_fcs) item.data[length-1] ^= 8'h01;
+      item.rx_er_byte = rx_er_at;
+      send(item);
+      wait_quiet(2000.0);
+      offset += 16;
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      expect_register(port_register(port, RX_FRAMES), error_counters[4*port],
+                      $sformatf("RX_FRAMES %0d", port));
+      expect_register(port_register(port, RX_ERRORS), error_counters[4*port+1],
+                      $sformatf("RX_ERRORS %0d", port));
+      expect_register(port_register(port, DROPS), error_counters[4*port+2],
+                      $sformatf("DROPS %0d", port));
+      expect_register(port_register(port, TX_FRAMES), error_counters[4*port+3],
+                      $sformatf("TX_FRAMES %0d", port));
+    end
+    expect_free_cells("after errors");
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  bit background_on = 1'b0;
+
+  // Optional frames on ports 0 and 2 while a reset is tried
+  task automatic background_traffic();
+    while (background_on) begin
+      for (int port = 0; port <= 2; port += 2) begin
+        if (send_queue[port].size() == 0) begin
+          frame item = slot_frame(port, (port == 0) ? 0 : 10, (port == 0) ? 64 : 300);
+          item.optional_mask = item.good_mask;
+          item.stomp_mask    = item.good_mask;
+          item.gap_cycles    = random_range(48, 200);
+          send(item);
+        end
+      end
+      @(negedge clk_rmii);
+    end
+  endtask
+
+  task automatic start_background();
+    background_on = 1'b1;
+    board.allow_stomp = 1'b1;
+    board.allow_truncated = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    #(real'(random_range(3000, 12000)));
+  endtask
+
+  task automatic stop_background();
+    background_on = 1'b0;
+    wait_quiet(3000.0);
+    board.allow_stomp = 1'b0;
+    board.allow_truncated = 1'b0;
+  endtask
+
+  task automatic reload(int slots[$]);
+    foreach (slots[index]) load_slot(slots[index]);
+  endtask
+
+  task automatic test_resets();
+    int slots[$] = '{0, 10, 6};
+
+    start_chip();
+    reload(slots);
+
+    // Counters on a quiet path
+    for (int number = 0; number < 3; number++) send(slot_frame(6, 6, 64));
+    wait_quiet(2000.0);
+    expect_register(port_register(6, RX_FRAMES), 3, "RX_FRAMES 6");
+    expect_register(port_register(7, TX_FRAMES), 3, "TX_FRAMES 7");
+    write_register(REG_IRQ_ENABLE, 32'h1);
+
+    // Core soft reset alone, then an access right away
+    start_background();
+    write_register(REG_SOFT_RESET, 32'h1);
+    note_core_reset();
+    expect_register(REG_ID, CHIP_ID, "ID after the core soft reset");
+    wait_init("core soft reset");
+    expect_register(port_register(6, RX_FRAMES), 0, "RX_FRAMES 6 after the core soft reset");
+    expect_register(port_register(7, TX_FRAMES), 0, "TX_FRAMES 7 after the core soft reset");
+    expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after the core soft reset");
+    expect_register(REG_PD_RESERVE, PD_RESERVE_RESET, "PD_RESERVE after the core soft reset");
+    reload(slots);
+    stop_background();
+    probe(slots, "core soft reset");
+    expect_free_cells("after the core soft reset");
+
+    // RMII soft reset alone keeps the table and the counters (one probe frame counted already)
+    for (int number = 0; number < 2; number++) send(slot_frame(6, 6, 64));
+    wait_quiet(2000.0);
+    start_background();
+    write_register(REG_SOFT_RESET, 32'h2);
+    expect_register(REG_ID, CHIP_ID, "ID after the RMII soft reset");
+    expect_register(port_register(6, RX_FRAMES), 3, "RX_FRAMES 6 after the RMII soft reset");
+    expect_register(REG_STATUS, 32'h1, "STATUS after the RMII soft reset");
+    stop_background();
+    probe(slots, "RMII soft reset");
+    expect_free_cells("after the RMII soft reset");
+    expect_register(port_register(6, RX_FRAMES), 4, "RX_FRAMES 6 after the probe");
+
+    // rst_n alone at its minimum length, then SPI in its first cycle
+    start_background();
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    note_core_reset();
+    expect_register(REG_ID, CHIP_ID, "ID right after rst_n");
+    wait_init("rst_n");
+    expect_register(port_register(6, RX_FRAMES), 0, "RX_FRAMES 6 after rst_n");
+    reload(slots);
+    stop_background();
+    probe(slots, "rst_n");
+    expect_free_cells("after rst_n");
+
+    // rst_n during both soft resets
+    start_background();
+    write_register(REG_SOFT_RESET, 32'h3);
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    note_core_reset();
+    expect_register(REG_ID, CHIP_ID, "ID after rst_n during soft resets");
+    wait_init("rst_n with soft resets");
+    reload(slots);
+    stop_background();
+    probe(slots, "rst_n with soft resets");
+    expect_free_cells("after rst_n with soft resets");
+  endtask
+
+  // ==========================================================================
+  // Test: reset across a clock crossing
+  // ==========================================================================
+
+  // Rising edge of write clock 55, counted from the fall of spi_cs_n
+  localparam realtime SPI_WRITE_REQUEST = 5550.0;
+
+  task automatic crossing_point(int kind, realtime offset);
+    frame    item;
+    realtime frame_start;
+    realtime target;
+    realtime eof_time;
+    int      slots[$] = '{0};
+
+    @(negedge clk_rmii);
+    frame_start = $realtime + 20.0 * 301;
+    item = slot_frame(0, 0, 64);
+    item.optional_mask = item.good_mask;
+    item.stomp_mask    = item.good_mask;
+    item.gap_cycles    = 48;
+    eof_time = frame_start + (32 + 4 * 64 - 1) * RMII_PERIOD + RMII_PERIOD / 2.0;
+    target = eof_time + offset;
+    board.allow_stomp = 1'b1;
+    board.allow_truncated = 1'b1;
+
+    fork
+      begin
+        #(frame_start - $realtime - 19.0);
+        send(item);
+      end
+      begin
+        if (kind == 2) begin
+          #(target - $realtime);
+          rst_n = 1'b0;
+          #(200.0);
+          rst_n = 1'b1;
+          note_core_reset();
+        end else begin
+          #(target - SPI_WRITE_REQUEST - 3.0 * period_ns - $realtime);
+          write_register(REG_SOFT_RESET, (kind == 0) ? 32'h1 : 32'h2);
+          if (kind == 0) note_core_reset();
+        end
+      end
+    join
+    wait_quiet(1500.0);
+    if (kind != 1) begin
+      wait_init("reset in a crossing");
+      reload(slots);
+    end
+    board.allow_stomp = 1'b0;
+    board.allow_truncated = 1'b0;
+    probe(slots, $sformatf("reset kind %0d at %0.1f ns from eof", kind, offset));
+  endtask
+
+  task automatic test_reset_crossing();
+    int      near_points = 6;
+    string   names[3] = '{"core soft reset", "RMII soft reset", "rst_n"};
+    realtime offset;
+
+    void'($value$plusargs("points=%d", near_points));
+    start_chip();
+    load_slot(0);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // Each core cycle around the receive eof, then the cut-through copy's end, then a header byte
+      for (int point = 0; point < near_points; point++) begin
+        offset = (point - near_points / 2) * period_ns + real'(random_range(0, 999)) / 1000.0;
+        crossing_point(kind, offset);
+      end
+      for (int point = 0; point < 3; point++) begin
+        offset = 5060.0 + point * 30.0 + real'(random_range(0, 999)) / 1000.0;
+        crossing_point(kind, offset);
+      end
+      crossing_point(kind, -4200.0 + real'(random_range(0, 80)));
+      expect_free_cells(names[kind]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: BIST
+  // ==========================================================================
+
+  task automatic test_bist();
+    int          slots[$] = '{0, 10};
+    logic [31:0] data;
+    logic [63:0] entry;
+    frame        missed;
+    bit          done = 1'b0;
+
+    start_chip();
+    reload(slots);
+    write_register(REG_IRQ_ENABLE, 32'h1);
+
+    start_background();
+    board.allow_truncated = 1'b0;
+    write_register(REG_CONTROL, 32'h1);
+    expect_register(REG_CONTROL, 32'h1, "CONTROL while BIST runs");
+    read_register(REG_STATUS, data);
+    if (!data[1] && !data[2]) board.error($sformatf("STATUS %08h right after BIST start", data));
+
+    // Table access while the datapath is held
+    write_register(REG_TABLE_CTRL, 32'h0000_0000);
+    expect_status(SPI_REFUSED, "table access during BIST");
+    background_on = 1'b0;
+
+    for (int attempt = 0; attempt < 60 && !done; attempt++) begin
+      read_register(REG_STATUS, data);
+      done = data[2];
+    end
+    if (!done) board.error("BIST done never seen");
+    if (data[3:0] != 4'b1101) board.error($sformatf("STATUS %08h after BIST", data));
+    expect_register(REG_BIST_RESULT, 0, "BIST_RESULT");
+    expect_register(REG_CONTROL, 0, "CONTROL after BIST");
+    expect_register(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after BIST");
+    if (irq_n !== 1'b0) board.error("irq_n not low after BIST done");
+    write_register(REG_IRQ_STATUS, 32'h1);
+    if (irq_n !== 1'b1) board.error("irq_n still low after clearing BIST done");
+    expect_register(port_register(0, RX_FRAMES), 0, "RX_FRAMES 0 after BIST");
+    expect_register(REG_IRQ_ENABLE, 1, "IRQ_ENABLE kept through BIST");
+    stop_background();
+
+    // Empty table after BIST
+    read_entry(int'(table_words[1][16]), int'(table_words[1][8:0]), entry);
+    if (entry[63]) board.error("table entry survived BIST");
+    missed = slot_frame(0, 0, 64);
+    missed.good_mask = 8'h00;
+    send(missed);
+    wait_quiet(2000.0);
+
+    reload(slots);
+    probe(slots, "BIST");
+    expect_free_cells("after BIST");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    #(1.0);
+    check_reference_frames();
+    case (test_name)
+      "workload":       test_workload();
+      "idle":           test_idle();
+      "partial":        test_partial();
+      "cut_through":    test_cut_through();
+      "table":          test_table();
+      "multicast":      test_multicast();
+      "admission":      test_admission();
+      "shaping":        test_shaping();
+      "errors":         test_errors();
+      "resets":         test_resets();
+      "reset_crossing": test_reset_crossing();
+      "bist":           test_bist();
+      default:          board.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
