@@ -66,22 +66,25 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/table.hex",
+      "tests/cases/frames.hex",
+      "tests/cases/errors.hex",
+      "tests/cases/errors_counters.hex"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=partial",
-      "+test=cut_through",
-      "+test=table",
-      "+test=multicast",
-      "+test=admission",
-      "+test=shaping",
-      "+test=errors",
-      "+test=resets",
-      "+test=reset_crossing",
-      "+test=bist"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=partial +seed=3",
+      "+test=cut_through +seed=4",
+      "+test=table +seed=5",
+      "+test=multicast +seed=6",
+      "+test=admission +seed=7",
+      "+test=shaping +seed=8",
+      "+test=errors +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_crossing +seed=11",
+      "+test=bist +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
