@@ -12,7 +12,7 @@ package chachani_pkg;
   localparam int CELLS            = 512;
   localparam int CELL_BITS        = 9;
   localparam int SET_BITS         = 9;
-  localparam int MSG_QUEUES       = 2;
+  localparam int MSG_QUEUES       = 1;
   localparam int QUEUE_DEPTH      = 8;
   localparam int MAX_FRAME_BYTES  = 1522;
   localparam int MIN_FRAME_BYTES  = 64;

@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/chachani/results/ihp-sg13g2/chachani/base/1_synth.v"
+synth = "build/chachani/results/ihp-sg13g2/chachani/base/1_2_yosys.v"
 odb   = "build/chachani/results/ihp-sg13g2/chachani/base/6_final.odb"
 gds   = "build/chachani/results/ihp-sg13g2/chachani/base/6_final.gds"
 
@@ -56,6 +56,21 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
+
+# ============================================================================
+# Board
+# ============================================================================
+
+# Every input is driven like a four-drive buffer, as the constraints state
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"
+
+# The output pads drive the 10 pF board load of the specification. Their
+# Liberty limits lie below it while their delay tables reach 30 pF.
+[[timing.macro_pin]]
+name   = ["gen_txd*.u_pad/pad", "gen_port_pads*.u_tx_en/pad", "u_pad_spi_miso/pad", "u_pad_irq_n/pad"]
+reason = "sg13g2_IOPadOut16mA drives the 10 pF board load; its Liberty capacitance and slew limits lie below that load while its delay tables reach 30 pF"
 
 # ============================================================================
 # Scan

@@ -1,0 +1,12 @@
+# ============================================================================
+# clock.tcl
+# Port budgets and timing repair after the clock tree
+# ============================================================================
+
+# Port delays count from the mean register clock arrival once the tree
+# exists, so the constraints are read again before any repair
+set ::clock_tree_built 1
+read_sdc $::env(CHACHANI_SDC)
+
+repair_timing_helper
+detailed_placement

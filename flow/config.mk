@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk
+# ORFS design settings for chachani on IHP SG13G2
+# ============================================================================
+
+ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = chachani
+export DESIGN_NICKNAME = chachani
+export NUM_CORES       = 8
+
+# ============================================================================
+# Design sources
+# ============================================================================
+
+MODE ?= func
+
+export VERILOG_FILES = $(ROOT_DIR)/rtl/chachani_pkg.sv \
+                       $(filter-out %/chachani_pkg.sv,$(sort $(wildcard $(ROOT_DIR)/rtl/*.sv)))
+export SDC_FILE      = $(ROOT_DIR)/constraints/$(MODE).sdc
+export CHACHANI_SDC  = $(SDC_FILE)
+
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# Library corners for OpenROAD are set in setup.tcl
+export PLATFORM_TCL  = $(ROOT_DIR)/flow/setup.tcl
+export CHACHANI_ROOT = $(ROOT_DIR)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Yosys maps at the slow corner, where the period is met
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(ADDITIONAL_LIBS)
+
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_SCRIPT          = $(ROOT_DIR)/flow/synth.tcl
+export SYNTH_HIERARCHICAL    = 0
+export ABC_AREA              = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export REMOVE_ABC_BUFFERS    = 1
+
+# Input pads would otherwise be taken by ABC as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The plan's core (2,240 x 1,800 um) held 55.5% after the first synthesis
+# (1.257 mm2 of cells without buffers over 2.266 mm2 free of SRAMs and
+# halos), and placement repair brought that to 1.414 mm2. The core is
+# 2,400 x 1,870 um, so the placed cells fill 52% of the 2.734 mm2 left free,
+# with the bands widened to bring their density near 55%. The die keeps
+# 350 um for the seal ring, bond pads, pads and core ring on every side.
+export DIE_AREA  = 0 0 3000 2490
+export CORE_AREA = 350 350 2650 2140
+
+export FOOTPRINT_TCL     = $(ROOT_DIR)/flow/floorplan.tcl
+export MAKE_TRACKS       = $(ROOT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL     = $(ROOT_DIR)/flow/fastroute.tcl
+export MACRO_PLACE_HALO  = 10 10
+export TAPCELL_TCL       = $(ROOT_DIR)/flow/rows.tcl
+export PDN_TCL           = $(ROOT_DIR)/flow/pdn.tcl
+export DONT_BUFFER_PORTS = 1
+
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE    = 70
+export IO_LENGTH          = 180
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ROOT_DIR)/flow/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

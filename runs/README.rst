@@ -1,0 +1,26 @@
+====
+Runs
+====
+
+1. Record
+=========
+
+Each run that decided something has its own record in this folder. The
+runs are given in the following table. Timing is at the slow corner with
+the functional constraints and placement parasitics, hold with ideal
+clocks.
+
+====  ======================  ================  ========  ========  ========  ========  =====  ===============
+Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC    Core um
+====  ======================  ================  ========  ========  ========  ========  =====  ===============
+001   001_plan_core.rst       synthesis         n/a       n/a       n/a       n/a       n/a    2240 x 1800
+002   002_power_grid.rst      floorplan         n/a       n/a       n/a       n/a       n/a    2324 x 1800
+003   003_placed_density.rst  global placement  +0.139    0.0       -0.479    0.0987    n/a    2324 x 1800
+004   004_core_2400.rst       global placement  -0.127    -0.4      -0.452    0.0996    n/a    2400 x 1870
+005   none                    global placement  -0.030    0.0       -0.377    0.0997    n/a    2400 x 1870
+====  ======================  ================  ========  ========  ========  ========  =====  ===============
+
+Run 005 repeats run 004 on a later revision of the transmit reader and was
+not otherwise changed. Its worst path, from ``u_core.u_tx_rd[1].u_unit.rd_req``
+to ``u_core.u_wr_arb.bank_write_data[46]``, misses by 0.030 ns. No run has
+reached routing, so no DRC count exists yet.
