@@ -87,5 +87,35 @@ ci-flow: place
 check-floorplan: place
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan run
 
+# Small picture of the placed layout for the README
+picture: place
+	PICTURE_ODB=$(PLACED) PICTURE_PNG=$(CURDIR)/doc/images/layout.png \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+SIGNOFF  := signoff run signoff/chachani.toml -j 8
+PLACED   := $(RESULTS)/3_place.odb
+
+# Design, bench, mutants and coverage on the RTL
+test:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/test
+
+# Murphi models of the buffer protocol, outside CI
+model:
+	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/murphi
+
+# Constraints of every mode on the placed database
+early: place
+	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
+
+ci: test ci-flow early check-floorplan
+
+# Every check of the command on the final layout
+signoff:
+	$(SIGNOFF) --out build/signoff/chachani
+
 clean:
 	rm -rf $(BUILD)

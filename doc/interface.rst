@@ -416,8 +416,8 @@ Address           Name                   Access  Reset     Fields
 0x1p4C            ``TX_FRAMES``          RW      0         frames sent, stomped ones included
 ================  =====================  ======  ========  ==================================================
 
-The number of MD queues per port, ``MSG_QUEUES``, is 2 in the current
-build and is confirmed from the first synthesis.
+The number of MD queues per port, ``MSG_QUEUES``, is 1 in this build, so
+only q = 0 exists and every queue field of a table entry selects queue 0.
 
 7.3 Counters
 ------------

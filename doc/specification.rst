@@ -41,7 +41,7 @@ Table load                                              2 cycles per lookup = 2.
 ======================================================  ==============================================
 
 Line rate does not depend on the number of MD queues per port
-(``MSG_QUEUES``, 1 to 3, planned 2).
+(``MSG_QUEUES``, 1 to 3, set to 1 in section 1.2).
 
 1.2 Units
 ---------
@@ -94,8 +94,10 @@ Instance                           Module                 Domain      Function
 =================================  =====================  ==========  ===========================================
 
 ``MSG_QUEUES`` is set from the first synthesis to come nearest 32,000
-instances. The instance count of the first synthesis is to be entered
-here.
+instances. Trial synthesis gave 62,785 cells at one MD queue, 71,884 at
+two and 80,438 at three (run 006), so ``MSG_QUEUES`` is 1. The logic is
+about twice the planned 32,000 instances, most of it in the eight port
+slices, and 14,238 of its cells are flops.
 
 1.3 Data flow
 -------------
@@ -525,9 +527,11 @@ Standard cells at 52%                                 1,184,321
 
 At 32,000 instances the 52% figure allows an average of 37 um2 per
 instance. The core is re-sized region by region from the first synthesis,
-so that the whole core holds 52% and each region about 55%. Standard-cell
-area of the first synthesis and the resulting core are to be entered
-here.
+so that the whole core holds 52% and each region about 55%. The first
+synthesis gave about twice the planned instances, so the core was widened
+to 2,300 x 1,790 um (die 3,000 x 2,490 um). After placement and repair
+the standard cells fill 52.9% of the area free of macros and halos, and
+the regions lie between 40% and 60% (run 007).
 
 6. Clocking Plan
 ================

@@ -85,6 +85,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl
 
 # ============================================================================
 # Clock tree and routing

@@ -3,5 +3,5 @@
 # Supply connections of cells added in placement
 # ============================================================================
 
-# Timing-driven placement adds repair buffers without supply nets
+# Placement and repair add buffers without supply nets
 global_connect
