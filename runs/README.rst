@@ -18,6 +18,8 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 003   003_placed_density.rst  global placement  +0.139    0.0       -0.479    0.0987    n/a    2324 x 1800
 004   004_core_2400.rst       global placement  -0.127    -0.4      -0.452    0.0996    n/a    2400 x 1870
 005   none                    global placement  -0.030    0.0       -0.377    0.0997    n/a    2400 x 1870
+006   006_message_queues.rst  trial synthesis   n/a       n/a       n/a       n/a       n/a    n/a
+007   007_one_queue.rst       legalized         +0.218    0.0       -0.633    0.0985    n/a    2300 x 1790
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was

@@ -303,6 +303,9 @@ module chachani_tb;
     reset_seen = 1'b1;
     #(100.0);
     wait_init("reset");
+
+    // Asynchronous resets may move the RMII outputs off the clock edge
+    output_timing_on = !(test_name inside {"resets", "reset_crossing", "bist"});
   endtask
 
   // ==========================================================================
@@ -320,6 +323,49 @@ module chachani_tb;
     logic [63:0] place = table_words[2*slot+1];
     write_entry(entry, int'(place[16]), int'(place[8:0]), ^entry);
     expect_status(SPI_DONE, $sformatf("table write of slot %0d", slot));
+  endtask
+
+  function automatic logic [8:0] rotate_left(logic [8:0] value, int amount);
+    return (value << amount) | (value >> (9 - amount));
+  endfunction
+
+  function automatic logic [8:0] key_set(int way, logic [31:0] comid, logic [11:0] vlan);
+    logic [43:0] key = {vlan, comid};
+    logic [8:0]  result = key[8:0];
+    for (int chunk = 1; chunk < 5; chunk++) begin
+      logic [8:0] value = (chunk == 4) ? {1'b0, key[43:36]} : key[9*chunk +: 9];
+      result ^= (way == 0) ? value : rotate_left(value, chunk);
+    end
+    return result;
+  endfunction
+
+  // Writes an entry of the bench's own into whichever way no case slot uses
+  task automatic load_entry(logic [31:0] comid, logic [11:0] vlan, logic [7:0] mask,
+                            int traffic_class, int queue);
+    logic [63:0] entry = {1'b1, comid, vlan, mask, 1'(traffic_class), 2'(queue), 8'h00};
+    int          way   = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      logic [63:0] place = table_words[2*slot+1];
+      if (table_words[2*slot][63] && place[16] == 1'b0
+          && place[8:0] == key_set(0, comid, vlan)) way = 1;
+    end
+    write_entry(entry, way, int'(key_set(way, comid, vlan)), 1'b0);
+    expect_status(SPI_DONE, $sformatf("table write of ComId %08h", comid));
+  endtask
+
+  task automatic check_hash();
+    logic [31:0] comids[3] = '{32'h0000_2710, 32'h0000_2710, 32'hDEAD_BEEF};
+    logic [11:0] vlans[3]  = '{12'h000, 12'h064, 12'h123};
+    logic [8:0]  sets[6]   = '{9'h103, 9'h136, 9'h185, 9'h154, 9'h1F2, 9'h107};
+    for (int index = 0; index < 3; index++) begin
+      for (int way = 0; way < 2; way++) begin
+        if (key_set(way, comids[index], vlans[index]) != sets[2*index+way]) begin
+          board.error($sformatf("bench hash of %03h/%08h in way %0d is %03h, expected %03h",
+                                vlans[index], comids[index], way,
+                                key_set(way, comids[index], vlans[index]), sets[2*index+way]));
+        end
+      end
+    end
   endtask
 
   task automatic read_entry(int way, int set_index, output logic [63:0] entry);
@@ -694,6 +740,9 @@ module chachani_tb;
     send(parity_frame);
     wait_quiet(3000.0);
 
+    // Counters written, then counting on top of the written values
+    check_counter_writes();
+
     // Core soft reset, then a table access as early as SPI allows
     write_register(REG_IRQ_ENABLE, 32'h0);
     write_register(REG_SOFT_RESET, 32'h1);
@@ -713,6 +762,45 @@ module chachani_tb;
     expect_register(REG_ID, CHIP_ID, "ID after the core soft reset");
     send(plain_frame(0, KIND_PD, int'(table_words[0][62:31]), 0, 64));
     wait_quiet(3000.0);
+  endtask
+
+  // Every counter of every port starts near its wrap. Each port then receives
+  // one forwarded frame, one miss and one bad frame, and sends one frame.
+  task automatic check_counter_writes();
+    logic [7:0]  offsets[4] = '{RX_FRAMES, RX_ERRORS, DROPS, TX_FRAMES};
+    int          events[4]  = '{2, 1, 1, 1};
+    logic [31:0] start_value;
+
+    for (int port = 1; port < PORTS; port++) load_slot(port);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 4; index++) begin
+        start_value = 32'hFFFF_FFFF - 32'(4 * port + index);
+        write_register(port_register(port, offsets[index]), start_value);
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      frame item = slot_frame(port, port, 64);
+      frame miss = plain_frame(port, KIND_PD, 32'h0BAD_0100 + port, 0, 64);
+      frame bad  = plain_frame(port, KIND_PD, 32'h0BAD_0200 + port, 0, 64);
+      bad.data[63] ^= 8'h01;
+      send(item);
+      send(miss);
+      send(bad);
+    end
+    wait_quiet(3000.0);
+
+    // A second pass shows a counter that a read of another one disturbed
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int index = 0; index < 4; index++) begin
+          start_value = 32'hFFFF_FFFF - 32'(4 * port + index);
+          expect_register(port_register(port, offsets[index]), start_value + 32'(events[index]),
+                          $sformatf("counter %02h of port %0d, pass %0d", offsets[index], port,
+                                    pass));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -919,7 +1007,9 @@ module chachani_tb;
     wait_quiet(3.0 * tick_ns);
     if (!held_first.received_mask[1]) board.error("first frame of an empty-bucket queue held");
     if (held_second.received_mask[1]) board.error("shaper of the last queue did not hold");
-    if (!passing.received_mask[1]) board.error("queue 0 blocked behind a held queue");
+
+    // With a single MD queue the frame of queue 0 waits in the same FIFO
+    if (MSG_QUEUES > 1 && !passing.received_mask[1]) board.error("queue 0 blocked behind a held queue");
     write_register(shaper_register(1, MSG_QUEUES - 1, SHAPER_BURST), 'hFFFF);
     wait_received(held_second, 1, 3.0 * tick_ns);
     if (!held_second.received_mask[1]) board.error("held frame not released by a new burst");
@@ -928,7 +1018,52 @@ module chachani_tb;
     idle_port = slot_frame(4, 12, 64);
     send(idle_port);
     wait_quiet(3000.0);
+
+    check_hash();
+    for (int queue = 0; queue < MSG_QUEUES; queue++) shape_every_port(queue, rate, burst);
     expect_free_cells("after shaping");
+  endtask
+
+  // Every egress port shapes one queue at once, each fed from the port below
+  task automatic shape_every_port(int queue, int rate, int burst);
+    frame    items[PORTS][$];
+    realtime tick_ns = TICK_CYCLES * period_ns;
+    real     measured;
+
+    for (int port = 0; port < PORTS; port++) begin
+      load_entry(32'h0008_0000 + 32'(port), 12'h000, 8'h01 << port, 1, queue);
+      write_register(shaper_register(port, queue, SHAPER_RATE), rate);
+      write_register(shaper_register(port, queue, SHAPER_BURST), burst);
+    end
+    for (int number = 0; number < 10; number++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        int   ingress = (port + PORTS - 1) % PORTS;
+        frame item    = plain_frame(ingress, KIND_MD, 32'h0008_0000 + port, 0, 64);
+        item.good_mask     = 8'h01 << port;
+        item.traffic_class = 1;
+        item.queue         = queue;
+        items[port].push_back(item);
+        send(item);
+      end
+    end
+    wait_quiet(2.5 * tick_ns);
+    board.account($sformatf("queue %0d shaped on every port", queue));
+
+    // The tick can already be running when the burst starts. The rate has settled by the
+    // eighth frame, which is where the measurement begins.
+    for (int port = 0; port < PORTS; port++) begin
+      if (!items[port][7].received_mask[port] || !items[port][9].received_mask[port]) continue;
+      measured = 2.0 * 64.0 * tick_ns / (items[port][9].tx_start[port] - items[port][7].tx_start[port]);
+      if (measured < 0.9 * rate || measured > 1.1 * rate) begin
+        board.error($sformatf("port %0d queue %0d shaped at %0.1f bytes per tick, expected %0d",
+                              port, queue, measured, rate));
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(shaper_register(port, queue, SHAPER_RATE), 'hFFFF);
+      write_register(shaper_register(port, queue, SHAPER_BURST), 'hFFFF);
+    end
   endtask
 
   // ==========================================================================
@@ -973,7 +1108,35 @@ module chachani_tb;
       expect_register(port_register(port, TX_FRAMES), error_counters[4*port+3],
                       $sformatf("TX_FRAMES %0d", port));
     end
+
+    check_comid_runts();
     expect_free_cells("after errors");
+  endtask
+
+  // A PD frame cut off at its last ComId byte gets its decision only after its end.
+  // Its copy must still leave, with a stomped FCS.
+  task automatic check_comid_runts();
+    logic [31:0] errors_before[PORTS];
+    frame        runts[PORTS];
+
+    for (int port = 1; port < PORTS; port++) load_slot(port);
+    for (int port = 0; port < PORTS; port++) begin
+      read_register(port_register(port, RX_ERRORS), errors_before[port]);
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      runts[port] = slot_frame(port, port, 64);
+      runts[port].data = runts[port].data[0:runts[port].comid_last_byte()];
+      runts[port].stomp_mask = runts[port].good_mask;
+      runts[port].good_mask  = 8'h00;
+      send(runts[port]);
+    end
+    wait_quiet(3000.0);
+
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(port_register(port, RX_ERRORS), errors_before[port] + 1,
+                      $sformatf("RX_ERRORS %0d after a runt ending at its ComId", port));
+    end
   endtask
 
   // ==========================================================================
@@ -1019,15 +1182,39 @@ module chachani_tb;
     foreach (slots[index]) load_slot(slots[index]);
   endtask
 
+  // Ports with no background traffic, so nothing they receive may count as an error
+  int quiet_ports[$] = '{1, 3, 4, 5, 7};
+
+  task automatic expect_quiet_ports(int frames, string what);
+    foreach (quiet_ports[index]) begin
+      int port = quiet_ports[index];
+      expect_register(port_register(port, RX_FRAMES), frames, $sformatf("RX_FRAMES %0d %s", port, what));
+      expect_register(port_register(port, RX_ERRORS), 0, $sformatf("RX_ERRORS %0d %s", port, what));
+    end
+  endtask
+
   task automatic test_resets();
-    int slots[$] = '{0, 10, 6};
+    int   slots[$] = '{0, 10, 6, 1, 3, 4, 5, 7};
+    frame runt;
 
     start_chip();
     reload(slots);
 
-    // Counters on a quiet path
+    // Counters on a quiet path, and a length that leaves every receive FIFO pointer off zero
     for (int number = 0; number < 3; number++) send(slot_frame(6, 6, 64));
+    foreach (quiet_ports[index]) begin
+      if (quiet_ports[index] != 7) send(slot_frame(quiet_ports[index], quiet_ports[index], 67));
+    end
+
+    // Port 7 ends on a three-byte runt, whose four entries fill its receive FIFO. A write
+    // side that missed the core reset would replay the runt as a new frame afterwards.
+    send(slot_frame(7, 7, 71));
+    runt = plain_frame(7, KIND_PD, 32'h0BAD_0300, 0, 64);
+    runt.data = runt.data[0:2];
+    send(runt);
     wait_quiet(2000.0);
+    expect_register(port_register(7, RX_FRAMES), 1, "RX_FRAMES 7 before the core soft reset");
+    expect_register(port_register(7, RX_ERRORS), 1, "RX_ERRORS 7 after a runt");
     expect_register(port_register(6, RX_FRAMES), 3, "RX_FRAMES 6");
     expect_register(port_register(7, TX_FRAMES), 3, "TX_FRAMES 7");
     write_register(REG_IRQ_ENABLE, 32'h1);
@@ -1045,6 +1232,7 @@ module chachani_tb;
     reload(slots);
     stop_background();
     probe(slots, "core soft reset");
+    expect_quiet_ports(1, "after the core soft reset");
     expect_free_cells("after the core soft reset");
 
     // RMII soft reset alone keeps the table and the counters (one probe frame counted already)
@@ -1057,6 +1245,7 @@ module chachani_tb;
     expect_register(REG_STATUS, 32'h1, "STATUS after the RMII soft reset");
     stop_background();
     probe(slots, "RMII soft reset");
+    expect_quiet_ports(2, "after the RMII soft reset");
     expect_free_cells("after the RMII soft reset");
     expect_register(port_register(6, RX_FRAMES), 4, "RX_FRAMES 6 after the probe");
 
@@ -1072,6 +1261,7 @@ module chachani_tb;
     reload(slots);
     stop_background();
     probe(slots, "rst_n");
+    expect_quiet_ports(1, "after rst_n");
     expect_free_cells("after rst_n");
 
     // rst_n during both soft resets

@@ -61,6 +61,7 @@ package frame_pkg;
   frame send_queue [PORTS][$];
 
   // Egress activity seen by the PHY models
+  bit      output_timing_on = 1'b0;
   bit      tx_busy      [PORTS];
   int      tx_count     [PORTS];
   realtime tx_starts    [PORTS][$];

@@ -18,8 +18,9 @@ module rmii_phy (
   import frame_pkg::*;
   import scoreboard_pkg::*;
 
-  localparam realtime HALF_PERIOD = 10.0;
+  localparam realtime HALF_PERIOD    = 10.0;
   localparam int      MIN_GAP_CYCLES = 48;
+  localparam realtime OUTPUT_MAX     = 8.0;
 
   // ==========================================================================
   // Frames into the switch
@@ -73,6 +74,25 @@ module rmii_phy (
       end else begin
         idle_cycles++;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+
+  // A change in the same time step as the edge can be seen before or after the
+  // edge's own update, so both 0 and a whole period count as on the edge
+  realtime last_rise = 0.0;
+
+  always @(posedge clk_rmii) last_rise = $realtime;
+
+  always @(txd or tx_en) begin
+    realtime since;
+    since = $realtime - last_rise;
+    if (output_timing_on && since > OUTPUT_MAX && since < 2.0 * HALF_PERIOD - 0.001) begin
+      board.error($sformatf("port %0d output changed %0.3f ns after the clk_rmii edge", port_index,
+                            since));
     end
   end
 

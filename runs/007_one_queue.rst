@@ -1,0 +1,48 @@
+=======================================
+007 Placement at one message queue
+=======================================
+
+1. Run
+======
+
+With ``MSG_QUEUES`` = 1 (run 006) the design was synthesized and placed on
+a core of 2,300 x 1,790 um (die 3,000 x 2,490 um). The place stage now runs
+global placement, the resizer's design-rule repair and legalization, and
+joins the new buffers to the supplies after each step.
+
+2. Figures
+==========
+
+The figures at the slow corner with placement parasitics and ideal clocks
+are given in the following table, against run 005.
+
+=============================  ==========  ==========
+Figure                         Run 005     Run 007
+=============================  ==========  ==========
+Stage reached                  global      legalized
+WNS, ns                        -0.030      +0.218
+TNS, ns                        0.0         0.0
+Hold WNS, ns (ideal clocks)    -0.377      -0.633
+Utilization of the free area   51.8%       52.9%
+Core, um                       2400 x 1870 2300 x 1790
+=============================  ==========  ==========
+
+The worst setup path now ends at ``bank_write_data`` of the write arbiter
+with 0.22 ns to spare. Hold is not repaired before the clock tree exists.
+The region densities lie between 40.1% (channel T) and 59.8% (south band),
+against the plan's 55%, as ``build/chachani/reports/.../place_density.txt``
+lists.
+
+The placer ended with 21.7% of its tiles over capacity in its own
+congestion estimate (final weighted congestion 1.22, placement area grown
+by 12.5% for routability). Whether the spine and the channel mouths route
+is for global routing to show.
+
+3. Checks
+=========
+
+``make ci-flow`` passed in the func, shift and bist modes (no unconstrained
+endpoint, no constraint matching nothing, every macro legal, every supply
+pin connected). The floorplan check passed with no cell on an SRAM or in a
+halo. ``signoff run --early`` on this database passed lock, constrained,
+sdc and exceptions in every mode and corner.
