@@ -44,7 +44,7 @@ All figures come from commit bcab753 unless a run says otherwise.
 | SRAM enabled only with an access | all three workloads | not measured | open |
 | Constraints of every mode | early sign-off | pass | `make early`, run 007 |
 | Buffer protocol | no error | pass (two Murphi models, under 20 s each) | `make model` |
-| Mutants | 26 of 30 and 14 of 20 | 19 of 30 and 12 of 20 | `make test`, open |
+| Mutants | 26 of 30 and 14 of 20 | 23 of 30 and 17 of 20 | `make test` at commit 4f87e36, first bar open |
 | Coverage | 90% of lines and branches | pass | `make test` |
 
 ## Closed and open
@@ -62,7 +62,7 @@ Closed:
   corner with placement parasitics.
 
 Open:
-- Mutants are below the bar; the survivors need better tests.
+- Mutants over all modules are below their bar (23 of 30 against 26); the control-logic bar is met.
 - Scan insertion and stitching. The leaf clock gates are `sg13g2_lgcp_1`,
   which has no test enable, so they must be changed to `sg13g2_slgcp_1` with
   the scan enable before chains can shift.
