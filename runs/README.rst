@@ -20,9 +20,14 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 005   none                    global placement  -0.030    0.0       -0.377    0.0997    n/a    2400 x 1870
 006   006_message_queues.rst  trial synthesis   n/a       n/a       n/a       n/a       n/a    n/a
 007   007_one_queue.rst       legalized         +0.218    0.0       -0.633    0.0985    n/a    2300 x 1790
+008   008_stock_tree.rst      clock tree        -0.110    -0.59     +0.030    n/a       n/a    2300 x 1790
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
 not otherwise changed. Its worst path, from ``u_core.u_tx_rd[1].u_unit.rd_req``
 to ``u_core.u_wr_arb.bank_write_data[46]``, misses by 0.030 ns. No run has
 reached routing, so no DRC count exists yet.
+
+Run 008 built the stock clock tree on run 007 and stopped in a global
+route that did not converge. Overflow in that row is the placer's, so it
+is not given for run 008.

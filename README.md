@@ -21,9 +21,10 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints of the
-three modes and the flow through legalized placement are complete. Clock
-tree, routing, GDS, the hand-off views and the full `signoff run` have not
-been run to completion yet, and the RTL is not frozen. Every open item of
+three modes and the flow through legalized placement are complete. A first
+stock clock tree misses the insertion and skew targets and the first global
+route did not converge (run 008). Routing, GDS, the hand-off views and the
+full `signoff run` have not been run yet, and the RTL is not frozen. Every open item of
 the sign-off command is listed in `signoff/pending`.
 
 The targets are given against the measured results in the following table.
@@ -34,10 +35,10 @@ All figures come from commit bcab753 unless a run says otherwise.
 | Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` |
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 19 | `+test=cut_through`, all phases tried |
 | Setup at 115 MHz, slow corner | WNS at least 0 | +0.218 ns after placement, ideal clocks | run 007 (placement only, not sign-off) |
-| Hold, fast corner | at least 0 | not measured (no clock tree) | open |
+| Hold | at least 0 | +0.03 ns after the stock tree and repair, placement parasitics | run 008, not sign-off |
 | Core utilization of the free area | 52% | 52.9% | run 007, `scripts/check_floorplan.py` |
 | Instances | about 32,000 planned | 62,785 cells at one MD queue | run 006 (trial synthesis) |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | not measured | open |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | up to 5.61 ns, 4.18 ns with the stock tree | run 008, open (scripted trunk not built) |
 | Static IR drop per rail | 1.6% at full-load power | not measured | open |
 | Idle and partial-load power | 15% and 30% of full load | not measured | open |
 | Flops behind clock gates | at least 95% | not measured | open |
