@@ -143,5 +143,8 @@ R3    Serious   An MD descriptor for an idle egress port is   Every enqueue is a
 
 Testbench runs are selected with ``+test=NAME``. ``make model`` runs the
 Murphi models under ``model/murphi``. The density and congestion figures
-are kept in the run records under ``runs/``. The power ratios of finding 9
-have not been measured yet.
+are kept in the run records under ``runs/``. The region densities of
+finding 7 were read at the first legalized placement (run 007) and lie
+between 40% and 60%. The congestion map of finding 8 does not exist yet,
+because the first global route did not converge (run 008). The power
+ratios of finding 9 have not been measured yet.

@@ -46,3 +46,11 @@ endpoint, no constraint matching nothing, every macro legal, every supply
 pin connected). The floorplan check passed with no cell on an SRAM or in a
 halo. ``signoff run --early`` on this database passed lock, constrained,
 sdc and exceptions in every mode and corner.
+
+Both of the project's placement checks have been seen to fail. The first
+ci-flow of this run stopped with "CI FAULT: wire34379/VDD has no supply"
+on 30 supply pins of the resizer's buffers, which the resizer had added
+after the last global_connect; the detailed placement step now connects
+them. The floorplan check reported five failures (orientation, both
+channel gaps, cells on and in halos) on a copy of an earlier database with
+bank 1 turned to R0.
