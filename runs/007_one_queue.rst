@@ -30,8 +30,27 @@ Core, um                       2400 x 1870 2300 x 1790
 The worst setup path now ends at ``bank_write_data`` of the write arbiter
 with 0.22 ns to spare. Hold is not repaired before the clock tree exists.
 The region densities lie between 40.1% (channel T) and 59.8% (south band),
-against the plan's 55%, as ``build/chachani/reports/.../place_density.txt``
-lists.
+against the plan's 55%. The pin channels are light because they hold only
+capture registers and the BIST collars, and the port bands are slightly
+over because a slice came out larger than its estimate.
+
+The placed density of each region is given in the following table.
+
+=============  ==========  ==========  ========
+Region         Cells um2   Rows um2    Density
+=============  ==========  ==========  ========
+band_north        189,478     338,053     56.0%
+band_south        202,179     338,053     59.8%
+band_west         195,055     356,825     54.7%
+band_east         210,209     360,664     58.3%
+spine             156,465     316,463     49.4%
+channel_A          23,175      50,411     46.0%
+channel_T          20,225      50,411     40.1%
+channel_B          25,333      50,411     50.3%
+channel_C          24,184      50,411     48.0%
+channel_D          25,001      50,411     49.6%
+link_row          173,433     347,058     50.0%
+=============  ==========  ==========  ========
 
 The placer ended with 21.7% of its tiles over capacity in its own
 congestion estimate (final weighted congestion 1.22, placement area grown
