@@ -6,16 +6,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 
+VARIANT ?= main
 BUILD   := $(CURDIR)/build/chachani
-STAMPS  := $(BUILD)/stamps
-RESULTS := $(BUILD)/results/ihp-sg13g2/chachani/base
-LOGS    := $(BUILD)/logs/ihp-sg13g2/chachani/base
-REPORTS := $(BUILD)/reports/ihp-sg13g2/chachani/base
+STAMPS  := $(BUILD)/stamps/$(VARIANT)
+RESULTS := $(BUILD)/results/ihp-sg13g2/chachani/$(VARIANT)
+LOGS    := $(BUILD)/logs/ihp-sg13g2/chachani/$(VARIANT)
+REPORTS := $(BUILD)/reports/ihp-sg13g2/chachani/$(VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: all synth floorplan place ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route finish ci-flow check-floorplan clean FORCE
 
 all: place
 
@@ -26,10 +27,16 @@ all: place
 # A stage reruns when the checksum of its inputs changes, not their dates
 RTL_FILES       := $(sort $(wildcard rtl/*.sv))
 SETUP_FILES     := flow/config.mk flow/setup.tcl
-SYNTH_INPUTS    := $(RTL_FILES) $(SETUP_FILES) flow/synth.tcl constraints/func.sdc
+SYNTH_INPUTS    := $(RTL_FILES) $(SETUP_FILES) flow/synth.tcl constraints/func.sdc flow/flow.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.tcl flow/tracks.tcl \
-                    flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/report_place.tcl flow/regions.tcl
+                    flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/regions.tcl \
+                    flow/post_floorplan.tcl flow/scan_replace.tcl
+PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl flow/clock_root.tcl \
+                   flow/scan_stitch.tcl flow/report_place.tcl
+CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl
+GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl
+ROUTE_INPUTS    := $(STAMPS)/grt.sum
+FINISH_INPUTS   := $(STAMPS)/route.sum
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -40,6 +47,10 @@ $(STAMPS)/%.sum: FORCE
 # brought up to date first
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum
+$(STAMPS)/grt.sum: $(STAMPS)/cts.sum
+$(STAMPS)/route.sum: $(STAMPS)/grt.sum
+$(STAMPS)/finish.sum: $(STAMPS)/route.sum
 
 # ============================================================================
 # Flow stages
@@ -67,6 +78,38 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+	touch $@
+
+# Scripted trunk, clock tree from its end and timing repair
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global route with antenna repair
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed route and filler cells
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final report, netlist and the merged GDS
+finish: $(STAMPS)/finish.done
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.sum $(STAMPS)/route.done
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # ============================================================================

@@ -530,6 +530,11 @@ Reset                Reaches                         Minimum length           He
 ``SOFT_RESET[1]``    RMII side of every port         64 core cycles (556 ns)  an internal counter
 ===================  ==============================  =======================  =================================
 
+The SPI logic takes ``rst_n`` without a synchronizer, because
+``spi_sclk`` runs only inside a frame. The host must therefore keep
+``spi_cs_n`` high while ``rst_n`` is low and start its first frame after
+``rst_n`` has risen.
+
 A soft reset is acknowledged over SPI first, then held for exactly its
 minimum length, and its bit clears itself. A further write with a bit set
 while a soft reset is held adds that reset and starts the count again. After ``rst_n``, a core soft

@@ -15,11 +15,10 @@ export NUM_CORES       = 8
 # Design sources
 # ============================================================================
 
-MODE ?= func
 
 export VERILOG_FILES = $(ROOT_DIR)/rtl/chachani_pkg.sv \
                        $(filter-out %/chachani_pkg.sv,$(sort $(wildcard $(ROOT_DIR)/rtl/*.sv)))
-export SDC_FILE      = $(ROOT_DIR)/constraints/$(MODE).sdc
+export SDC_FILE      = $(ROOT_DIR)/flow/flow.sdc
 export CHACHANI_SDC  = $(SDC_FILE)
 
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -70,6 +69,7 @@ export FASTROUTE_TCL     = $(ROOT_DIR)/flow/fastroute.tcl
 export MACRO_PLACE_HALO  = 10 10
 export TAPCELL_TCL       = $(ROOT_DIR)/flow/rows.tcl
 export PDN_TCL           = $(ROOT_DIR)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(ROOT_DIR)/flow/post_floorplan.tcl
 export DONT_BUFFER_PORTS = 1
 
 export IO_SEALRING_OFFSET = 70
@@ -80,11 +80,11 @@ export IO_LENGTH          = 180
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
-export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl
 
 # ============================================================================
@@ -93,9 +93,13 @@ export POST_DETAIL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(ROOT_DIR)/flow/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ROOT_DIR)/flow/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.03
+
+# Decap cells placed after routing break the kit's Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

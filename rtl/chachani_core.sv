@@ -614,7 +614,15 @@ module chachani_core
   // Control: clocks and resets, registers, BIST, SPI
   // ==========================================================================
 
-  assign frame_accept = init_done & ~frame_stop;
+  // Registered, so that the RMII-side synchronizers of every slice see one
+  // glitch-free flop rather than the AND of two core flops
+  always_ff @(posedge clk_core_free or negedge rst_datapath_n) begin
+    if (!rst_datapath_n) begin
+      frame_accept <= 1'b0;
+    end else begin
+      frame_accept <= init_done & ~frame_stop;
+    end
+  end
 
   clock_reset u_clk (
     .clk_core_pad      (clk_core),
