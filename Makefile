@@ -16,7 +16,7 @@ REPORTS := $(BUILD)/reports/ihp-sg13g2/chachani/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: all synth floorplan place cts grt route finish ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish ci-flow check-floorplan clean FORCE
 
 all: place
 
@@ -33,10 +33,11 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.tcl flow/tracks.tcl \
                     flow/post_floorplan.tcl flow/scan_replace.tcl
 PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl flow/clock_root.tcl \
                    flow/scan_stitch.tcl flow/report_place.tcl
-CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl
+CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
 GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl
 ROUTE_INPUTS    := $(STAMPS)/grt.sum
-FINISH_INPUTS   := $(STAMPS)/route.sum
+ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl
+FINISH_INPUTS   := $(STAMPS)/eco.sum
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -50,7 +51,8 @@ $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum
 $(STAMPS)/grt.sum: $(STAMPS)/cts.sum
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum
-$(STAMPS)/finish.sum: $(STAMPS)/route.sum
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum
+$(STAMPS)/finish.sum: $(STAMPS)/eco.sum
 
 # ============================================================================
 # Flow stages
@@ -101,13 +103,21 @@ route: $(STAMPS)/route.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	touch $@
+
+# Timing repair and incremental routing on the routed database
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_route.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 # Final report, netlist and the merged GDS
 finish: $(STAMPS)/finish.done
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.sum $(STAMPS)/route.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 	touch $@

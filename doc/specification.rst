@@ -492,12 +492,16 @@ beside its pads.
 5.3 Spine and bands
 -------------------
 
-The spine is a 230 um vertical channel between the columns. It holds the
+The spine is a 430 um vertical channel between the columns. It holds the
 assemblers, the readers, both arbiters, the read-data OR tree and the
 write and read buses. Metal1 to Metal4 are blocked over the strips, and
 Metal2 and Metal4 are the vertical layers, so every north-south wire runs
 in the spine or in a side band. At the 0.48 um pitch of Metal2 and Metal4
-the spine offers 2 x 230 / 0.48 = 958 vertical tracks.
+the spine offers 2 x 430 / 0.48 = 1,792 vertical tracks, or about 1,390
+after the global router's reserves of 35% on Metal2 and 10% on Metal4. The
+spine was planned at 230 um. The first global route of the scan netlist
+left 300 to 440 wires of the north half without a vertical track, so the
+spine was widened by 200 um (run 009).
 
 The bands along the north and south edges are 150 um deep and those along
 the west and east edges 220 um, and each holds two slices beside their
@@ -530,8 +534,10 @@ instance. The core is re-sized region by region from the first synthesis,
 so that the whole core holds 52% and each region about 55%. The first
 synthesis gave about twice the planned instances, so the core was widened
 to 2,300 x 1,790 um (die 3,000 x 2,490 um). After placement and repair
-the standard cells fill 52.9% of the area free of macros and halos, and
-the regions lie between 40% and 60% (run 007).
+the standard cells filled 52.9% of the area free of macros and halos, and
+the regions lay between 40% and 60% (run 007). Scan then added about 15%
+of cell area, and the wider spine of section 5.3 made the core 2,500 x
+1,790 um (die 3,200 x 2,490 um).
 
 6. Clocking Plan
 ================
@@ -567,6 +573,24 @@ The RMII clock runs from its pad in the middle of the east edge to the die
 centre and out to the eight slices as a balanced tree, because every RMII
 port register is held within one skew window. The SPI clock serves only
 ``u_spi`` beside its pad.
+
+The trunks are built before the tree as given in the following table. Each
+is a chain of ``sg13g2_buf_16`` at most 250 um apart, and the tree builder
+is given only the nets below the trunks and below every clock gate.
+
+============  ================================================  ========  ========
+Trunk         Path                                              Length    Buffers
+============  ================================================  ========  ========
+``clk_core``  south band to the spine, up the spine             1,893 um  8
+``clk_rmii``  east pad, control row, over the link SRAM         1,282 um  6
+``clk_spi``   north band to the spine, down the spine           1,129 um  5
+============  ================================================  ========  ========
+
+The root gates, both clock muxes, the wake and reset synchronizers and
+every other register on the free core clock are placed in a 180 x 180 um
+region at the distribution point, and the trunk buffers and root gates are
+held in place while the tree is built, because the tree builder otherwise
+moves clock gates towards their sinks (run 009).
 
 7. Power Grid
 =============
@@ -676,6 +700,22 @@ In test mode chain k enters on ``rmii_rxd[2k]`` and leaves on
 ``rmii_txd[2k]`` through a ``test_mode`` mux. Shift runs at 20 MHz on
 ``clk_core`` with the other clocks muxed to it, and every signal pin is
 timed against ``clk_core`` with a tester budget of 20 ns input and 20 ns
-output delay, leaving 30 ns of the 50 ns period for each. Chain lengths
-and their split over the domains are set at scan stitching and are to be
-entered here.
+output delay, leaving 30 ns of the 50 ns period for each.
+
+Every register is a scan flop (``sg13g2_sdfrbpq``) and every clock gate
+opens on ``scan_en``. Each domain gets one chain, and the remaining chains
+go to the core domain, as given in the following table (run 009). A chain
+takes the registers of one region of its domain, clock net by clock net,
+so that neighbours in a chain share a clock. Each synchronizer's first
+stage is stitched just ahead of its own second stage, so that it drives
+nothing else and no chain ends on it. The list of every chain is written
+by the flow to ``scan_chains.txt`` beside the placed database.
+
+=============  ==============  =======
+Chains         Domain          Length
+=============  ==============  =======
+0, 1, 2, 3, 5  ``clk_core``    2,194
+7              ``clk_core``    2,195
+4              ``clk_rmii``    962
+6              ``clk_spi``     112
+=============  ==============  =======

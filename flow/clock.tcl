@@ -7,6 +7,16 @@
 # exists, so the constraints are read again before any repair
 set ::clock_tree_built 1
 read_sdc $::env(CHACHANI_SDC)
+estimate_parasitics -placement
+
+# Gated branches are levelled before any repair sees the skew
+apply {{} { source $::env(CHACHANI_ROOT)/flow/clock_balance.tcl }}
+detailed_placement
+estimate_parasitics -placement
+
+# The mean arrival moved with the delay cells, so the port budgets are read
+# again
+read_sdc $::env(CHACHANI_SDC)
 
 repair_timing_helper
 detailed_placement

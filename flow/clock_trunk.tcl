@@ -101,6 +101,27 @@ set root_x   [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
 set root_lower [expr {[$root_box yMin] / double($dbu)}]
 set root_upper [expr {[$root_box yMax] / double($dbu)}]
 
+# Registers on the free core clock gather at the trunk's end, so that its
+# own tree stays inside the region rather than spanning the die
+set box_width  [expr {([$root_box xMax] - [$root_box xMin]) / double($dbu)}]
+set box_height [expr {$root_upper - $root_lower}]
+set outside {}
+foreach iterm [[pad_net u_pad_clk_core] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![$inst isPlaced]} continue
+  lassign [inst_center $inst] x y
+  if {abs($x - $root_x) > $box_width / 2 || $y < $root_lower || $y > $root_upper} { lappend outside $inst }
+}
+set columns [expr {max(1, int(ceil(sqrt([llength $outside]))))}]
+set index 0
+foreach inst $outside {
+  set x [expr {$root_x - $box_width / 2 + ($index % $columns + 0.25) * $box_width / $columns}]
+  set y [expr {$root_lower + ($index / $columns + 0.25) * $box_height / $columns}]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  incr index
+}
+puts "clock trunk: [llength $outside] registers on the free core clock moved to the trunk's end"
+
 # Core clock: east along the south band, then up the spine
 lassign [pad_point u_pad_clk_core] pad_x pad_y
 set band_y [expr {$core_ly + 40.0}]
@@ -121,6 +142,21 @@ build_trunk rmii_trunk [pad_net u_pad_clk_rmii] [list \
 lassign [pad_point u_pad_spi_sclk] pad_x pad_y
 build_trunk spi_trunk [pad_net u_pad_spi_sclk] [list \
   [list $pad_x [expr {$core_uy - 20.0}]] [list $root_x [expr {$core_uy - 20.0}]] [list $root_x $root_upper]]
+
+# ============================================================================
+# Fixed roots
+# ============================================================================
+
+# The tree builder moves clock gates towards their sinks, so the trunk
+# buffers, the root gates and the clock muxes are held where they stand
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clock|rmii|spi)_trunk_[0-9]+$} $name] ||
+      ([string match "u_core.u_clk.*" $name] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]) ||
+      [string match "u_core.u_clk.u_*_mux.u_cell" $name]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ============================================================================
 # Tree roots

@@ -54,14 +54,16 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # Floorplan
 # ============================================================================
 
-# The plan's core (2,240 x 1,800 um) held 55.5% after the first synthesis
-# (1.257 mm2 of cells without buffers over 2.266 mm2 free of SRAMs and
-# halos), and placement repair brought that to 1.414 mm2. The core is
-# 2,400 x 1,870 um, so the placed cells fill 52% of the 2.734 mm2 left free,
-# with the bands widened to bring their density near 55%. The die keeps
-# 350 um for the seal ring, bond pads, pads and core ring on every side.
-export DIE_AREA  = 0 0 3000 2490
-export CORE_AREA = 350 350 2650 2140
+# The plan's core (2,240 x 1,800 um) held 55.5% after the first synthesis,
+# and was widened to 2,300 x 1,790 um for the regions (run 007). Scan then
+# added about 15% of cell area, and the first global route of the scan
+# netlist left 300 to 440 wires in the north half without a vertical track
+# (run 009), because only the spine and the side bands carry Metal2 and
+# Metal4 past the SRAM columns. The spine is therefore 430 um wide and the
+# core 2,500 x 1,790 um. The die keeps 350 um for the seal ring, bond pads,
+# pads and core ring on every side.
+export DIE_AREA  = 0 0 3200 2490
+export CORE_AREA = 350 350 2850 2140
 
 export FOOTPRINT_TCL     = $(ROOT_DIR)/flow/floorplan.tcl
 export MAKE_TRACKS       = $(ROOT_DIR)/flow/tracks.tcl

@@ -1,0 +1,77 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(CHACHANI_SDC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Slack before
+# ============================================================================
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+
+# Net signature: the places of the pins it joins
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set before [net_signatures]
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# Wires of every net whose pins changed or moved are removed, so that the
+# router rebuilds them instead of keeping stale segments
+set touched 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [[ord::get_db_block] findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets changed"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ============================================================================
+# Slack after
+# ============================================================================
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
