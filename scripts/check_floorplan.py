@@ -56,7 +56,7 @@ EDGE_SUPPLIES = {
 # Database
 # ============================================================================
 
-results = os.environ.get("RESULTS_DIR", "build/chachani/results/ihp-sg13g2/chachani/base")
+results = os.environ.get("RESULTS_DIR", "build/chachani/results/ihp-sg13g2/chachani/main")
 root = os.environ.get("CHACHANI_ROOT", ".")
 database_path = os.environ.get("FLOORPLAN_ODB", os.path.join(results, "3_place.odb"))
 

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = "build/chachani/results/ihp-sg13g2/chachani/base"
+RESULTS = "build/chachani/results/ihp-sg13g2/chachani/main"
 BENCH = "tb/scan_shift_tb.sv"
 TOP = "scan_shift_tb"
 CHAINS = 8
