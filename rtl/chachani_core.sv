@@ -748,6 +748,7 @@ module chachani_core
   spi_slave u_spi (
     .clk            (clk_spi),
     .rst_n          (rst_spi_n),
+    .test_mode      (test_mode),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),

@@ -6,6 +6,7 @@
 module spi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -59,7 +60,8 @@ module spi_slave (
   // Frame decode
   // ==========================================================================
 
-  // The frame logic restarts whenever chip select is high
+  // The frame logic restarts whenever chip select is high. In test mode it
+  // takes the pin reset alone, so that scan shifts through it.
   logic        frame_rst_n;
   logic [6:0]  clock_count;
   logic [47:0] shift;
@@ -69,7 +71,7 @@ module spi_slave (
   logic        frame_status;
   logic        read_issued;
 
-  assign frame_rst_n = rst_n & ~spi_cs_n;
+  assign frame_rst_n = rst_n & (test_mode | ~spi_cs_n);
   assign command     = {shift[6:0], spi_mosi};
 
   always_ff @(posedge clk or negedge frame_rst_n) begin
