@@ -146,6 +146,79 @@ picture: place
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_V   := $(RESULTS)/6_final.v
+FINAL_GDS := $(RESULTS)/6_final.gds
+SEALED    := $(RESULTS)/6_final_sealed.gds
+VIEWS     := $(BUILD)/views
+CORNERS   := slow typ fast
+
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+              klayout -n sg13g2 -zz
+VIEWS_RUN   = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+              VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS)
+
+HANDOFF := $(SEALED) $(VIEWS)/chachani.lef $(VIEWS)/chachani.v \
+           $(foreach mode,$(MODES),$(VIEWS)/chachani_$(mode).sdc) \
+           $(foreach corner,$(CORNERS),$(VIEWS)/chachani_$(corner).lib $(VIEWS)/chachani_$(corner).spef)
+
+.PHONY: gds views handoff
+
+handoff: $(HANDOFF)
+
+# Seal ring and fill go into a copy of the flow's stream
+gds: $(SEALED)
+
+$(SEALED): $(STAMPS)/finish.done flow/seal_fill.py
+	$(KLAYOUT_KIT) -r flow/seal_fill.py -rd input_gds=$(FINAL_GDS) -rd output_gds=$@
+
+views: $(filter-out $(SEALED),$(HANDOFF))
+
+$(VIEWS)/chachani.lef $(VIEWS)/chachani.v &: $(STAMPS)/finish.done flow/views.tcl
+	$(VIEWS_RUN) VIEWS_VIEW=layout RUN_LOG_NAME_STEM=views_layout run
+
+$(VIEWS)/chachani_%.sdc: $(STAMPS)/finish.done constraints/%.sdc flow/views.tcl
+	$(VIEWS_RUN) VIEWS_VIEW=sdc VIEWS_MODE=$* RUN_LOG_NAME_STEM=views_sdc_$* run
+
+# One session for each corner, so that no view takes another corner's delays
+$(VIEWS)/chachani_%.lib $(VIEWS)/chachani_%.spef: $(STAMPS)/finish.done constraints/func.sdc flow/views.tcl
+	$(VIEWS_RUN) VIEWS_VIEW=timing VIEWS_CORNER=$* RUN_LOG_NAME_STEM=views_timing_$* run
+
+# ============================================================================
+# Checks of the final layout that the sign-off command does not make
+# ============================================================================
+
+OPENROAD_PY = openroad -python -exit -no_splash
+
+.PHONY: checks self-test
+
+checks: handoff
+	$(PYTHON) scripts/four_state.py
+	$(PYTHON) scripts/sram_enables.py
+	$(PYTHON) scripts/scan_shift.py $(FINAL_V) $(RESULTS)/scan_chains.txt
+	scripts/bist_netlist.sh $(FINAL_V)
+	$(PYTHON) scripts/clock_tree.py $(FINAL_ODB) --spef slow=$(VIEWS)/chachani_slow.spef \
+	  --spef typical=$(VIEWS)/chachani_typ.spef --spef fast=$(VIEWS)/chachani_fast.spef
+	$(OPENROAD_PY) scripts/utilization.py $(FINAL_ODB)
+	$(OPENROAD_PY) scripts/gated_flops.py $(FINAL_ODB)
+	$(PYTHON) scripts/power_ratios.py $(FINAL_ODB) --spef $(VIEWS)/chachani_typ.spef
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(SEALED)
+
+# Each check above fails on a bad input of its own
+self-test:
+	$(PYTHON) scripts/four_state.py --self-test
+	$(PYTHON) scripts/sram_enables.py --self-test
+	$(PYTHON) scripts/scan_shift.py --self-test
+	scripts/bist_netlist.sh --self-test $(RESULTS)/1_2_yosys.v
+	$(PYTHON) scripts/clock_tree.py $(RESULTS)/3_place.odb && exit 1 || true
+	$(OPENROAD_PY) scripts/utilization.py $(RESULTS)/3_place.odb --core-margin 100 && exit 1 || true
+	$(OPENROAD_PY) scripts/gated_flops.py tests/cases/ungated_flops.v --top ungated_flops && exit 1 || true
+	$(PYTHON_EXE) scripts/tm2_spacing.py --make-case tests/cases/tm2_close_lines.txt $(BUILD)/tm2_case.gds && exit 1 || true
+
+# ============================================================================
 # Verification
 # ============================================================================
 
@@ -167,7 +240,7 @@ early: place
 ci: test ci-flow early check-floorplan
 
 # Every check of the command on the final layout
-signoff:
+signoff: gds
 	$(SIGNOFF) --out build/signoff/chachani
 
 clean:

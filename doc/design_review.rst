@@ -71,7 +71,7 @@ No.   Severity  Failing case                                  Fix               
                 while the north and south bands sit near
                 40%.
 
-8     Serious   Sixteen port units and the bus registers      A 230 um spine, ``u_regs``, ``u_mbist`` and   global-route congestion map of the spine, in
+8     Serious   Sixteen port units and the bus registers      A 430 um spine, ``u_regs``, ``u_mbist`` and   global-route congestion map of the spine, in
                 need about 209,000 um2 at 52% against         ``u_qm`` in the control row beside the link   ``runs/``
                 195,000 um2 of spine. Only Metal2 and Metal4  SRAM, and port configuration and counters in
                 run north-south, both blocked over the        the slices on a narrow register bus.
@@ -79,8 +79,8 @@ No.   Severity  Failing case                                  Fix               
                 access and BIST all crowd the spine.
 
 9     Serious   Full load draws only about 6 to 7 mW in       All root gates sit in ``u_clk`` at the        idle and partial ratios of
-                standard cells (estimate). A trunk balanced   distribution point of the trunk, so only the  ``scripts/power.py``, to be run on the
-                out to about 35 root gates at their units     trunk from the pad to them runs while idle.   routed database
+                standard cells (estimate). A trunk balanced   distribution point of the trunk, so only the  ``scripts/power_ratios.py``, to be run on
+                out to about 35 root gates at their units     trunk from the pad to them runs while idle.   the routed database
                 keeps about 5 pF running (0.85 mW, about
                 13%), and with gates that cannot close idle
                 reaches about 60%.

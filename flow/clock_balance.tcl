@@ -61,17 +61,27 @@ proc mean_arrival {pins} {
 # ============================================================================
 
 # Root gates by the clock that feeds them: the RMII gates sit on the RMII
-# clock, the others on the core clock
+# clock, the others on the core clock. The buffers of the free registers
+# count as roots of their clocks.
 set gates {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match "u_core.u_clk.*" $name]} continue
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match "u_core.u_clk.*" $name] && [string match sg13g2_slgcp_* $master]} {
+    set output GCLK
+    set input  CLK
+    set clock  [expr {[string match "*_rmii_gate.*" $name] ? "rmii" : "core"}]
+  } elseif {$name eq "clock_free_root" || $name eq "rmii_free_root"} {
+    set output X
+    set input  A
+    set clock  [expr {$name eq "rmii_free_root" ? "rmii" : "core"}]
+  } else {
+    continue
+  }
+  set sinks [clock_sinks [[$inst findITerm $output] getNet]]
   set mean  [mean_arrival $sinks]
   if {$mean eq ""} continue
-  set clock [expr {[string match "*_rmii_gate.*" $name] ? "rmii" : "core"}]
-  lappend gates [list $inst $clock $sinks]
+  lappend gates [list $inst $input $clock $sinks]
   dict set latest $clock [expr {max([dict exists $latest $clock] ? [dict get $latest $clock] : 0.0, $mean)}]
   puts [format "clock balance: %-60s %s %.3f ns over %d sinks" $name $clock $mean [llength $sinks]]
 }
@@ -82,9 +92,9 @@ foreach inst [$block getInsts] {
 
 set added 0
 foreach gate $gates {
-  lassign $gate inst clock sinks
+  lassign $gate inst input clock sinks
   set target [dict get $latest $clock]
-  set clock_pin [$inst findITerm CLK]
+  set clock_pin [$inst findITerm $input]
   set steps 0
   while {$steps < $step_limit} {
     set mean [mean_arrival $sinks]

@@ -144,6 +144,51 @@ build_trunk spi_trunk [pad_net u_pad_spi_sclk] [list \
   [list $pad_x [expr {$core_uy - 20.0}]] [list $root_x [expr {$core_uy - 20.0}]] [list $root_x $root_upper]]
 
 # ============================================================================
+# Free-clock roots
+# ============================================================================
+
+# The registers and leaf gates that the core trunk and the RMII clock mux
+# reach without a root gate hang on a buffer of their own, so that their
+# branch can be delayed to meet the gated branches like any root gate
+proc free_root {name net} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match "u_core.u_clk.*" [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    if {[string match "u_core.u_clk.u_*_mux.u_cell" [$inst getName]]} continue
+    lappend sinks $iterm
+  }
+  if {![llength $sinks]} { error "clock trunk: no free registers on [$net getName]" }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set driver [[lindex $sinks 0] getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "clock trunk: $name drives [llength $sinks] registers and leaf gates"
+  return $output
+}
+
+set core_free [free_root clock_free_root $core_end]
+set rmii_free [free_root rmii_free_root \
+  [[[$block findInst u_core.u_clk.u_rmii_mux.u_cell] findITerm X] getNet]]
+
+# Legal sites for the new buffers and the gathered registers before the
+# roots are held in place
+detailed_placement
+
+# ============================================================================
 # Fixed roots
 # ============================================================================
 
@@ -151,7 +196,7 @@ build_trunk spi_trunk [pad_net u_pad_spi_sclk] [list \
 # buffers, the root gates and the clock muxes are held where they stand
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clock|rmii|spi)_trunk_[0-9]+$} $name] ||
+  if {[regexp {^(clock|rmii|spi)_trunk_[0-9]+$} $name] || [regexp {^(clock|rmii)_free_root$} $name] ||
       ([string match "u_core.u_clk.*" $name] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]) ||
       [string match "u_core.u_clk.u_*_mux.u_cell" $name]} {
     $inst setPlacementStatus FIRM
@@ -165,7 +210,7 @@ foreach inst [$block getInsts] {
 # The tree is built below the core trunk's end, below the RMII and SPI
 # clock muxes and below every clock gate, since gated nets get a tree only
 # when named
-set roots [list [$core_end getName]]
+set roots [list [$core_end getName] [$core_free getName] [$rmii_free getName]]
 foreach mux {u_core.u_clk.u_rmii_mux.u_cell u_core.u_clk.u_spi_mux.u_cell} {
   lappend roots [[[[$block findInst $mux] findITerm X] getNet] getName]
 }

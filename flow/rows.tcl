@@ -19,3 +19,22 @@ foreach inst [$block getInsts] {
     [expr {[$bbox xMin] / double($dbu) - $halo}] [expr {[$bbox yMin] / double($dbu) - $halo}] \
     [expr {[$bbox xMax] / double($dbu) + $halo}] [expr {[$bbox yMax] / double($dbu) + $halo}]]
 }
+
+# Back-to-back strips leave a 10 um strip between their halos. A cell there
+# can leave it only sideways, because Metal2 and Metal4 are blocked over
+# the strips on both sides, so the strip is blocked as well (run 010).
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macros [$inst getBBox] }
+}
+foreach lower $macros {
+  foreach upper $macros {
+    set gap [expr {([$upper yMin] - [$lower yMax]) / double($dbu)}]
+    if {$gap <= 0 || $gap > 2 * $halo + 20.0} continue
+    set left  [expr {max([$lower xMin], [$upper xMin]) / double($dbu)}]
+    set right [expr {min([$lower xMax], [$upper xMax]) / double($dbu)}]
+    if {$right <= $left} continue
+    create_blockage -region [list [expr {$left - $halo}] [expr {[$lower yMax] / double($dbu)}] \
+                                  [expr {$right + $halo}] [expr {[$upper yMin] / double($dbu)}]]
+  }
+}

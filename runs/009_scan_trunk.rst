@@ -84,6 +84,24 @@ design review. A Metal2 and Metal4 track pair gives about 3.2 tracks per um
 of spine after the adjustments, so the north half needs about 125 um more
 spine, and detailed routing needs margin on top.
 
+The overflow per 150 um bin (``scripts/congestion_map.py`` on the report,
+north up, columns from x = 600 um, rows labelled by their lower edge in um)
+is given below. The spine lies in the columns at 1,350 and 1,500 um.
+
+::
+
+     1950      13     22     23     46    817      4      2     52     55     59     88     36      0
+     1800      79     99    135    272   3820     36     79    332    237    317    516    779      0
+     1650     111    104   1252    120    442     89    154    335    269    199    184   1339     59
+     1500     162    254   2518    308    556    476    520    737    689    497    350    346      0
+     1350     154    185    212    399    438    129     11      0      2      0      0      0      0
+     1200     209    269    574    321    297    147    108    141     36      0      0      0      0
+     1050     319    323    289    266    393     61      7     17     11      0      0      0      0
+      900     364    131    124    196    301    124    100    141    144     65     90    103      0
+      750     101    102     73    166    258    225    203    266    248    107    161    205      0
+      600       2     11     59     85    100     45      4     23     53     59     28      8      0
+      450       2      6     56     89     46      4      0     16     52     57     29      0      0
+
 4. Fix
 ======
 

@@ -21,6 +21,7 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 006   006_message_queues.rst  trial synthesis   n/a       n/a       n/a       n/a       n/a    n/a
 007   007_one_queue.rst       legalized         +0.218    0.0       -0.633    0.0985    n/a    2300 x 1790
 008   008_stock_tree.rst      clock tree        -0.110    -0.59     +0.030    n/a       n/a    2300 x 1790
+009   009_scan_trunk.rst      global route      n/a       n/a       n/a       30,138    n/a    2300 x 1790
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -30,4 +31,6 @@ reached routing, so no DRC count exists yet.
 
 Run 008 built the stock clock tree on run 007 and stopped in a global
 route that did not converge. Overflow in that row is the placer's, so it
-is not given for run 008.
+is not given for run 008. From run 009 on, overflow is the global router's
+total after its fifth extra iteration, from its congestion report, and
+``scripts/congestion_map.py`` bins it over the die.

@@ -10,7 +10,7 @@ patience = 4
 [files]
 synth = "build/chachani/results/ihp-sg13g2/chachani/main/1_2_yosys.v"
 odb   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final.odb"
-gds   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final.gds"
+gds   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final_sealed.gds"
 
 # ============================================================================
 # Macros and corners
