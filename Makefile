@@ -13,6 +13,8 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/chachani/$(VARIANT)
 LOGS    := $(BUILD)/logs/ihp-sg13g2/chachani/$(VARIANT)
 REPORTS := $(BUILD)/reports/ihp-sg13g2/chachani/$(VARIANT)
 
+include flow/route.mk
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT)
 
@@ -34,8 +36,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.tcl flow/tracks.tcl \
 PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl flow/clock_root.tcl \
                    flow/scan_stitch.tcl flow/report_place.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
-GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl
-ROUTE_INPUTS    := $(STAMPS)/grt.sum
+GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk
+ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/route.mk
 ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl
 FINISH_INPUTS   := $(STAMPS)/eco.sum
 
@@ -95,7 +97,7 @@ grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) do-5_1_grt
+	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" do-5_1_grt
 	touch $@
 
 # Detailed route and filler cells
@@ -103,7 +105,7 @@ route: $(STAMPS)/route.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
 # Timing repair and incremental routing on the routed database

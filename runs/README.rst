@@ -22,6 +22,9 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 007   007_one_queue.rst       legalized         +0.218    0.0       -0.633    0.0985    n/a    2300 x 1790
 008   008_stock_tree.rst      clock tree        -0.110    -0.59     +0.030    n/a       n/a    2300 x 1790
 009   009_scan_trunk.rst      global route      n/a       n/a       n/a       30,138    n/a    2300 x 1790
+010   010_wide_spine.rst      global route      n/a       n/a       n/a       164,979   n/a    2500 x 1790
+011   011_blocked_strips.rst  global route      n/a       n/a       n/a       77,945    n/a    2500 x 1790
+012   012_control_row.rst     global route      n/a       n/a       n/a       46,853    n/a    2500 x 1790
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -32,5 +35,6 @@ reached routing, so no DRC count exists yet.
 Run 008 built the stock clock tree on run 007 and stopped in a global
 route that did not converge. Overflow in that row is the placer's, so it
 is not given for run 008. From run 009 on, overflow is the global router's
-total after its fifth extra iteration, from its congestion report, and
-``scripts/congestion_map.py`` bins it over the die.
+total from its congestion report (after the fifth extra iteration in run
+009 and the tenth in runs 010 to 012), and ``scripts/congestion_map.py``
+bins it over the die.
