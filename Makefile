@@ -97,7 +97,7 @@ grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" do-5_1_grt
+	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR) do-5_1_grt
 	touch $@
 
 # Detailed route and filler cells

@@ -8,7 +8,7 @@ Chachani-CNS Integration Notes
 ==========================================
 
 Chachani-CNS is delivered as a complete pad-ring chip, ``chachani``, on
-IHP SG13G2, with a planned die of 2,940 x 2,500 um and 86 pads. Its pins,
+IHP SG13G2, with a die of 3,200 x 2,490 um and 86 pads. Its pins,
 registers and behaviour are given in the `Chachani-CNS Interface
 Specification <interface.rst>`_ and its design in the `Chachani-CNS Design
 Specification <specification.rst>`_.
@@ -110,19 +110,25 @@ BIST is part of the hand-off checks and must pass on the final netlist.
 7. Hand-off Views
 =================
 
-The top-level Makefile builds the hand-off views from the routed database.
-They are given in the following table.
+The top-level Makefile builds the hand-off views from the routed database
+(``make handoff``). They are given in the following table. Each timing
+view is written in a session of its own, so that no corner takes another's
+delays.
 
-============  ==================================================================
-View          Contents
-============  ==================================================================
-GDS           full layout with seal ring and metal fill
-LEF           abstract of the die with its pads
-Liberty       timing model of the pins at the slow and fast corners
-Netlist       final Verilog netlist with the scan chains stitched
-SPEF          parasitics extracted from the routed database
-SDC           one constraint file for each mode (func, shift, bist)
-============  ==================================================================
+============  ==================================================================  ===================================
+View          Contents                                                            File under ``build/``
+============  ==================================================================  ===================================
+GDS           full layout with seal ring and metal fill                          ``.../main/6_final_sealed.gds``
+LEF           abstract of the die with its pads                                  ``views/chachani.lef``
+Liberty       timing model of the pins at the slow, typical and fast corners     ``views/chachani_CORNER.lib``
+Netlist       final Verilog netlist with the scan chains stitched                ``views/chachani.v``
+SPEF          parasitics extracted from the routed database, one per corner      ``views/chachani_CORNER.spef``
+SDC           one constraint file for each mode (func, shift, bist)              ``views/chachani_MODE.sdc``
+============  ==================================================================  ===================================
+
+The platform's extraction rules hold one corner, so the three SPEF files
+hold the same parasitics, and the Liberty files keep the 5% derates of the
+functional constraints.
 
 8. Sign-off Status
 ==================

@@ -220,7 +220,10 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL"} { lappend roots [$net getName] }
 }
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# Clock nets keep the default rule: with a non-default rule on each of
+# several thousand clock nets, the global router restarts its overflow loop
+# for every rule it drops in a congested area (GRT-0273, run 012)
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -clk_nets [join $roots " "]]

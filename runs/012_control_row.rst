@@ -50,3 +50,13 @@ to detailed routing with at most 12 passes (``flow/route.mk``), so that
 every later stage and check runs once on a real layout. This breaks the
 rule of starting detailed routing only without overflow, and the routing
 violations it leaves are expected.
+
+4. Global route with overflow
+=============================
+
+With ``-allow_congestion`` the router still did not return. After each
+round of 10 iterations it dropped the non-default rule of a few congested
+clock nets (``GRT-0273``: 29, 25, 21 and 19 nets) and started the round
+again, about 6 minutes a round, with several thousand clock nets that have
+the rule. The run was stopped in its fifth round, and the tree is now
+built with ``-apply_ndr none``.
