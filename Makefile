@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.tcl flow/tracks.tcl \
 PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl flow/clock_root.tcl \
                    flow/scan_stitch.tcl flow/report_place.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
-GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk
+GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/route.mk
 ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl
 FINISH_INPUTS   := $(STAMPS)/eco.sum
@@ -97,7 +97,8 @@ grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR) do-5_1_grt
+	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt run
 	touch $@
 
 # Detailed route and filler cells
@@ -105,7 +106,7 @@ route: $(STAMPS)/route.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(DRT_SKIP_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
 # Timing repair and incremental routing on the routed database

@@ -105,7 +105,7 @@ foreach gate $gates {
     set net    [$clock_pin getNet]
     set name   "clock_balance_${added}"
     set cell   [odb::dbInst_create $block [expr {$gap > 0.5 ? $long_delay : $short_delay}] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     $clock_pin disconnect
     [$cell findITerm A] connect $net

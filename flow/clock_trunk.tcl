@@ -62,7 +62,7 @@ proc build_trunk {name source points} {
     set y [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]
 
     set buffer [odb::dbInst_create $block $master "${name}_$index"]
-    set net    [odb::dbNet_create $block "${name}_$index"]
+    set net    [odb::dbNet_create $block "${name}_${index}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $net
@@ -162,7 +162,7 @@ proc free_root {name net} {
   }
   if {![llength $sinks]} { error "clock trunk: no free registers on [$net getName]" }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
