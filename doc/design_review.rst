@@ -145,6 +145,10 @@ Testbench runs are selected with ``+test=NAME``. ``make model`` runs the
 Murphi models under ``model/murphi``. The density and congestion figures
 are kept in the run records under ``runs/``. The region densities of
 finding 7 were read at the first legalized placement (run 007) and lie
-between 40% and 60%. The congestion map of finding 8 does not exist yet,
-because the first global route did not converge (run 008). The power
-ratios of finding 9 have not been measured yet.
+between 40% and 60%. The congestion maps of finding 8 are in the records
+of runs 009 to 012 (``scripts/congestion_map.py`` on the global router's
+report). The spine was widened to 430 um after run 009, and the remaining
+overflow lies over the SRAM strips, not in the spine. The power ratios of
+finding 9 were measured on the routed database of run 013 by
+``scripts/power_ratios.py``: idle 6.2% and partial load 16.4% of full
+load, with activity from the RTL bench (estimate).

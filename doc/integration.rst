@@ -115,16 +115,16 @@ The top-level Makefile builds the hand-off views from the routed database
 view is written in a session of its own, so that no corner takes another's
 delays.
 
-============  ==================================================================  ===================================
-View          Contents                                                            File under ``build/``
-============  ==================================================================  ===================================
-GDS           full layout with seal ring and metal fill                          ``.../main/6_final_sealed.gds``
-LEF           abstract of the die with its pads                                  ``views/chachani.lef``
-Liberty       timing model of the pins at the slow, typical and fast corners     ``views/chachani_CORNER.lib``
-Netlist       final Verilog netlist with the scan chains stitched                ``views/chachani.v``
-SPEF          parasitics extracted from the routed database, one per corner      ``views/chachani_CORNER.spef``
-SDC           one constraint file for each mode (func, shift, bist)              ``views/chachani_MODE.sdc``
-============  ==================================================================  ===================================
+=======  ==============================================================  ================================================
+View     Contents                                                        File under ``build/``
+=======  ==============================================================  ================================================
+GDS      full layout with seal ring and metal fill                       ``chachani/results/.../main/6_final_sealed.gds``
+LEF      abstract of the die with its pads                               ``chachani/views/chachani.lef``
+Liberty  timing model of the pins at the slow, typical and fast corners  ``chachani/views/chachani_CORNER.lib``
+Netlist  final Verilog netlist with the scan chains stitched             ``chachani/views/chachani.v``
+SPEF     parasitics extracted from the routed database, one per corner   ``chachani/views/chachani_CORNER.spef``
+SDC      one constraint file for each mode (func, shift, bist)           ``chachani/views/chachani_MODE.sdc``
+=======  ==============================================================  ================================================
 
 The platform's extraction rules hold one corner, so the three SPEF files
 hold the same parasitics, and the Liberty files keep the 5% derates of the

@@ -687,7 +687,10 @@ Flops behind clock gates                              at least 95%
 SRAM enabled in a cycle without an access             never, in all three workloads
 ====================================================  ==============================
 
-Full load draws about 6 to 7 mW in standard cells (estimate). At idle the
+Full load was planned at about 6 to 7 mW in standard cells. The routed
+database of run 013 draws 69 mW at the typical corner with activity from
+the RTL bench (estimate), 52 mW of it in the clock network, so the plan's
+figure was about ten times low. At idle the
 clock load is mainly the trunk, about 1 pF or 0.17 mW at 115 MHz and
 1.2 V, about 3% of full load (estimate), with the ungated flops on top. The ratios are to be run on the routed
 database by the power script.

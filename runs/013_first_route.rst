@@ -71,3 +71,34 @@ already created"). The trunk, free-root and balancing scripts had named
 each new net after the buffer that drives it. They now add ``_net``, and
 the final database of this run was patched the same way (140 nets renamed
 in ``6_final.odb``, netlist written again) rather than built again.
+
+4. Sign-off
+===========
+
+``signoff run`` ran on this database in four groups of checks, each with
+its own output folder, and the project's own checks ran beside them. The
+results are given in the following table.
+
+===============================================  ==========================================
+Checks                                           Result
+===============================================  ==========================================
+placement, macros, grid, corners, parasitics,    pass
+constrained, exceptions, structure, crossings
+equiv, rtl, gatesim (24 runs)                    pass
+power, ir                                        pass (18.9 mW workload, drop 0.05%)
+routing, antenna, electrical, slack, clocks,     fail, listed in ``signoff/pending``
+sdc
+goals, record                                    error: no bench in the group, no
+                                                 ``runs/signoff.csv``
+drc, lvs                                         not finished when the figures were taken
+scan shift, BIST, gated flops (98.74%),          pass
+TM2.bR, power ratios (6.2% idle, 16.4%
+partial, estimate)
+clock insertion and skew, utilization (64.4%)    fail
+===============================================  ==========================================
+
+The worst functional setup path at the slow corner runs from
+``u_clk.spi_rdata[4]`` to itself with input slews of up to 13 ns, on
+detoured nets that no repair saw after routing. With extracted
+parasitics the clock insertion rose from 5.63 to 7.16 ns at the slow
+corner and the skew from 1.68 to 2.85 ns.

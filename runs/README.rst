@@ -25,12 +25,18 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 010   010_wide_spine.rst      global route      n/a       n/a       n/a       164,979   n/a    2500 x 1790
 011   011_blocked_strips.rst  global route      n/a       n/a       n/a       77,945    n/a    2500 x 1790
 012   012_control_row.rst     global route      n/a       n/a       n/a       46,853    n/a    2500 x 1790
+013   013_first_route.rst     routed, GDS       -9.734    -3,703    -1.561    16,570    28317  2500 x 1790
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
 not otherwise changed. Its worst path, from ``u_core.u_tx_rd[1].u_unit.rd_req``
-to ``u_core.u_wr_arb.bank_write_data[46]``, misses by 0.030 ns. No run has
-reached routing, so no DRC count exists yet.
+to ``u_core.u_wr_arb.bank_write_data[46]``, misses by 0.030 ns. Run 013 is the
+first routed database. Its WNS, TNS and hold come from the sign-off run
+(functional mode, slow corner, extracted parasitics), its overflow is the
+global router's final total and its DRC count is the detailed router's.
+
+The RTL was frozen at commit dc27530, ahead of run 010. Runs 010 to 013
+are built from it.
 
 Run 008 built the stock clock tree on run 007 and stopped in a global
 route that did not converge. Overflow in that row is the placer's, so it

@@ -287,15 +287,26 @@ if not scan_cells:
     notes.append("scan chains not yet stitched (no scan flops)")
     print("NOTE  scan chains not yet stitched (no scan flops)")
 else:
+    # Repair and hold buffers may sit between one flop and the next
+    def scan_driver(net):
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+            if driver is None:
+                return None
+            master = driver.getMaster().getName()
+            if not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate")):
+                return driver
+            net = driver.findITerm("A").getNet()
+        return None
+
     successors = set()
     for inst in scan_cells:
         scan_input = inst.findITerm("SCD")
-        net = scan_input.getNet() if scan_input else None
-        if net is None:
-            continue
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_sdf"):
-                successors.add(inst.getName())
+        driver = scan_driver(scan_input.getNet() if scan_input else None)
+        if driver is not None and driver.getMaster().getName().startswith("sg13g2_sdf"):
+            successors.add(inst.getName())
     chains = len(scan_cells) - len(successors)
     check(chains == SCAN_CHAINS, f"scan chains {chains} (expected {SCAN_CHAINS})")
 
