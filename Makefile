@@ -15,8 +15,12 @@ REPORTS := $(BUILD)/reports/ihp-sg13g2/chachani/$(VARIANT)
 
 include flow/route.mk
 
+# The platform's MATCH_CELL_FOOTPRINT = 1 would hold every resize to the
+# cell's own footprint (see flow/config.mk); only the command line
+# overrides it
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT)
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) \
+       MATCH_CELL_FOOTPRINT=0
 
 .PHONY: all synth floorplan place cts grt route eco finish ci-flow check-floorplan clean FORCE
 
@@ -34,9 +38,10 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.tcl flow/tracks.tcl \
                     flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/regions.tcl \
                     flow/post_floorplan.tcl flow/scan_replace.tcl
 PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl flow/clock_root.tcl \
-                   flow/scan_stitch.tcl flow/report_place.tcl
+                   flow/scan_stitch.tcl flow/report_place.tcl flow/unit_regions.tcl \
+                   flow/global_place_units.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
-GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl
+GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/route.mk
 ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl
 FINISH_INPUTS   := $(STAMPS)/eco.sum
@@ -74,12 +79,14 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 	$(ORFS) do-floorplan
 	touch $@
 
-# Global placement, repair of the design rules and legalization
+# Global placement region by region (flow/global_place_units.tcl in place
+# of the flow's own step), repair of the design rules and legalization
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	rm -f $(RESULTS)/3_*
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/global_place_units.tcl RUN_LOG_NAME_STEM=3_3_place_gp run
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
 	touch $@
@@ -92,13 +99,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global route with antenna repair
+# Global route with repair and antenna repair
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl \
-	  RUN_LOG_NAME_STEM=5_1_grt run
+	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" TNS_END_PERCENT=$(GRT_TNS_END_PERCENT) do-5_1_grt
 	touch $@
 
 # Detailed route and filler cells

@@ -18,5 +18,9 @@ estimate_parasitics -placement
 # again
 read_sdc $::env(CHACHANI_SDC)
 
+# Setup repair works through the worst fifth of the failing endpoints: at
+# all of them, the first tree stage of run 014 needed about 50 minutes
+# for 5,880 endpoints. The global-route stage and the ECO repair again.
+set ::env(TNS_END_PERCENT) 20
 repair_timing_helper
 detailed_placement

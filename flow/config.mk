@@ -59,11 +59,14 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # added about 15% of cell area, and the first global route of the scan
 # netlist left 300 to 440 wires in the north half without a vertical track
 # (run 009), because only the spine and the side bands carry Metal2 and
-# Metal4 past the SRAM columns. The spine is therefore 430 um wide and the
-# core 2,500 x 1,790 um. The die keeps 350 um for the seal ring, bond pads,
-# pads and core ring on every side.
-export DIE_AREA  = 0 0 3200 2490
-export CORE_AREA = 350 350 2850 2140
+# Metal4 past the SRAM columns. The spine was therefore widened to 430 um
+# (run 010). With every unit in its region, 1,278 nets still crossed the
+# spine beside banks 1 and 5 against about 1,380 vertical tracks, and the
+# rest spilled over the SRAMs and around the pad ring (run 014), so the
+# spine is now 630 um wide and the core 2,700 x 1,790 um. The die keeps
+# 350 um for the seal ring, bond pads, pads and core ring on every side.
+export DIE_AREA  = 0 0 3400 2490
+export CORE_AREA = 350 350 3050 2140
 
 export FOOTPRINT_TCL     = $(ROOT_DIR)/flow/floorplan.tcl
 export MAKE_TRACKS       = $(ROOT_DIR)/flow/tracks.tcl
@@ -82,9 +85,20 @@ export IO_LENGTH          = 180
 # Placement
 # ============================================================================
 
+# Global placement runs region by region (flow/global_place_units.tcl),
+# which reads PLACE_DENSITY only: its passes are neither timing nor
+# routability driven (see there).
 export PLACE_DENSITY          = 0.66
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The platform holds every resize to the cell's own footprint, so that
+# repair could only buffer: the tree stage's repair of run 014 made 1,750
+# moves in 18 minutes and left its worst paths on sg13g2_buf_1 and
+# sg13g2_inv_1 driving 0.2 pF. At about 60% density the legalizer has
+# room for wider cells. The platform sets the variable after this file,
+# so the Makefile passes MATCH_CELL_FOOTPRINT = 0 on the flow's command
+# line.
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(ROOT_DIR)/flow/place.tcl

@@ -58,10 +58,8 @@ dict for {name pins} [net_signatures] {
 }
 puts "eco: $touched nets changed"
 
-# The first full pass routes with overflow, so the incremental route keeps
-# it too, and the detailed router gets a bounded number of passes
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 3
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

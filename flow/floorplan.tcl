@@ -131,7 +131,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 # SRAM columns
 # ============================================================================
 
-set spine            430.0
+set spine            630.0
 set channel          90.0
 set back_to_back     30.0
 set site_width       0.48

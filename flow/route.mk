@@ -3,15 +3,15 @@
 # Routing settings passed to the flow's route stages
 # ============================================================================
 
-# The global route of runs 009 to 012 did not converge, because wires cross
-# the SRAM strips where Metal2 and Metal4 are blocked. The first full pass
-# keeps its overflow and goes on to detailed routing, which then stops
-# after three passes with the violations it has left.
-GRT_ARGS := -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-DRT_END_ITERATION := 3
+# Global route: the flow's own stage, with its repair after routing, its
+# antenna repair and its incremental routes. It stops on any overflow
+# left after the congestion iterations.
+GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# Its setup repair works through the worst fifth of the failing endpoints,
+# as the tree stage's does (flow/clock.tcl)
+GRT_TNS_END_PERCENT := 20
 
-# No antenna repair after detailed routing in the first full pass: each
-# round routes every violation of the die again, which this pass cannot
-# afford. The antenna check stands open.
-DRT_SKIP_ANTENNA := 1
+# Detailed route: the flow's default passes, then antenna repair
+DRT_END_ITERATION := 64
+DRT_SKIP_ANTENNA := 0

@@ -39,28 +39,8 @@ foreach lower $macros {
   }
 }
 
-# The free slot of the east column keeps only the control row beside the
-# link SRAM. Cells placed above or below it were wired to the pin channels
-# across the bank strips, where no vertical track exists (run 011).
-set link {}
-set column_right 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  if {[string match "*u_link*" [$inst getName]]} { set link [$inst getBBox] }
-}
-if {$link eq ""} { error "rows: no link SRAM" }
-set slot_lower 0
-set slot_upper 1e9
-foreach box $macros {
-  if {[$box xMax] <= [$link xMin]} continue
-  set column_right [expr {max($column_right, [$box xMax])}]
-  if {[$box yMax] <= [$link yMin]} { set slot_lower [expr {max($slot_lower, [$box yMax])}] }
-  if {[$box yMin] >= [$link yMax]} { set slot_upper [expr {min($slot_upper, [$box yMin])}] }
-}
-set control_margin 55.0
-set left  [expr {[$link xMin] / double($dbu) - $halo}]
-set right [expr {$column_right / double($dbu) + $halo}]
-create_blockage -region [list $left [expr {$slot_lower / double($dbu)}] \
-                              $right [expr {[$link yMin] / double($dbu) - $control_margin}]]
-create_blockage -region [list $left [expr {[$link yMax] / double($dbu) + $control_margin}] \
-                              $right [expr {$slot_upper / double($dbu)}]]
+# The free slot of the east column beside the link SRAM was blocked but for
+# a control row in runs 012 and 013, because cells placed there were wired
+# to the pin channels across the bank strips. Global placement now holds
+# each unit to its region (unit_regions.tcl), so the slot is open to the
+# spine's units again (run 014).

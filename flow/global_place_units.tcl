@@ -1,0 +1,56 @@
+# ============================================================================
+# global_place_units.tcl
+# Global placement stage, region by region (replaces the flow's 3_3 step)
+# ============================================================================
+
+utl::set_metrics_stage "globalplace__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables place
+load_design 3_2_place_iop.odb 2_floorplan.sdc
+source $::env(CHACHANI_ROOT)/flow/unit_regions.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+set density $::env(PLACE_DENSITY)
+set arguments [list -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+                    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+
+# The passes are not timing driven: with -timing_driven, even with the
+# resizer's buffers virtual, the placer's buffering stopped inside a
+# region's extent (RSZ-2008, wire step options empty, run 014). Timing is
+# left to the repair of the later stages.
+set region_arguments $arguments
+
+# Region of every cell, and a first wirelength-only placement of the whole
+# design whose positions are then moved into each cell's region
+set labels [unit_labels]
+set region_boxes [unit_region_boxes]
+set members [dict create]
+dict for {inst region} $labels { dict lappend members $region $inst }
+dict for {region list} $members {
+  puts [format "unit regions: %-10s %6d cells" $region [llength $list]]
+}
+
+log_cmd global_placement -skip_nesterov_place -density $density {*}$arguments
+dict for {inst region} $labels { unit_project $inst [dict get $region_boxes $region] }
+
+# The east and west bands first, while the core region's cells still lie
+# in the spine, since their widened extents reach into the link row; then
+# the core region against them, the other bands and the channels, and at
+# last the core region and the bands once more against placed neighbours
+set order {band_east band_west core band_north band_south
+           channel_A channel_T channel_B channel_C channel_D
+           core band_north band_east band_south band_west}
+foreach region $order {
+  set start [clock seconds]
+  unit_place_region $region [dict get $members $region] [dict get $region_boxes $region] \
+    $density $region_arguments
+  puts "unit regions: $region in [expr {[clock seconds] - $start}] s"
+}
+
+log_cmd estimate_parasitics -placement
+report_metrics 3 "global place" false false
+
+source_step_tcl POST GLOBAL_PLACE
+
+orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
