@@ -78,6 +78,11 @@ module chachani_tb;
   logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
 
+  // The PHYs follow clk_core while test mode replaces clk_rmii inside the switch
+  logic        core_hold   = 1'b0;
+  logic        phy_on_core = 1'b0;
+  wire         phy_clock   = phy_on_core ? clk_core : clk_rmii;
+
   chachani dut (
     .rmii_rxd    (rmii_rxd),
     .rmii_crs_dv (rmii_crs_dv),
@@ -98,7 +103,7 @@ module chachani_tb;
 
   for (genvar port = 0; port < PORTS; port++) begin : gen_phy
     rmii_phy u_phy (
-      .clk_rmii   (clk_rmii),
+      .clk_rmii   (phy_clock),
       .port_index (port),
       .rxd        (rmii_rxd[2*port +: 2]),
       .crs_dv     (rmii_crs_dv[port]),
@@ -149,8 +154,10 @@ module chachani_tb;
     $display("test %s, seed %0d, core period %0.4f ns, RMII offset %0.3f ns", test_name, seed,
              period_ns, rmii_offset);
     fork
+      // core_hold stops the clock low
       forever begin
-        #(period_ns / 2.0) clk_core = ~clk_core;
+        #(period_ns / 2.0);
+        if (clk_core || !core_hold) clk_core = ~clk_core;
       end
       begin
         #(rmii_offset);
@@ -305,7 +312,8 @@ module chachani_tb;
     wait_init("reset");
 
     // Asynchronous resets may move the RMII outputs off the clock edge
-    output_timing_on = !(test_name inside {"resets", "reset_crossing", "bist"});
+    output_timing_on = !(test_name inside {"resets", "reset_crossing", "bist", "capture_mode",
+                                           "capture_reset"});
   endtask
 
   // ==========================================================================
@@ -1414,6 +1422,184 @@ module chachani_tb;
   endtask
 
   // ==========================================================================
+  // Test: capture mode
+  // ==========================================================================
+
+  localparam int MULTICAST_SLOT = 17;
+  localparam int FRAME_DIBITS   = 4 * (8 + 64);
+
+  // Length of the last rmii_tx_en pulse of each port, in dibits. Test mode routes
+  // the scan chains out on the even rmii_txd pins, so only rmii_tx_en is judged there.
+  int tx_dibits   [PORTS];
+  int last_dibits [PORTS];
+
+  always @(negedge phy_clock) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (rmii_tx_en[port] === 1'b1) begin
+        tx_dibits[port]++;
+      end else if (tx_dibits[port] != 0) begin
+        last_dibits[port] = tx_dibits[port];
+        tx_dibits[port]   = 0;
+      end
+    end
+  end
+
+  // The mode changes while both clocks are low, which keeps the clock muxes free of
+  // glitches. Only outside test mode does spi_cs_n high clear the SPI frame logic, so
+  // the host leaves it high for two SPI clocks before its next frame.
+  task automatic set_test_mode(bit value);
+    do @(negedge clk_core); while (clk_rmii);
+    test_mode   = value;
+    phy_on_core = value;
+    #(200.0);
+  endtask
+
+  // Capture mode (scan_en low) clocks every domain from clk_core and forwards frames
+  task automatic check_capture_mode();
+    int start_counts[PORTS];
+
+    load_slot(MULTICAST_SLOT);
+    board.allow_truncated = 1'b1;
+    set_test_mode(1'b1);
+    for (int ingress = 0; ingress < PORTS; ingress++) begin
+      frame item = slot_frame(ingress, MULTICAST_SLOT, 64);
+      item.optional_mask = item.good_mask;
+      start_counts = tx_count;
+      send(item);
+      wait_quiet(500.0);
+      for (int port = 0; port < PORTS; port++) begin
+        int frames   = tx_count[port] - start_counts[port];
+        int expected = (port == ingress) ? 0 : 1;
+        if (frames != expected || (expected == 1 && last_dibits[port] != FRAME_DIBITS)) begin
+          board.error($sformatf("test mode: port %0d sent %0d frames from port %0d, last %0d dibits",
+                                port, frames, ingress, last_dibits[port]));
+        end
+      end
+    end
+    set_test_mode(1'b0);
+    board.allow_truncated = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test: pin reset in capture mode
+  // ==========================================================================
+
+  // A tester changes rst_n with clk_core stopped. In test mode the pin reset reaches
+  // every unit directly and must clear the frame in flight without any clock edge.
+  task automatic capture_reset(int stop_cycles);
+    frame item = slot_frame(0, MULTICAST_SLOT, 64);
+    frame after;
+    int   limit = 2000;
+
+    // Own destination address, which keeps a stale word from matching the probe
+    item.data[5] = 8'hA5;
+    repeat (4) void'(item.data.pop_back());
+    append_fcs(item.data);
+    item.optional_mask    = item.good_mask;
+    item.stomp_mask       = item.good_mask;
+    board.allow_stomp     = 1'b1;
+    board.allow_truncated = 1'b1;
+
+    // Stop the clock a set number of cycles into the copies
+    set_test_mode(1'b1);
+    send(item);
+    while (rmii_tx_en[1] !== 1'b1 && limit > 0) begin
+      @(negedge clk_core);
+      limit--;
+    end
+    if (limit == 0) board.error("test mode: multicast copy never started on port 1");
+    repeat (stop_cycles + 1) @(posedge clk_core);
+    core_hold = 1'b1;
+    @(negedge clk_core);
+
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    note_core_reset();
+    #(period_ns);
+    core_hold = 1'b0;
+
+    // Init runs in test mode, then the functional clocks return without a reset
+    wait_quiet(500.0);
+    repeat (700) @(posedge clk_core);
+    set_test_mode(1'b0);
+    board.allow_stomp     = 1'b0;
+    board.allow_truncated = 1'b0;
+
+    wait_init("pin reset in test mode");
+    load_slot(MULTICAST_SLOT);
+    after = slot_frame(0, MULTICAST_SLOT, 64);
+    send(after);
+    wait_quiet(3000.0);
+    if (after.received_mask != after.good_mask) begin
+      board.error($sformatf("probe after a test-mode pin reset at cycle %0d left on %02h",
+                            stop_cycles, after.received_mask));
+    end
+  endtask
+
+  task automatic check_capture_resets();
+    int first = 0;
+    int last  = 15;
+
+    void'($value$plusargs("stop_first=%d", first));
+    void'($value$plusargs("stop_last=%d", last));
+    load_slot(MULTICAST_SLOT);
+    for (int stop = first; stop <= last; stop++) capture_reset(stop);
+    expect_free_cells("after pin resets in test mode");
+  endtask
+
+  // ==========================================================================
+  // Test: shaped multicast
+  // ==========================================================================
+
+  localparam logic [31:0] SHAPED_COMID = 32'h0009_0000;
+
+  // The copies of a multicast MD frame start in one core cycle, and each start takes
+  // its bucket below the burst. Ports with equal shaper settings therefore count their
+  // ticks in step. One frame per tick leaves ports 1 to 7, and every copy must start
+  // within one clk_rmii cycle of the copy on port 1.
+  task automatic check_shaper_step();
+    frame    items[$];
+    realtime tick_ns = TICK_CYCLES * period_ns;
+    realtime offset;
+    int      frames  = 8;
+
+    load_entry(SHAPED_COMID, 12'h000, 8'hFE, 1, 0);
+    for (int port = 1; port < PORTS; port++) begin
+      write_register(shaper_register(port, 0, SHAPER_RATE), 64);
+      write_register(shaper_register(port, 0, SHAPER_BURST), 0);
+    end
+
+    for (int number = 0; number < frames; number++) begin
+      frame item = plain_frame(0, KIND_MD, SHAPED_COMID, 0, 64);
+      item.good_mask     = 8'hFE;
+      item.traffic_class = 1;
+      item.queue         = 0;
+      items.push_back(item);
+      send(item);
+    end
+    wait_quiet(1.5 * tick_ns);
+    board.account("shaped multicast");
+
+    foreach (items[index]) begin
+      for (int port = 2; port < PORTS; port++) begin
+        if (!items[index].received_mask[1] || !items[index].received_mask[port]) continue;
+        offset = items[index].tx_start[port] - items[index].tx_start[1];
+        if (offset > RMII_PERIOD + 1.0 || offset < -RMII_PERIOD - 1.0) begin
+          board.error($sformatf("shaped copy %0d left port %0d %0.1f ns after port 1", index, port,
+                                offset));
+        end
+      end
+    end
+
+    for (int port = 1; port < PORTS; port++) begin
+      write_register(shaper_register(port, 0, SHAPER_RATE), 'hFFFF);
+      write_register(shaper_register(port, 0, SHAPER_BURST), 'hFFFF);
+    end
+    expect_free_cells("after shaped multicast");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1428,11 +1614,33 @@ module chachani_tb;
       "table":          test_table();
       "multicast":      test_multicast();
       "admission":      test_admission();
-      "shaping":        test_shaping();
       "errors":         test_errors();
-      "resets":         test_resets();
       "reset_crossing": test_reset_crossing();
       "bist":           test_bist();
+
+      // The bench allows twelve runs, so the newer checks close the runs of their topic
+      "shaping": begin
+        test_shaping();
+        check_shaper_step();
+      end
+      "resets": begin
+        test_resets();
+        check_capture_mode();
+        check_capture_resets();
+      end
+
+      "shaper_step": begin
+        start_chip();
+        check_shaper_step();
+      end
+      "capture_mode": begin
+        start_chip();
+        check_capture_mode();
+      end
+      "capture_reset": begin
+        start_chip();
+        check_capture_resets();
+      end
       default:          board.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
