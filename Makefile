@@ -14,6 +14,7 @@ LOGS    := $(BUILD)/logs/ihp-sg13g2/chachani/$(VARIANT)
 REPORTS := $(BUILD)/reports/ihp-sg13g2/chachani/$(VARIANT)
 
 include flow/route.mk
+include flow/detail_route.mk
 
 # The platform's MATCH_CELL_FOOTPRINT = 1 would hold every resize to the
 # cell's own footprint (see flow/config.mk); only the command line
@@ -41,9 +42,9 @@ PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl 
                    flow/scan_stitch.tcl flow/report_place.tcl flow/unit_regions.tcl \
                    flow/global_place_units.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
-GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk
-ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/route.mk
-ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl
+GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl
+ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk
+ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl $(STAMPS)/eco.mode
 FINISH_INPUTS   := $(STAMPS)/eco.sum
 
 $(STAMPS)/%.sum: FORCE
@@ -60,6 +61,7 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.sum
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum
+$(STAMPS)/eco.sum: $(STAMPS)/eco.mode
 
 # ============================================================================
 # Flow stages
@@ -99,12 +101,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global route with repair and antenna repair
+# Global route
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" TNS_END_PERCENT=$(GRT_TNS_END_PERCENT) do-5_1_grt
+	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" MAX_REPAIR_ANTENNAS_ITER_GRT=$(GRT_ANTENNA_ITERATIONS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	touch $@
 
 # Detailed route and filler cells
@@ -112,15 +115,30 @@ route: $(STAMPS)/route.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(DRT_SKIP_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(DRT_SKIP_ANTENNA) \
+	  NUM_CORES=$(DRT_THREADS) \
+	  MAX_REPAIR_ANTENNAS_ITER_DRT=$(DRT_ANTENNA_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
-# Timing repair and incremental routing on the routed database
+# Timing repair and incremental routing on the routed database. With
+# ECO=0 the routed database goes on unchanged, for a sign-off run that
+# cannot wait for the repair.
+ECO ?= 1
+
 eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.mode: FORCE
+	@mkdir -p $(@D)
+	@echo "ECO=$(ECO)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	if [ "$(ECO)" = 0 ]; then \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb; \
+	else \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
+	fi
 	touch $@
 
 # Final report, netlist and the merged GDS

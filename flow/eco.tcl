@@ -40,7 +40,9 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+# Setup repair takes the worst fifth of the failing endpoints, as the
+# earlier stages do; hold repair takes every one
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -repair_tns 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 

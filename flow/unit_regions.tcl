@@ -15,8 +15,7 @@
 #   port slices 4 and 5            south band
 #   port slices 6 and 7            west band
 #   bank pair of each pin channel  that channel
-#   table ways, table-write       channel T
-#   staging and compare stage
+#   table ways' capture registers  channel T
 #   spine units, u_cls, u_qm,      spine and the free row beside the link
 #   u_regs, u_mbist, u_clk         SRAM
 #
@@ -37,11 +36,9 @@ proc unit_region {name} {
     return channel_[lindex {A A B B C C D D} $bank]
   }
   if {[string match "u_core.u_spi.*" $name]} { return band_north }
-  # The table ways, the staging of table writes and the compare stage sit
-  # in channel T, so that only the key and the decision pass its mouth
-  foreach part {u_way* tbl_* key_q* trdp_q* port_q* read_pending* dec_* parity_error*} {
-    if {[string match "u_core.u_cls.$part" $name]} { return channel_T }
-  }
+  # The compare stage stays in the spine: in channel T it filled the
+  # channel to 68% and its wires went over the ways (run 014)
+  if {[string match "u_core.u_cls.u_way*" $name]} { return channel_T }
   foreach unit {u_rx_asm u_tx_rd u_wr_arb u_rd_arb u_qm u_regs u_mbist u_clk u_cls} {
     if {[string match "u_core.${unit}*" $name]} { return core }
   }

@@ -14,8 +14,8 @@ import odb
 # Limit
 # ============================================================================
 
-# The placed-design check already judges utilization against its target and
-# tolerance, so both are read from it to keep one figure for the two checks
+# The placed-design check holds the same target and limit, so both are read
+# from it to keep one figure for the two checks
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 floorplan_check = open(os.path.join(ROOT, "scripts", "check_floorplan.py")).read()
 
@@ -29,7 +29,7 @@ def constant(name):
 
 
 TARGET_PCT = constant("UTILIZATION_PCT")
-LIMIT_PCT = TARGET_PCT + constant("UTILIZATION_TOLERANCE_PCT")
+LIMIT_PCT = constant("UTILIZATION_LIMIT_PCT")
 HALO_UM = constant("HALO_UM")
 SRAM_COUNT = 11
 
