@@ -71,8 +71,8 @@ No.   Severity  Failing case                                  Fix               
                 while the north and south bands sit near
                 40%.
 
-8     Serious   Sixteen port units and the bus registers      A 430 um spine, ``u_regs``, ``u_mbist`` and   global-route congestion map of the spine, in
-                need about 209,000 um2 at 52% against         ``u_qm`` in the control row beside the link   ``runs/``
+8     Serious   Sixteen port units and the bus registers      A 630 um spine, ``u_regs``, ``u_mbist`` and   global-route congestion map of the spine, in
+                need about 209,000 um2 at 52% against         ``u_qm`` in the free row beside the link      ``runs/``
                 195,000 um2 of spine. Only Metal2 and Metal4  SRAM, and port configuration and counters in
                 run north-south, both blocked over the        the slices on a narrow register bus.
                 strips, so the north slices' streams, table
@@ -147,8 +147,10 @@ are kept in the run records under ``runs/``. The region densities of
 finding 7 were read at the first legalized placement (run 007) and lie
 between 40% and 60%. The congestion maps of finding 8 are in the records
 of runs 009 to 012 (``scripts/congestion_map.py`` on the global router's
-report). The spine was widened to 430 um after run 009, and the remaining
-overflow lies over the SRAM strips, not in the spine. The power ratios of
+report). The spine was widened to 430 um after run 009. Once every unit
+was held to its region, 1,278 nets crossed the spine beside banks 1 and 5
+against about 1,390 tracks, so it was widened to 630 um (run 014). The
+congestion map of that run and of run 015 is in their records. The power ratios of
 finding 9 were measured on the routed database of run 013 by
 ``scripts/power_ratios.py``: idle 6.2% and partial load 16.4% of full
 load, with activity from the RTL bench (estimate).

@@ -469,7 +469,7 @@ Column   North slot                   Middle slot                     South slot
 =======  ===========================  ==============================  ===========================
 West     bank 0 / bank 1, channel A   way 0 / way 1, channel T        bank 2 / bank 3, channel B
 East     bank 4 / bank 5, channel C   link SRAM at the spine end,     bank 6 / bank 7, channel D
-                                      control row beside it
+                                      free row beside it
 =======  ===========================  ==============================  ===========================
 
 A pair is 2 x 191.34 + 90 = 472.68 um high, and a column of three slots
@@ -484,24 +484,35 @@ is then derived from the bands and the spine as follows.
   bands.
 
 Each pin channel holds its pair's capture registers, the 2:1 read merge,
-the write-data register and the BIST collars, and channel T also holds the
-classifier's compare stage. The control row beside the link SRAM holds
-``u_qm``, ``u_regs`` and ``u_mbist``. ``u_spi`` sits in the north band
-beside its pads.
+the write-data register and the BIST collars. Channel T holds the table
+ways' capture registers and BIST collars only. With the classifier's
+compare stage and table-write staging as well it filled to 68%, and its
+wires went over the ways (run 014), so those stay in the spine. The free
+row beside the link SRAM and the spine form one region for the spine's
+units, ``u_cls``, ``u_qm``, ``u_regs``, ``u_mbist`` and ``u_clk``.
+``u_spi`` sits in the north band beside its pads.
+
+The global placer holds every unit inside its region. Synthesis is flat,
+so a register takes its unit's region by name and every other cell the
+region of most of its neighbours, and each region is then placed in turn
+(run 014).
 
 5.3 Spine and bands
 -------------------
 
-The spine is a 430 um vertical channel between the columns. It holds the
+The spine is a 630 um vertical channel between the columns. It holds the
 assemblers, the readers, both arbiters, the read-data OR tree and the
 write and read buses. Metal1 to Metal4 are blocked over the strips, and
 Metal2 and Metal4 are the vertical layers, so every north-south wire runs
 in the spine or in a side band. At the 0.48 um pitch of Metal2 and Metal4
-the spine offers 2 x 430 / 0.48 = 1,792 vertical tracks, or about 1,390
-after the global router's reserves of 35% on Metal2 and 10% on Metal4. The
-spine was planned at 230 um. The first global route of the scan netlist
-left 300 to 440 wires of the north half without a vertical track, so the
-spine was widened by 200 um (run 009).
+the spine offers 2 x 630 / 0.48 = 2,625 vertical tracks, or about 2,040
+after the global router's reserves of 35% on Metal2 and 10% on Metal4.
+
+The spine was planned at 230 um. The first global route of the scan
+netlist left 300 to 440 wires of the north half without a vertical track,
+so it was widened to 430 um (run 009). With the units held to their
+regions, 1,278 nets still crossed the spine beside banks 1 and 5 against
+about 1,390 tracks, so it was widened to 630 um (run 014).
 
 The bands along the north and south edges are 150 um deep and those along
 the west and east edges 220 um, and each holds two slices beside their
@@ -537,7 +548,8 @@ to 2,300 x 1,790 um (die 3,000 x 2,490 um). After placement and repair
 the standard cells filled 52.9% of the area free of macros and halos, and
 the regions lay between 40% and 60% (run 007). Scan then added about 15%
 of cell area, and the wider spine of section 5.3 made the core 2,500 x
-1,790 um (die 3,200 x 2,490 um).
+1,790 um (die 3,200 x 2,490 um) and then 2,700 x 1,790 um (die 3,400 x
+2,490 um).
 
 6. Clocking Plan
 ================
@@ -549,8 +561,8 @@ strips. Metal1 to Metal4 are blocked over the strips, so every branch runs
 in the bands, the channels and the spine.
 
 The trunk is built by script. Its buffers are placed along the south band
-from the pad to the foot of the spine, about 1,110 um, and up the spine to
-the die centre, about 830 um. All root gates sit in ``u_clk`` at this
+from the pad to the foot of the spine, about 1,250 um, and up the spine to
+the die centre, about 840 um. All root gates sit in ``u_clk`` at this
 distribution point, so while the switch is idle only the trunk from the
 pad to the gates is clocked. Balanced branches run from the gates to the
 eight slices, the bank pairs at their channel mouths, the table ways, the
@@ -574,16 +586,17 @@ centre and out to the eight slices as a balanced tree, because every RMII
 port register is held within one skew window. The SPI clock serves only
 ``u_spi`` beside its pad.
 
-The trunks are built before the tree as given in the following table. Each
+The trunks are built before the tree as given in the following table (run
+015). Each
 is a chain of ``sg13g2_buf_16`` at most 250 um apart, and the tree builder
 is given only the nets below the trunks and below every clock gate.
 
 ============  ================================================  ========  ========
 Trunk         Path                                              Length    Buffers
 ============  ================================================  ========  ========
-``clk_core``  south band to the spine, up the spine             1,893 um  8
-``clk_rmii``  east pad, control row, over the link SRAM         1,282 um  6
-``clk_spi``   north band to the spine, down the spine           1,129 um  5
+``clk_core``  south band to the spine, up the spine             2,093 um  9
+``clk_rmii``  east pad, free row, over the link SRAM            1,482 um  6
+``clk_spi``   north band to the spine, down the spine           1,186 um  5
 ============  ================================================  ========  ========
 
 The root gates, both clock muxes, the wake and reset synchronizers and

@@ -94,10 +94,12 @@ capacity in the router's resource table, so no region adjustment is used.
 The spine is widened instead, from 430 to 630 um, with the core
 2,700 x 1,790 um and the die 3,400 x 2,490 um. Of the 590 left after 15
 iterations, 484 lay at the mouth of channel T, through which the ways'
-read data went to the classifier's compare stage in the spine; the
-compare stage, the staging of table writes and the ways now all belong to
-channel T, as the plan has it, so that only the key and the decision pass
-the mouth.
+read data went to the classifier's compare stage in the spine. With the
+compare stage and the staging of table writes placed in channel T as
+well, as the plan has it, the channel filled to 68% and the route ended
+with 2,597, nearly all of it over the two ways. The compare stage
+therefore stays in the spine, and Metal3 keeps a reserve of 0.20 in place
+of 0.30, for the channels' mouths.
 
 4. Repair
 =========

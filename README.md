@@ -10,7 +10,7 @@ buffer of eight 512x64 SRAM banks chained through a 512x16 link SRAM. An SPI
 register port loads the table and reads the counters. The chip is one flat
 level, `chachani`, with 86 pads and eleven SRAMs.
 
-![Layout (run 013)](doc/images/layout.png)
+![Placed layout (run 015)](doc/images/layout.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`specification.rst`), the interface seen at the pins and registers
@@ -20,43 +20,46 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. This is the first full pass: every stage of
-the flow has run once on the full chip, from synthesis with scan to a
-routed database, a GDS with seal ring and fill and the hand-off views, and
-`signoff run` has run in every mode and corner in groups of checks.
-Closure comes next. The global route does not converge (runs 009 to 013),
-so the routed database keeps 28,317 routing violations, and the clock
-tree misses its insertion and skew targets. Every open item of the
-sign-off command is listed with its figure in `signoff/pending`.
+The design is not signed off. The second full pass (run 015) places every
+unit in the region the plan gives it and widens the spine to 630 um, which
+took the global route from 16,570 overflow (run 013) to 2,890 and the
+detailed route from 28,317 violations after four passes to 9,892 after
+five. The route still keeps its overflow into detailed routing, at the
+mouth of channel T beside the clock root and in the east pad ring, and the
+stage was stopped in its antenna round, so run 015 has no routed
+database, no GDS and no sign-off run of its layout. The sign-off figures
+below are therefore still those of run 013's layout where a row says so.
+Every open item of the sign-off command is listed in `signoff/pending`.
 
 The targets are given against the measured results in the following table.
-Figures come from run 013 (flow at commit ee375e7, RTL at commit dc27530)
-and from the sign-off groups run on its database, unless a row says
-otherwise.
+Rows marked run 015 come from the flow at commit 6da0b50 (RTL at commit
+dc27530); rows marked run 013 come from its routed database (flow at commit
+ee375e7) and the sign-off groups run on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` |
-| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 19 | `+test=cut_through`, all phases tried |
-| Setup at 115 MHz, every corner | WNS at least 0 | -9.73 ns slow, -6.14 ns typical, -4.47 ns fast (func) | `signoff` slack, open |
-| Hold, every corner | at least 0 | -1.56 ns slow, -1.44 ns typical, -1.35 ns fast (func) | `signoff` slack, open |
-| Routing | no violation | 28,317 violations, 2,362 shorts | `signoff` routing, open |
-| Antenna | no violation | 634 nets over the ratio | `signoff` antenna, open |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 7.16 ns and 2.85 ns slow, 4.01 ns and 2.12 ns fast | `scripts/clock_tree.py` with extracted parasitics, open |
-| Core utilization of the free area | 52% | 64.4% | `scripts/utilization.py` on the final layout, open |
-| Instances | about 32,000 planned | 85,590 cells without fillers | final layout |
-| Static IR drop per rail | 1.6% at full-load power | 0.05% | `signoff` ir (pass) |
-| Idle and partial-load power | 15% and 30% of full load | 6.2% and 16.4% (estimate, RTL activity) | `scripts/power_ratios.py` on the routed database with SPEF |
-| Flops behind clock gates | at least 95% | 98.74% | `scripts/gated_flops.py` on the final layout |
+| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL) |
+| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 19 | `+test=cut_through`, all phases tried (RTL) |
+| Global route | no overflow | 2,890 after 15 iterations (run 015), 16,570 (run 013) | `scripts/congestion_map.py`, open |
+| Routing | no violation | 9,892 after pass 4 (run 015, router's count), 28,317 (run 013, sign-off) | open |
+| Setup at 115 MHz, every corner | WNS at least 0 | -13.61 ns slow at global route (run 015); -9.73 ns slow, -6.14 ns typical, -4.47 ns fast (run 013, func) | open |
+| Hold, every corner | at least 0 | -1.23 ns slow at global route (run 015); -1.56 ns slow, -1.35 ns fast (run 013, func) | open |
+| Antenna | no violation | 1,065 nets at global route (run 015); 634 nets (run 013) | open |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 5.30/1.34 ns slow, 3.53/0.90 typical, 2.52/0.66 fast (run 015, tree stage, placement parasitics); 7.16/2.85 slow routed (run 013) | `scripts/clock_tree.py`, open |
+| Core utilization of the free area | 52%, at most 55% | 49.0% placed (run 015); 64.4% final (run 013) | floorplan check; `scripts/utilization.py` on the final layout, open |
+| Instances | about 32,000 planned | 85,590 cells without fillers (run 013) | final layout |
+| Static IR drop per rail | 1.6% at full-load power | 0.05% (run 013) | `signoff` ir |
+| Idle and partial-load power | 15% and 30% of full load | 6.2% and 16.4% (run 013, estimate, RTL activity) | `scripts/power_ratios.py` |
+| Flops behind clock gates | at least 95% | 98.74% (run 013) | `scripts/gated_flops.py` |
 | SRAM enabled only with an access | all three workloads | none without an access | `scripts/sram_enables.py` on the RTL |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | pass | `scripts/tm2_spacing.py` on the sealed GDS |
-| Scan shift through every chain | 8 chains | pass on the final netlist | `scripts/scan_shift.py` |
-| BIST on the final netlist | pass | pass | `scripts/bist_netlist.sh` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | pass (run 013) | `scripts/tm2_spacing.py` on the sealed GDS |
+| Scan shift through every chain | 8 chains | pass (run 013) | `scripts/scan_shift.py` |
+| BIST on the final netlist | pass | pass (run 013) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
-| Equivalence and RTL match | proved | pass | `signoff` equiv, rtl |
-| Gate-level bench | synthesized and final netlists, random starts | pass (24 runs) | `signoff` gatesim |
-| Crossings and structure | every crossing listed | pass | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 23 of 30 and 17 of 20 | `make test`, first bar open |
+| Equivalence, RTL match, gate-level bench | proved, 24 runs | pass (run 013) | `signoff` equiv, rtl, gatesim |
+| Crossings and structure | every crossing listed | pass (run 013) | `signoff` crossings, structure |
+| Constraints of the placed design | every mode | pass (run 015) | `signoff run --early`, `make ci-flow` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | pass | `make test` |
 | Buffer protocol | no error | pass (two Murphi models, under 20 s each) | `make model` |
 
@@ -66,34 +69,38 @@ Closed:
 - Specification, interface document, review table and integration notes.
 - RTL of every unit in the plan, frozen at commit dc27530.
 - The self-checking testbench, the Python reference model and the Murphi
-  models. All twelve bench runs pass on the RTL and, in `signoff`
-  gatesim, on the synthesized and final netlists.
+  models. All twelve bench runs pass on the RTL, and on the synthesized
+  and final netlists of run 013 in `signoff` gatesim (the capture-mode and
+  shaper-step checks added since have run on the RTL only).
+- Mutants: 26 of 30 over all modules and 17 of 20 in the control logic,
+  both at or over their bars.
 - Scan: eight chains by clock domain, stitched by location, every clock
-  gate on `scan_en`, shifting on the final netlist.
+  gate on `scan_en`.
+- Placement by region: every unit in its band, channel or the spine
+  (`flow/global_place_units.tcl`, run 014).
 - Every flow stage from synthesis to a routed database, a GDS with seal
-  ring and fill, and the hand-off views, rebuilt by `make`.
-- Sign-off checks that pass on the first routed database: placement,
-  macros, grid, corners, parasitics, constrained, exceptions, structure,
-  crossings, equiv, rtl, gatesim, power and IR drop, and size on the
-  synthesized netlist.
-- The project's own checks on the final layout: scan shift, BIST, gated-flop
-  share, power ratios (estimate), TopMetal2 spacing, and the four-state and
-  SRAM-enable runs on the RTL. Each is seen to fail on a bad input
-  (`make self-test`).
+  ring and fill, and the hand-off views, rebuilt by `make` (run 013; run
+  015 reached the last detailed-route pass).
 
 Open:
-- Routing: the global route does not converge, because wires cross the
-  SRAM strips where Metal2 and Metal4 are blocked (runs 009 to 013). The
-  first pass kept the overflow, so routing, antenna, electrical and slack
-  fail, and detailed routing stopped after four passes without antenna
-  repair (`flow/route.mk`). The ECO stage exists but was not run.
-- Clock tree: insertion and skew miss 3.5 ns and 0.6 ns, and the port
-  budgets and port-register skew follow from it.
-- Utilization is 64.4% of the free area against 52%.
-- Mutants over all modules are below their bar (23 of 30 against 26).
-- DRC and LVS of the sealed GDS had not finished when these figures were
-  recorded, and no whole `signoff run` with `--record` has been made, so
-  `runs/signoff.csv` does not exist yet.
+- Routing: the global route stalls at about 2,800 overflow once the clock
+  tree is in (runs 014 and 015). It lies at the mouth of channel T, where
+  the ways' buses meet the spine beside the clock root at the die centre,
+  and in the east pad ring. The project's own global-route stage keeps the
+  overflow, against the rule of routing in detail only without overflow,
+  and detailed routing runs five passes (`flow/route.mk`,
+  `flow/detail_route.mk`).
+- Run 015's route stage was stopped in its antenna round, so its layout
+  has no GDS, DRC, LVS or sign-off run yet. The ECO stage has never run.
+- Timing: 5,663 setup endpoints fail after the tree stage, among them
+  2,928 recovery checks of the reset trees from the die centre and six
+  scan inputs of chain heads that the crossing bound cannot allow.
+- Clock tree: insertion and skew miss 3.5 ns and 0.6 ns at the slow and
+  typical corners.
+- Utilization of the final layout is measured only on run 013 (64.4%).
+- DRC and LVS have not finished on any sealed GDS, and no whole
+  `signoff run` with `--record` has been made, so `runs/signoff.csv` does
+  not exist yet.
 - SRAM enables are measured on the RTL only, and the power ratios rest on
   RTL activity, so both are estimates for the netlist.
 
@@ -103,7 +110,7 @@ The design has a single level, so flat timing is the sign-off timing itself.
 
 ## RTL freeze
 
-The RTL is frozen at commit dc27530 (run 013 and later are built from it).
+The RTL is frozen at commit dc27530 (runs 010 to 015 are built from it).
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded in `runs/`.
 
@@ -120,7 +127,8 @@ the floorplan check and `signoff run --early` on the placed database.
 The flow stages are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `eco` and `finish`, all in the flow variant `main`. Every stage
 reruns when the content of its inputs changes, and `build/` holds every
-result and is not committed. `make gds` adds the seal ring and fill,
+result and is not committed. `make ECO=0 ...` passes the routed database on
+without the ECO stage's repair, as for the sign-off run of run 015. `make gds` adds the seal ring and fill,
 `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
 SDC), `make signoff` runs every check of the sign-off command, `make checks`
 runs the project's own checks of the final layout and `make self-test`
