@@ -18,9 +18,9 @@ estimate_parasitics -placement
 # again
 read_sdc $::env(CHACHANI_SDC)
 
-# Setup repair works through the worst fifth of the failing endpoints: at
-# all of them, the first tree stage of run 014 needed about 50 minutes
-# for 5,880 endpoints. The global-route stage and the ECO repair again.
+# Setup repair works through the worst fifth of the failing endpoints: it
+# went through about 120 endpoints a minute in run 015, which at all 5,880
+# would be some 50 minutes. The ECO stage repairs again.
 set ::env(TNS_END_PERCENT) 20
 repair_timing_helper
 detailed_placement
