@@ -44,7 +44,7 @@ PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/place.tcl flow/global_place.tcl 
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
 GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk
-ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl $(STAMPS)/eco.mode
+ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/detail_route.mk $(STAMPS)/eco.mode
 FINISH_INPUTS   := $(STAMPS)/eco.sum
 
 $(STAMPS)/%.sum: FORCE
@@ -137,7 +137,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	if [ "$(ECO)" = 0 ]; then \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb; \
 	else \
-	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
+	  $(ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) NUM_CORES=$(DRT_THREADS) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
 	fi
 	touch $@
 

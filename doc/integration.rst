@@ -8,7 +8,7 @@ Chachani-CNS Integration Notes
 ==========================================
 
 Chachani-CNS is delivered as a complete pad-ring chip, ``chachani``, on
-IHP SG13G2, with a die of 3,400 x 2,490 um and 86 pads. Its pins,
+IHP SG13G2, with a die of 3,400 x 2,610 um and 86 pads. Its pins,
 registers and behaviour are given in the `Chachani-CNS Interface
 Specification <interface.rst>`_ and its design in the `Chachani-CNS Design
 Specification <specification.rst>`_.

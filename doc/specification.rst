@@ -460,7 +460,11 @@ filled with I/O fillers.
 
 The SRAMs are horizontal strips in two columns. Each pin is on the long
 bottom edge, so facing pairs share a 90 um pin channel, with the upper
-macro in R0 and the lower one in MX. Back-to-back strips are 30 um apart,
+macro in R0 and the lower one in MX. Channel T is 210 um high (run 016):
+its ways' 678 nets leave it through its east mouth alone, since Metal1 to
+Metal4 are blocked over the ways, and at 90 um the mouth held about 364
+tracks after the router's reserves. The columns are then 1,598.04 um high,
+the east middle slot growing with the west one. Back-to-back strips are 30 um apart,
 and every macro has a 10 um halo. The columns are filled as given in the
 following table.
 
@@ -549,7 +553,8 @@ the standard cells filled 52.9% of the area free of macros and halos, and
 the regions lay between 40% and 60% (run 007). Scan then added about 15%
 of cell area, and the wider spine of section 5.3 made the core 2,500 x
 1,790 um (die 3,200 x 2,490 um) and then 2,700 x 1,790 um (die 3,400 x
-2,490 um).
+2,490 um). The taller channel T of section 5.2 made the core 2,700 x
+1,910 um and the die 3,400 x 2,610 um (run 016).
 
 6. Clocking Plan
 ================

@@ -63,10 +63,13 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # (run 010). With every unit in its region, 1,278 nets still crossed the
 # spine beside banks 1 and 5 against about 1,380 vertical tracks, and the
 # rest spilled over the SRAMs and around the pad ring (run 014), so the
-# spine is now 630 um wide and the core 2,700 x 1,790 um. The die keeps
-# 350 um for the seal ring, bond pads, pads and core ring on every side.
-export DIE_AREA  = 0 0 3400 2490
-export CORE_AREA = 350 350 3050 2140
+# spine is now 630 um wide and the core 2,700 x 1,790 um (run 015). The
+# global route of run 015 then stalled at the mouth of channel T, so that
+# channel is 210 um high (see floorplan.tcl) and the core 2,700 x 1,910 um.
+# The die keeps 350 um for the seal ring, bond pads, pads and core ring on
+# every side.
+export DIE_AREA  = 0 0 3400 2610
+export CORE_AREA = 350 350 3050 2260
 
 export FOOTPRINT_TCL     = $(ROOT_DIR)/flow/floorplan.tcl
 export MAKE_TRACKS       = $(ROOT_DIR)/flow/tracks.tcl

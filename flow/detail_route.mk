@@ -3,11 +3,13 @@
 # Detailed-route settings
 # ============================================================================
 
-# Detailed route: four passes, then one round of antenna repair, on 14
-# threads. With overflow left in the guides the first pass of run 015 ended
-# with 85,064 violations after 12 minutes on 8 threads, and the default of
-# 64 passes could run for hours on violations that no pass can clear.
-DRT_END_ITERATION := 4
+# Detailed route: up to 20 passes, then one round of antenna repair, on 14
+# threads. With 2,890 overflow left in the guides, run 015 ended its pass 0
+# with 85,064 violations and its pass 4 with 9,892, and the default of 64
+# passes could have run for hours on violations that no pass can clear.
+# Run 016's guides hold far less overflow, and 20 passes bound the stage
+# while leaving the router room to converge.
+DRT_END_ITERATION := 20
 DRT_THREADS := 14
 DRT_SKIP_ANTENNA := 0
 DRT_ANTENNA_ITERATIONS := 1

@@ -61,7 +61,10 @@ dict for {name pins} [net_signatures] {
 puts "eco: $touched nets changed"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# The router keeps every wire left in place and reroutes the nets without
+# one, with the route stage's bound on its passes
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
 filler_placement $::env(FILL_CELLS)
 global_connect

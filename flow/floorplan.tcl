@@ -133,6 +133,12 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
 set spine            630.0
 set channel          90.0
+# Channel T takes its ways' 678 nets to the spine through its east mouth
+# only, since Metal4 is blocked over the ways and Metal5 over them can be
+# reached from their ends alone. At 90 um the mouth held about 364 tracks
+# on Metal3 and Metal5 after the router's reserves, and the global route
+# of run 015 stalled there at 2,890 overflow. At 210 um it holds about 850.
+set channel_t        210.0
 set back_to_back     30.0
 set site_width       0.48
 
@@ -158,7 +164,8 @@ foreach key {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 way0 way1 link} {
 
 set wide_width [expr {[[$sram(bank0) getMaster] getWidth] / double($dbu)}]
 set pair_height   [expr {2 * $sram_height + $channel}]
-set column_height [expr {3 * $pair_height + 2 * $back_to_back}]
+set pair_t_height [expr {2 * $sram_height + $channel_t}]
+set column_height [expr {2 * $pair_height + $pair_t_height + 2 * $back_to_back}]
 set column_bottom [expr {$core_ly + ($core_uy - $core_ly - $column_height) / 2}]
 # The east and west bands take what the columns and the spine leave
 set band_east_west [expr {($core_ux - $core_lx - 2 * $wide_width - $spine) / 2}]
@@ -177,23 +184,24 @@ proc place_sram {inst x y orient} {
 }
 
 # Pairs face each other across their pin channel, upper R0 and lower MX
-proc place_pair {upper lower x bottom} {
-  global sram_height channel
+proc place_pair {upper lower x bottom gap} {
+  global sram_height
   place_sram $lower $x $bottom MX
-  place_sram $upper $x [expr {$bottom + $sram_height + $channel}] R0
+  place_sram $upper $x [expr {$bottom + $sram_height + $gap}] R0
 }
 
 set pair_step [expr {$pair_height + $back_to_back}]
+set north_bottom [expr {$column_bottom + $pair_step + $pair_t_height + $back_to_back}]
 
-place_pair $sram(bank2) $sram(bank3) $west_x $column_bottom
-place_pair $sram(way0)  $sram(way1)  $west_x [expr {$column_bottom + $pair_step}]
-place_pair $sram(bank0) $sram(bank1) $west_x [expr {$column_bottom + 2 * $pair_step}]
+place_pair $sram(bank2) $sram(bank3) $west_x $column_bottom $channel
+place_pair $sram(way0)  $sram(way1)  $west_x [expr {$column_bottom + $pair_step}] $channel_t
+place_pair $sram(bank0) $sram(bank1) $west_x $north_bottom $channel
 
-place_pair $sram(bank6) $sram(bank7) $east_x $column_bottom
-place_pair $sram(bank4) $sram(bank5) $east_x [expr {$column_bottom + 2 * $pair_step}]
+place_pair $sram(bank6) $sram(bank7) $east_x $column_bottom $channel
+place_pair $sram(bank4) $sram(bank5) $east_x $north_bottom $channel
 
 # Link SRAM at the spine end of the free row, centred between pairs C and D
 set row_low  [expr {$column_bottom + $pair_height}]
-set row_high [expr {$column_bottom + 2 * $pair_step}]
+set row_high $north_bottom
 place_sram $sram(link) $east_x [expr {($row_low + $row_high - $sram_height) / 2}] R0
 

@@ -9,3 +9,11 @@ source $::env(CHACHANI_ROOT)/constraints/func.sdc
 # scan input get hold repair. Sign-off times each mode with its own case
 # analysis.
 unset_case_analysis [get_ports scan_en]
+
+# Implementation slew limit. The library allows 2.5 ns, and under it the
+# placement repair of run 015 left the reset trees from the die centre on
+# single-strength buffers with 1.3 to 3 ns slews, which made 2,928 of the
+# 5,663 setup misses after the clock tree (recovery at RESET_B). A limit
+# of 1.0 ns, about 12% of the core clock period, makes repair buffer those
+# trees. Sign-off holds the library's own limits.
+set_max_transition 1.0 [current_design]

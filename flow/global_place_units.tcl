@@ -12,6 +12,14 @@ source $::env(CHACHANI_ROOT)/flow/unit_regions.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set density $::env(PLACE_DENSITY)
+
+# Target density of each region where it differs from PLACE_DENSITY. The
+# core region (the spine and the free row) holds about 41% of its rows'
+# area, and at 0.66 the placer packed it round the spine's centre: with
+# the clock tree in, the global route of run 016 stalled there at about
+# 3,400 overflow on 7,200 nets, against 82 without the tree. At 0.50 it
+# spreads over most of the spine.
+set region_density [dict create core 0.50]
 set arguments [list -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
                     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
 
@@ -43,8 +51,9 @@ set order {band_east band_west core band_north band_south
            core band_north band_east band_south band_west}
 foreach region $order {
   set start [clock seconds]
+  set target [expr {[dict exists $region_density $region] ? [dict get $region_density $region] : $density}]
   unit_place_region $region [dict get $members $region] [dict get $region_boxes $region] \
-    $density $region_arguments
+    $target $region_arguments
   puts "unit regions: $region in [expr {[clock seconds] - $start}] s"
 }
 

@@ -17,6 +17,7 @@ UTILIZATION_PCT = 52.0
 UTILIZATION_LIMIT_PCT = 55.0
 HALO_UM = 10.0
 CHANNEL_UM = 90.0
+CHANNEL_T_UM = 210.0
 BACK_TO_BACK_UM = 30.0
 SPINE_MIN_UM = 225.0
 GAP_TOLERANCE_UM = 0.5
@@ -131,7 +132,8 @@ if len(srams) == 11:
         check(srams[upper].getOrient() == "R0" and srams[lower].getOrient() == "MX",
               f"{upper} R0 over {lower} MX ({srams[upper].getOrient()}, {srams[lower].getOrient()})")
         gap = box_of(srams[upper])[1] - box_of(srams[lower])[3]
-        check(abs(gap - CHANNEL_UM) <= GAP_TOLERANCE_UM, f"channel {upper}/{lower} {gap:.2f} um")
+        target = CHANNEL_T_UM if upper == "way0" else CHANNEL_UM
+        check(abs(gap - target) <= GAP_TOLERANCE_UM, f"channel {upper}/{lower} {gap:.2f} um")
 
     for lower_pair, upper_pair in (("bank1", "way0"), ("way1", "bank2")):
         gap = box_of(srams[lower_pair])[1] - box_of(srams[upper_pair])[3]
