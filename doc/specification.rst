@@ -262,6 +262,14 @@ synchronizers (3 core cycles). The minimum of ``rst_n`` is 10 RMII cycles
 and 23 core cycles, and it asserts every reset asynchronously, so it also
 holds while ``spi_sclk`` is stopped.
 
+The synchronizers sit in ``u_clk`` at the die centre, and the released
+resets fan out from there to every slice, so their release is timed as a
+recovery check at the far end of about 1.5 mm of buffered wire. The
+flow's constraints hold every net to a 1.0 ns transition for this, below
+the library's 2.5 ns: with the library's limit alone the trees were left
+on single-strength buffers and 2,928 recovery checks failed after the
+tree stage (run 015), against 11 with the tighter limit (run 016).
+
 3.3 Reset of one domain alone
 -----------------------------
 

@@ -61,10 +61,17 @@ dict for {name pins} [net_signatures] {
 puts "eco: $touched nets changed"
 
 global_route -end_incremental
-# The router keeps every wire left in place and reroutes the nets without
-# one, with the route stage's bound on its passes
+
+# Antennas: the route stage repairs none, since its detailed route would
+# start again from the first pass, and this stage routes in detail anyway
+repair_antennas -iterations 1
+check_placement
+
+# The router takes the route stage's bound on its passes
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
