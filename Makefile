@@ -168,9 +168,9 @@ ci-flow: place
 check-floorplan: place
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan run
 
-# Small picture of the placed layout for the README
-picture: place
-	PICTURE_ODB=$(PLACED) PICTURE_PNG=$(CURDIR)/doc/images/layout.png \
+# Small picture of the final layout for the README
+picture: finish
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(CURDIR)/doc/images/layout.png \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 
 # ============================================================================

@@ -60,7 +60,12 @@ dict for {name pins} [net_signatures] {
 }
 puts "eco: $touched nets changed"
 
-global_route -end_incremental
+# The route keeps the global route's few overflowed edges, as the route
+# stage does (run 016: GRT-0116 without -allow_congestion). The detailed
+# route below then still stopped on the incremental guides (DRT-0352,
+# input route guides congested) in run 016, so this stage has not yet
+# written a database.
+global_route -end_incremental -allow_congestion
 
 # Antennas: the route stage repairs none, since its detailed route would
 # start again from the first pass, and this stage routes in detail anyway
