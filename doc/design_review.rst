@@ -150,7 +150,11 @@ of runs 009 to 012 (``scripts/congestion_map.py`` on the global router's
 report). The spine was widened to 430 um after run 009. Once every unit
 was held to its region, 1,278 nets crossed the spine beside banks 1 and 5
 against about 1,390 tracks, so it was widened to 630 um (run 014). The
-congestion map of that run and of run 015 is in their records. The power ratios of
-finding 9 were measured on the routed database of run 013 by
-``scripts/power_ratios.py``: idle 6.2% and partial load 16.4% of full
-load, with activity from the RTL bench (estimate).
+congestion map of that run and of run 015 is in their records. The map
+of run 016, whose channel T is 210 um high and whose spine logic is
+placed at a lower density, is in its record: after the clock tree the
+spine holds no overflow, and 151 is left at the channel mouths. The
+power ratios of finding 9 were measured on the routed database of run
+016b by ``scripts/power_ratios.py``: idle 7.9% and partial load 17.5% of
+full load, with activity from the RTL bench (estimate); run 013 gave
+6.2% and 16.4%.

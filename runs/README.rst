@@ -28,6 +28,7 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 013   013_first_route.rst     routed, GDS       -9.734    -3,703    -1.561    16,570    28317  2500 x 1790
 014   014_unit_regions.rst    global route      n/a       n/a       n/a       368       n/a    2700 x 1790
 015   015_second_route.rst    detailed route    -13.61    -14,292   -1.23     2,890     9892   2700 x 1790
+016   016_tall_channel.rst    sealed GDS        -12.42    -5,514    -2.17     151       30     2700 x 1910
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -37,7 +38,7 @@ first routed database. Its WNS, TNS and hold come from the sign-off run
 (functional mode, slow corner, extracted parasitics), its overflow is the
 global router's final total and its DRC count is the detailed router's.
 
-The RTL was frozen at commit dc27530, ahead of run 010. Runs 010 to 015
+The RTL was frozen at commit dc27530, ahead of run 010. Runs 010 to 016
 are built from it.
 
 Run 014 judged placements by a global route without the clock tree, for
@@ -46,7 +47,10 @@ placement that run 015 then took through the flow). Run 015 reached the
 last pass of detailed routing: its WNS, TNS and hold come from the global
 route stage (slow corner, global-route parasitics, propagated clocks), and
 its DRC count is the detailed router's after pass 4, ahead of the antenna
-round that was stopped.
+round that was stopped. Run 016's row is its placement 016b: WNS, TNS
+and hold come from the whole sign-off run on its sealed GDS (functional
+mode, slow corner), and its DRC count is the detailed router's after
+pass 20.
 
 Run 008 built the stock clock tree on run 007 and stopped in a global
 route that did not converge. Overflow in that row is the placer's, so it

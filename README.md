@@ -10,7 +10,7 @@ buffer of eight 512x64 SRAM banks chained through a 512x16 link SRAM. An SPI
 register port loads the table and reads the counters. The chip is one flat
 level, `chachani`, with 86 pads and eleven SRAMs.
 
-![Placed layout (run 015)](doc/images/layout.png)
+![Routed layout (run 016b)](doc/images/layout.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`specification.rst`), the interface seen at the pins and registers
@@ -20,47 +20,48 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The second full pass (run 015) places every
-unit in the region the plan gives it and widens the spine to 630 um, which
-took the global route from 16,570 overflow (run 013) to 2,890 and the
-detailed route from 28,317 violations after four passes to 9,892 after
-five. The route still keeps its overflow into detailed routing, at the
-mouth of channel T beside the clock root and in the east pad ring, and the
-stage was stopped in its antenna round, so run 015 has no routed
-database, no GDS and no sign-off run of its layout. The sign-off figures
-below are therefore still those of run 013's layout where a row says so.
-Every open item of the sign-off command is listed in `signoff/pending`.
+The design is not signed off. Run 016b is the first pass that ran every
+stage from synthesis to a sealed GDS and a whole `signoff run` on it.
+Channel T is now 210 um high, so that the ways' nets leave it through a
+wider mouth, the spine's logic is placed at a lower density, and the flow
+holds every net to a 1.0 ns transition. The global route after the clock
+tree fell from 2,890 overflow (run 015) to 151, and the detailed route
+from 9,892 violations after five passes to 30 after twenty-one. Timing,
+the clock tree, the design rules after routing, antennas, the port
+budgets and the deck results are still open. The ECO stage did not feed
+the signed layout (`make ECO=0`). Every open item of the sign-off command
+is listed in `signoff/pending`.
 
 The targets are given against the measured results in the following table.
-Rows marked run 015 come from the flow at commit 6da0b50 (RTL at commit
-dc27530); rows marked run 013 come from its routed database (flow at commit
-ee375e7) and the sign-off groups run on it.
+The figures come from run 016b, built by the flow at commit 4bac75e with
+`make ECO=0` (RTL at commit dc27530), and from the whole sign-off run on
+its sealed GDS, unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL) |
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 19 | `+test=cut_through`, all phases tried (RTL) |
-| Global route | no overflow | 2,890 after 15 iterations (run 015), 16,570 (run 013) | `scripts/congestion_map.py`, open |
-| Routing | no violation | 9,892 after pass 4 (run 015, router's count), 28,317 (run 013, sign-off) | open |
-| Setup at 115 MHz, every corner | WNS at least 0 | -13.61 ns slow at global route (run 015); -9.73 ns slow, -6.14 ns typical, -4.47 ns fast (run 013, func) | open |
-| Hold, every corner | at least 0 | -1.23 ns slow at global route (run 015); -1.56 ns slow, -1.35 ns fast (run 013, func) | open |
-| Antenna | no violation | 1,065 nets at global route (run 015); 634 nets (run 013) | open |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 5.30/1.34 ns slow, 3.53/0.90 typical, 2.52/0.66 fast (run 015, tree stage, placement parasitics); 7.16/2.85 slow routed (run 013) | `scripts/clock_tree.py`, open |
-| Core utilization of the free area | 52%, at most 55% | 49.0% placed (run 015); 64.4% final (run 013) | floorplan check; `scripts/utilization.py` on the final layout, open |
-| Instances | about 32,000 planned | 85,590 cells without fillers (run 013) | final layout |
-| Static IR drop per rail | 1.6% at full-load power | 0.05% (run 013) | `signoff` ir |
-| Idle and partial-load power | 15% and 30% of full load | 6.2% and 16.4% (run 013, estimate, RTL activity) | `scripts/power_ratios.py` |
-| Flops behind clock gates | at least 95% | 98.74% (run 013) | `scripts/gated_flops.py` |
+| Global route | no overflow | 151 after 15 iterations | `scripts/congestion_map.py`, open |
+| Routing | no violation | 30 after pass 20 (router's count); 26 rule violations and 11 shorts at the east end of channel T (sign-off) | open |
+| Setup at 115 MHz, every corner | WNS at least 0 | func: -12.42 ns slow (2,239 endpoints), -5.65 ns typical (155), -4.17 ns fast (6) | `signoff` slack, open |
+| Hold, every corner | at least 0 | func: -2.17 ns slow, -1.25 ns typical, -0.76 ns fast (273 to 291 endpoints) | `signoff` slack, open |
+| Recovery and removal | at least 0 | func slow: recovery -1.84 ns (657 endpoints), removal -1.28 ns (14) | `signoff` slack, open |
+| Antenna | no violation | 946 nets | `signoff` antenna, open |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 7.24/3.16 ns slow, 4.72/2.10 typical, 3.26/1.48 fast | `scripts/clock_tree.py` with the extracted SPEF, open |
+| Core utilization of the free area | 52%, at most 55% | 53.3% | `scripts/utilization.py` on the final layout |
+| Instances | about 32,000 planned | see `signoff/pending` (cells_planned) | final layout |
+| Static IR drop per rail | 1.6% at full-load power | see the sign-off run's record | `signoff` ir |
+| Idle and partial-load power | 15% and 30% of full load | 7.9% and 17.5% (estimate, RTL activity) | `scripts/power_ratios.py` on the routed database |
+| Flops behind clock gates | at least 95% | 98.74% | `scripts/gated_flops.py` |
 | SRAM enabled only with an access | all three workloads | none without an access | `scripts/sram_enables.py` on the RTL |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | pass (run 013) | `scripts/tm2_spacing.py` on the sealed GDS |
-| Scan shift through every chain | 8 chains | pass (run 013) | `scripts/scan_shift.py` |
-| BIST on the final netlist | pass | pass (run 013) | `scripts/bist_netlist.sh` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | pass | `scripts/tm2_spacing.py` on the sealed GDS |
+| Scan shift through every chain | 8 chains | pass | `scripts/scan_shift.py` on the final netlist |
+| BIST on the final netlist | pass | pass (37,325 cycles) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
-| Equivalence, RTL match, gate-level bench | proved, 24 runs | pass (run 013) | `signoff` equiv, rtl, gatesim |
-| Crossings and structure | every crossing listed | pass (run 013) | `signoff` crossings, structure |
-| Constraints of the placed design | every mode | pass (run 015) | `signoff run --early`, `make ci-flow` |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | pass | `make test` |
+| Equivalence, gate-level bench | proved, 24 runs | pass | `signoff` equiv, gatesim |
+| Crossings and structure | every crossing listed | pass | `signoff` crossings, structure |
+| Mutants | 26 of 30 and 14 of 20 | see the sign-off run's record | `signoff` mutants |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage |
 | Buffer protocol | no error | pass (two Murphi models, under 20 s each) | `make model` |
 
 ## Closed and open
@@ -69,38 +70,48 @@ Closed:
 - Specification, interface document, review table and integration notes.
 - RTL of every unit in the plan, frozen at commit dc27530.
 - The self-checking testbench, the Python reference model and the Murphi
-  models. All twelve bench runs pass on the RTL, and on the synthesized
-  and final netlists of run 013 in `signoff` gatesim (the capture-mode and
-  shaper-step checks added since have run on the RTL only).
+  models. All twelve bench runs pass on the RTL, and the sign-off
+  command's gate-level runs (24) pass on the final netlist of run 016b.
 - Mutants: 26 of 30 over all modules and 17 of 20 in the control logic,
-  both at or over their bars.
+  both at or over their bars (run 015's figures; see the record of the
+  sign-off run for run 016b's).
 - Scan: eight chains by clock domain, stitched by location, every clock
-  gate on `scan_en`.
+  gate on `scan_en`; the shift simulation passes through every chain of the
+  final netlist.
 - Placement by region: every unit in its band, channel or the spine
-  (`flow/global_place_units.tcl`, run 014).
-- Every flow stage from synthesis to a routed database, a GDS with seal
-  ring and fill, and the hand-off views, rebuilt by `make` (run 013; run
-  015 reached the last detailed-route pass).
+  (`flow/global_place_units.tcl`), with the core region at 0.50 density.
+- Every flow stage from synthesis to a routed database, a sealed GDS with
+  seal ring and fill, and the hand-off views, rebuilt by `make ECO=0 gds
+  handoff` (run 016b), and a whole `signoff run --record` on it.
+- Utilization of the final layout: 53.3% of the area free of SRAMs and
+  halos (target 52%, limit 55%).
+- The project's own checks of the final layout: four-state reset, SRAM
+  enables, scan shift, BIST on the netlist, utilization, gated flops,
+  power ratios (estimate) and TopMetal2 spacing pass; the clock-tree check
+  fails (below).
 
 Open:
-- Routing: the global route stalls at about 2,800 overflow once the clock
-  tree is in (runs 014 and 015). It lies at the mouth of channel T, where
-  the ways' buses meet the spine beside the clock root at the die centre,
-  and in the east pad ring. The project's own global-route stage keeps the
-  overflow, against the rule of routing in detail only without overflow,
-  and detailed routing runs five passes (`flow/route.mk`,
-  `flow/detail_route.mk`).
-- Run 015's route stage was stopped in its antenna round, so its layout
-  has no GDS, DRC, LVS or sign-off run yet. The ECO stage has never run.
-- Timing: 5,663 setup endpoints fail after the tree stage, among them
-  2,928 recovery checks of the reset trees from the die centre and six
-  scan inputs of chain heads that the crossing bound cannot allow.
-- Clock tree: insertion and skew miss 3.5 ns and 0.6 ns at the slow and
-  typical corners.
-- Utilization of the final layout is measured only on run 013 (64.4%).
-- DRC and LVS have not finished on any sealed GDS, and no whole
-  `signoff run` with `--record` has been made, so `runs/signoff.csv` does
-  not exist yet.
+- Routing: 151 overflow is left after the global route, and the detailed
+  route ends with 30 violations, all at the east end of channel T, where
+  the sign-off run finds 26 rule violations and 11 shorts. The route stage
+  repairs no antennas, so 946 nets break the antenna rule.
+- Timing: the slow corner misses setup by 12.42 ns (2,239 endpoints),
+  on single-strength gates driving 200 to 300 fF of routed wire, and
+  recovery by 1.84 ns on the reset trees; hold misses by up to 2.17 ns.
+  No repair of the design rules or of timing runs after routing, and the
+  sign-off run finds 993 pins over the slew limit at the slow corner.
+  Six scan inputs of chain heads take their data from `rmii_rxd`, whose
+  input delay alone exceeds the crossing bound.
+- The ECO stage (`flow/eco.tcl`) ran its setup, hold and antenna repair on
+  run 016b's routed database (1,317 nets changed, 2,487 diodes), and its
+  detailed route then stopped on the incremental guides (DRT-0352), so no
+  ECO database exists yet, and the signed layout is the route stage's.
+- Clock tree: core-clock insertion 7.24 ns and skew 3.16 ns at the slow
+  corner on the routed tree, against 3.5 ns and 0.6 ns; the port budgets
+  against the pin edge move with the insertion.
+- The routing check of the sign-off command counts the 66 signal pads'
+  bond pads on TopMetal2 as nets above Metal5; the floorplan check on the
+  final database finds no signal wire above Metal5 (a `tool:` row).
 - SRAM enables are measured on the RTL only, and the power ratios rest on
   RTL activity, so both are estimates for the netlist.
 
@@ -110,7 +121,7 @@ The design has a single level, so flat timing is the sign-off timing itself.
 
 ## RTL freeze
 
-The RTL is frozen at commit dc27530 (runs 010 to 015 are built from it).
+The RTL is frozen at commit dc27530 (runs 010 to 016 are built from it).
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded in `runs/`.
 
@@ -128,7 +139,7 @@ The flow stages are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `eco` and `finish`, all in the flow variant `main`. Every stage
 reruns when the content of its inputs changes, and `build/` holds every
 result and is not committed. `make ECO=0 ...` passes the routed database on
-without the ECO stage's repair, as for the sign-off run of run 015. `make gds` adds the seal ring and fill,
+without the ECO stage's repair, as for the sign-off run of run 016b. `make gds` adds the seal ring and fill,
 `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
 SDC), `make signoff` runs every check of the sign-off command, `make checks`
 runs the project's own checks of the final layout and `make self-test`
