@@ -195,7 +195,11 @@ does. The second attempt inserted 2,487 diodes in its antenna repair and
 then stopped in the detailed route on the incremental guides (DRT-0352,
 input route guides congested). The stage has therefore not written a
 database, and the signed layout below is the route stage's
-(``make ECO=0``).
+(``make ECO=0``). A third try, from a copy of the stage with a full
+global route (``-allow_congestion``) after the incremental one and ahead
+of the antenna repair, inserted 2,516 diodes and stopped the same way, so
+the flag likely comes from the antenna repair's own reroute (not
+verified).
 
 This stage's own figure before repair disagrees with other timing runs
 on the same database. OpenSTA on the final database with the flow's
@@ -205,8 +209,12 @@ capacitance unit is 1.12 pF) -12.42 ns and -5,771 ns. The worst path runs
 from ``u_core.u_qm.md_state[0]`` to the link SRAM's address through
 ``sg13g2_nor2_1`` and ``sg13g2_nand2_1`` gates driving 190 to 270 fF of
 routed wire with slews of 2.3 to 3.5 ns. Why the stage saw six failing
-endpoints only has not been found, so its setup repair worked on too
-few, and no stage repairs the design rules with routed parasitics.
+endpoints only has not been verified. The stage loads the slow and fast
+corners together and extracts with no process corner defined, while the
+hand-off views extract with one corner loaded; a likely cause is that
+the extracted parasitics did not reach the slow corner. Its setup repair
+therefore worked on too few endpoints, and no stage repairs the design
+rules with routed parasitics.
 
 6. Sign-off
 ===========

@@ -106,6 +106,8 @@ Open:
   run 016b's routed database (1,317 nets changed, 2,487 diodes), and its
   detailed route then stopped on the incremental guides (DRT-0352), so no
   ECO database exists yet, and the signed layout is the route stage's.
+  Its own timing saw only six failing setup endpoints, against 2,239 in
+  the sign-off run, so its extraction is not yet trusted (run 016).
 - Clock tree: core-clock insertion 7.24 ns and skew 3.16 ns at the slow
   corner on the routed tree, against 3.5 ns and 0.6 ns; the port budgets
   against the pin edge move with the insertion.
