@@ -61,16 +61,19 @@ dict for {name pins} [net_signatures] {
 puts "eco: $touched nets changed"
 
 # The route keeps the global route's few overflowed edges, as the route
-# stage does (run 016: GRT-0116 without -allow_congestion). The detailed
-# route below then still stopped on the incremental guides (DRT-0352,
-# input route guides congested) in run 016, so this stage has not yet
-# written a database.
+# stage does (run 016: GRT-0116 without -allow_congestion)
 global_route -end_incremental -allow_congestion
 
 # Antennas: the route stage repairs none, since its detailed route would
 # start again from the first pass, and this stage routes in detail anyway
 repair_antennas -iterations 1
 check_placement
+
+# The antenna repair's reroute leaves the guides marked congested, on
+# which the detailed router stops (DRT-0352, run 016), so the design is
+# routed globally once more with the overflow kept. The router then
+# started its pin access in run 016; no pass has ended yet.
+global_route -allow_congestion -congestion_iterations 15
 
 # The router takes the route stage's bound on its passes
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \

@@ -198,8 +198,12 @@ database, and the signed layout below is the route stage's
 (``make ECO=0``). A third try, from a copy of the stage with a full
 global route (``-allow_congestion``) after the incremental one and ahead
 of the antenna repair, inserted 2,516 diodes and stopped the same way, so
-the flag likely comes from the antenna repair's own reroute (not
-verified).
+the flag likely comes from the antenna repair's own reroute. A fourth
+try with the full global route after the antenna repair (2,487 diodes)
+got past the check: its detailed router started its pin access at
+15:47, and the stage now has that order (``flow/eco.tcl``). The run
+could not end before this record was written, so no pass of that route
+has been seen.
 
 This stage's own figure before repair disagrees with other timing runs
 on the same database. OpenSTA on the final database with the flow's

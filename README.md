@@ -104,8 +104,10 @@ Open:
   input delay alone exceeds the crossing bound.
 - The ECO stage (`flow/eco.tcl`) ran its setup, hold and antenna repair on
   run 016b's routed database (1,317 nets changed, 2,487 diodes), and its
-  detailed route then stopped on the incremental guides (DRT-0352), so no
-  ECO database exists yet, and the signed layout is the route stage's.
+  detailed route then stopped on the incremental guides (DRT-0352). With
+  a full global route after the antenna repair the router started, but
+  that run could not end in this pass, so no ECO database exists yet, and
+  the signed layout is the route stage's.
   Its own timing saw only six failing setup endpoints, against 2,239 in
   the sign-off run, so its extraction is not yet trusted (run 016).
 - Clock tree: core-clock insertion 7.24 ns and skew 3.16 ns at the slow
