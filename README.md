@@ -49,8 +49,8 @@ its sealed GDS, unless a row says otherwise.
 | Antenna | no violation | 946 nets | `signoff` antenna, open |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | 7.24/3.16 ns slow, 4.72/2.10 typical, 3.26/1.48 fast | `scripts/clock_tree.py` with the extracted SPEF, open |
 | Core utilization of the free area | 52%, at most 55% | 53.3% | `scripts/utilization.py` on the final layout |
-| Instances | about 32,000 planned | see `signoff/pending` (cells_planned) | final layout |
-| Static IR drop per rail | 1.6% at full-load power | see the sign-off run's record | `signoff` ir |
+| Instances | about 32,000 planned | 89,535 standard cells without fillers | `scripts/utilization.py` on the final layout |
+| Static IR drop per rail | 1.6% at full-load power | 0.05% VDD, 0.04% VSS | `signoff` ir |
 | Idle and partial-load power | 15% and 30% of full load | 7.9% and 17.5% (estimate, RTL activity) | `scripts/power_ratios.py` on the routed database |
 | Flops behind clock gates | at least 95% | 98.74% | `scripts/gated_flops.py` |
 | SRAM enabled only with an access | all three workloads | none without an access | `scripts/sram_enables.py` on the RTL |
@@ -60,7 +60,7 @@ its sealed GDS, unless a row says otherwise.
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
 | Equivalence, gate-level bench | proved, 24 runs | pass | `signoff` equiv, gatesim |
 | Crossings and structure | every crossing listed | pass | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | see the sign-off run's record | `signoff` mutants |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 (one of them hung) and 17 of 20 | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
 | Buffer protocol | no error | pass (two Murphi models, under 20 s each) | `make model` |
 
@@ -73,8 +73,7 @@ Closed:
   models. All twelve bench runs pass on the RTL, and the sign-off
   command's gate-level runs (24) pass on the final netlist of run 016b.
 - Mutants: 26 of 30 over all modules and 17 of 20 in the control logic,
-  both at or over their bars (run 015's figures; see the record of the
-  sign-off run for run 016b's).
+  both at or over their bars, in the whole sign-off run of run 016b.
 - Scan: eight chains by clock domain, stitched by location, every clock
   gate on `scan_en`; the shift simulation passes through every chain of the
   final netlist.
