@@ -194,7 +194,7 @@ attempt stopped in the incremental global route on the route's overflow
 does. The second attempt inserted 2,487 diodes in its antenna repair and
 then stopped in the detailed route on the incremental guides (DRT-0352,
 input route guides congested). The stage has therefore not written a
-database, and the signed layout below is the route stage's
+database, and the layout under sign-off below is the route stage's
 (``make ECO=0``). A third try, from a copy of the stage with a full
 global route (``-allow_congestion``) after the incremental one and ahead
 of the antenna repair, inserted 2,516 diodes and stopped the same way, so
@@ -225,8 +225,12 @@ rules with routed parasitics.
 
 The whole sign-off run (``signoff run signoff/chachani.toml -j 8
 --record``) read run 016b's final database and sealed GDS, built by the
-flow at commit 4bac75e with ``make ECO=0``. Its results are given in the
-following table, in the order the checks ended.
+flow at commit 4bac75e with ``make ECO=0``. It started at 14:29, and at
+16:08 every check had ended but drc, two of whose rule decks had each
+run for more than 80 minutes on one core. This record was written then,
+so the run has no verdict and ``runs/signoff.csv`` was not written. The
+results of the checks that ended are given in the following table, in
+the order they ended.
 
 ==============  ========  ======================================================
 Check           Result    Figure or first miss
@@ -264,7 +268,15 @@ ir              pass
 rtl             pass
 mutants         pass      survivors 7, 9, 18 and 26, as before
 lvs             open      24 of 25: 10 shorts at the east end of channel T
+drc             none      the check had not ended, see below
 ==============  ========  ======================================================
+
+The deck reports that the drc check had written by 16:08 hold no marker
+from the main deck (``front``) and the wells deck, 1,025 from the
+back-end deck (``back``: 556 Pad.fR_M2, 116 Pad.fR_TM2 and 86 each on
+Metal3 to Metal5 and TopMetal1) and 16 from the density deck (14
+M2Fil.h, 1 M2.j, 1 M4Fil.h). These are raw marker counts read from the
+reports, not the check's verdict, which needs every deck.
 
 The routing check counts the bond pads of the 66 signal pads, which sit
 on TopMetal2 at the die edge and join their pads by abutment, as nets

@@ -21,7 +21,10 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 ## Status
 
 The design is not signed off. Run 016b is the first pass that ran every
-stage from synthesis to a sealed GDS and a whole `signoff run` on it.
+stage from synthesis to a sealed GDS, and a whole `signoff run --record`
+was started on it. Every check of that run ended but drc, whose two
+single-core rule decks were still running after 80 minutes, so the run
+has no verdict and `runs/signoff.csv` is not written yet.
 Channel T is now 210 um high, so that the ways' nets leave it through a
 wider mouth, the spine's logic is placed at a lower density, and the flow
 holds every net to a 1.0 ns transition. The global route after the clock
@@ -29,7 +32,7 @@ tree fell from 2,890 overflow (run 015) to 151, and the detailed route
 from 9,892 violations after five passes to 30 after twenty-one. Timing,
 the clock tree, the design rules after routing, antennas, the port
 budgets and the deck results are still open. The ECO stage did not feed
-the signed layout (`make ECO=0`). Every open item of the sign-off command
+the layout under sign-off (`make ECO=0`). Every open item of the sign-off command
 is listed in `signoff/pending`.
 
 The targets are given against the measured results in the following table.
@@ -81,7 +84,8 @@ Closed:
   (`flow/global_place_units.tcl`), with the core region at 0.50 density.
 - Every flow stage from synthesis to a routed database, a sealed GDS with
   seal ring and fill, and the hand-off views, rebuilt by `make ECO=0 gds
-  handoff` (run 016b), and a whole `signoff run --record` on it.
+  handoff` (run 016b). The sign-off command's checks on it, but drc,
+  ended in a whole run.
 - Utilization of the final layout: 53.3% of the area free of SRAMs and
   halos (target 52%, limit 55%).
 - The project's own checks of the final layout: four-state reset, SRAM
@@ -106,7 +110,7 @@ Open:
   detailed route then stopped on the incremental guides (DRT-0352). With
   a full global route after the antenna repair the router started, but
   that run could not end in this pass, so no ECO database exists yet, and
-  the signed layout is the route stage's.
+  the layout under sign-off is the route stage's.
   Its own timing saw only six failing setup endpoints, against 2,239 in
   the sign-off run, so its extraction is not yet trusted (run 016).
 - Clock tree: core-clock insertion 7.24 ns and skew 3.16 ns at the slow
@@ -115,6 +119,11 @@ Open:
 - The routing check of the sign-off command counts the 66 signal pads'
   bond pads on TopMetal2 as nets above Metal5; the floorplan check on the
   final database finds no signal wire above Metal5 (a `tool:` row).
+- DRC: the whole run's drc check had not ended at this record. The deck
+  reports it had written by then hold no marker from the main deck,
+  1,025 from the back-end deck (pad rules Pad.fR, 556 of them on Metal2)
+  and 16 from the density deck; these are raw marker counts, not the
+  check's verdict.
 - SRAM enables are measured on the RTL only, and the power ratios rest on
   RTL activity, so both are estimates for the netlist.
 
