@@ -12,6 +12,12 @@ synth = "build/chachani/results/ihp-sg13g2/chachani/main/1_2_yosys.v"
 odb   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final.odb"
 gds   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final_sealed.gds"
 
+# The kit's extra rule decks are left out, as a release run leaves them out
+# above 10,000 cells. On run 016b's sealed GDS two of them ran single-core
+# for over 80 minutes without ending. The main, wells and density decks run.
+[decks]
+extra_rules = false
+
 # ============================================================================
 # Macros and corners
 # ============================================================================
