@@ -223,14 +223,22 @@ rules with routed parasitics.
 6. Sign-off
 ===========
 
-The whole sign-off run (``signoff run signoff/chachani.toml -j 8
+The first whole sign-off run (``signoff run signoff/chachani.toml -j 8
 --record``) read run 016b's final database and sealed GDS, built by the
 flow at commit 4bac75e with ``make ECO=0``. It started at 14:29, and at
-16:08 every check had ended but drc, two of whose rule decks had each
-run for more than 80 minutes on one core. This record was written then,
-so the run has no verdict and ``runs/signoff.csv`` was not written. The
-results of the checks that ended are given in the following table, in
-the order they ended.
+16:08 every check had ended but drc, two of whose extra rule decks had
+each run for more than 80 minutes on one core. That run was stopped
+with the session.
+
+The second whole run, on the same database and GDS, left the kit's extra
+rule decks out (``decks.extra_rules = false`` in
+``signoff/chachani.toml``, as a release run leaves them out above 10,000
+cells). It ended in 2,562 s and wrote ``runs/signoff.csv``. Its verdict
+was FAIL only because the pending rows ``goals`` and ``record`` no
+longer had a miss under them; they were then removed, and every other
+miss was already on a pending row. Its results are given in the
+following table, in the order the checks ended; the checks that had
+ended in the first run gave the same figures.
 
 ==============  ========  ======================================================
 Check           Result    Figure or first miss
@@ -240,9 +248,9 @@ size            pass
 structure       pass
 bench           pass      17 of 17
 antenna         open      946 nets, worst ratio 555 at bank 6's ``A_WEN`` (Metal3)
-equiv           pass
-crossings       pass      16 of 16
 placement       pass
+crossings       pass      16 of 16
+equiv           pass
 coverage        pass
 parasitics      pass
 electrical      open      func slow: 993 pins over the slew limit (worst 17.64 ns),
@@ -252,37 +260,42 @@ slack           open      func slow: setup -12.42 ns (2,239 endpoints, TNS
                           (14), hold -2.17 ns (273); typical setup -5.65 ns, fast
                           -4.17 ns
 corners         pass
+grid            pass
 constrained     pass
 clocks          open      clock-pin slew up to 517.68 ps at typical (38 pins over
                           150 ps); clk_core port registers in shift 2.44 ns from
                           their mean (limit 1.5)
 exceptions      pass
 sdc             open      port budgets against the pin edge, in every mode
-macros, grid    pass
+macros          pass
 power           pass
+gatesim         pass      24 of 24 on the final netlist
+ir              pass
 routing         open      10 Metal2 spacing, 15 Metal2 shorts, 1 Metal4 short, 11
                           net shorts, all at the east end of channel T; 66 bond
                           pads counted as nets above Metal5
-gatesim         pass      24 of 24 on the final netlist
-ir              pass
 rtl             pass
 mutants         pass      survivors 7, 9, 18 and 26, as before
+drc             open      9 M2.b at the east end of channel T; M2.j (Metal2 27.80%
+                          of the die, at least 35%); 14 M2Fil.h and 1 M4Fil.h
+                          windows under 25%
 lvs             open      24 of 25: 10 shorts at the east end of channel T
-drc             none      the check had not ended, see below
+goals, record   fail      only the stale pending rows, since removed
 ==============  ========  ======================================================
 
-The deck reports that the drc check had written by 16:08 hold no marker
-from the main deck (``front``) and the wells deck, 1,025 from the
-back-end deck (``back``: 556 Pad.fR_M2, 116 Pad.fR_TM2 and 86 each on
-Metal3 to Metal5 and TopMetal1) and 16 from the density deck (14
-M2Fil.h, 1 M2.j, 1 M4Fil.h). These are raw marker counts read from the
-reports, not the check's verdict, which needs every deck.
+The drc check noted 1,016 Pad.fR markers, where the bond pads meet their
+I/O cells, and did not count them. The density deck read Activ 37.56%,
+GatPoly 18.01%, Metal1 35.45%, Metal2 27.80%, Metal3 43.86%, Metal4
+44.37%, Metal5 44.85%, TopMetal1 30.85% and TopMetal2 25.65% of the die.
+Every window under 25% of Metal2 lies in the core, so the Metal2 misses
+are the fill's (run 017).
 
 The routing check counts the bond pads of the 66 signal pads, which sit
 on TopMetal2 at the die edge and join their pads by abutment, as nets
 routed above Metal5. The floorplan check (``scripts/check_floorplan.py``)
 on the final database finds no signal wire above Metal5, and the item
-stands in ``signoff/pending`` with a reason starting 'tool:'.
+stands in ``signoff/pending`` with a reason starting 'tool:'. The second
+run, with signoff 1.6d, listed the same 66 nets.
 
 7. Own checks
 =============
