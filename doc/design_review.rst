@@ -157,4 +157,5 @@ spine holds no overflow, and 151 is left at the channel mouths. The
 power ratios of finding 9 were measured on the routed database of run
 016b by ``scripts/power_ratios.py``: idle 7.9% and partial load 17.5% of
 full load, with activity from the RTL bench (estimate); run 013 gave
-6.2% and 16.4%.
+6.2% and 16.4%, and run 017's layout after the ECO stage again 7.9% and
+17.5%.

@@ -29,6 +29,7 @@ Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Ov
 014   014_unit_regions.rst    global route      n/a       n/a       n/a       368       n/a    2700 x 1790
 015   015_second_route.rst    detailed route    -13.61    -14,292   -1.23     2,890     9892   2700 x 1790
 016   016_tall_channel.rst    sealed GDS        -12.42    -5,514    -2.17     151       30     2700 x 1910
+017   017_eco_stage.rst       sealed GDS, ECO   -8.36     -2,394    -0.37     n/a       14     2700 x 1910
 ====  ======================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -38,7 +39,7 @@ first routed database. Its WNS, TNS and hold come from the sign-off run
 (functional mode, slow corner, extracted parasitics), its overflow is the
 global router's final total and its DRC count is the detailed router's.
 
-The RTL was frozen at commit dc27530, ahead of run 010. Runs 010 to 016
+The RTL was frozen at commit dc27530, ahead of run 010. Runs 010 to 017
 are built from it.
 
 Run 014 judged placements by a global route without the clock tree, for
@@ -51,6 +52,13 @@ round that was stopped. Run 016's row is its placement 016b: WNS, TNS
 and hold come from the whole sign-off run on its sealed GDS (functional
 mode, slow corner), and its DRC count is the detailed router's after
 pass 20.
+
+Run 017 takes run 016b's routed database through the ECO stage and the
+new metal fill. Its WNS, TNS and hold come from the whole sign-off run on
+its sealed GDS (functional mode, slow corner), and its DRC count is the
+detailed router's after the ECO stage's pass 20. The ECO stage's global
+routes keep their overflow and do not report it, so overflow is not
+given.
 
 Run 008 built the stock clock tree on run 007 and stopped in a global
 route that did not converge. Overflow in that row is the placer's, so it
