@@ -123,11 +123,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of the extraction, which drops the
+# router's patches: written after it in run 017, the layout lost them,
+# and the sign-off run found 19,032 wires under the minimum area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # ============================================================================
 # Slack after
 # ============================================================================
 
 annotate_routed 5_4_eco_after
 file delete $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
