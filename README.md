@@ -72,7 +72,7 @@ says otherwise.
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
 | Equivalence, gate-level bench | proved, 24 runs | pass | `signoff` equiv, gatesim |
 | Crossings and structure | every crossing listed | pass | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 (one of them hung) and 17 of 20, as in run 016b | `signoff` mutants |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (run 016b: the same, one of its 30 hung) | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
 | Buffer protocol | no error | pass (two Murphi models, under 20 s each) | `make model` |
 
