@@ -6,6 +6,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 2_floorplan.sdc
 
+# The scan-out muxes were stitched after the floorplan SDC was written
+read_sdc $::env(CHACHANI_SDC)
+
 estimate_parasitics -placement
 
 set block  [ord::get_db_block]

@@ -56,10 +56,49 @@ proc unit_region_boxes {} {
   return $result
 }
 
+# Regions of the named registers and SRAMs that a cell's output reaches
+# through unnamed logic, or "mixed" once there are two
+proc unit_consumers {inst} {
+  upvar 1 label label consumers consumers
+  if {[dict exists $consumers $inst]} { return [dict get $consumers $inst] }
+  dict set consumers $inst {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set other [$sink getInst]
+      if {$other eq $inst} continue
+      if {[dict exists $label $other]} {
+        set regions [list [dict get $label $other]]
+      } elseif {[[$other getMaster] getType] eq "BLOCK"} {
+        set regions [lsearch -all -inline -not [list [unit_region [$other getName]]] ""]
+      } else {
+        set regions [unit_consumers $other]
+      }
+      foreach region $regions {
+        if {$region ni $found} { lappend found $region }
+      }
+      if {[llength $found] > 1} {
+        dict set consumers $inst mixed
+        return mixed
+      }
+    }
+  }
+  dict set consumers $inst $found
+  return $found
+}
+
 # Region of every movable standard cell. Synthesis is flat, so only
-# registers keep their unit's name. Every other cell takes the region that
-# most of its neighbours have, over nets of at most 24 pins, until no more
-# cells are named. The few cells left over join the core region.
+# registers keep their unit's name. A cell whose logic feeds the registers
+# of one region alone takes that region: run 022's admission count, fed
+# by the port slices and read by u_qm, had taken the bands by the vote
+# below, and its nets crossed the SRAM strips, where no vertical track
+# exists. Every other cell takes the region that most of its neighbours
+# have, over nets of at most 24 pins, until no more cells are named. The
+# few cells left over join the core region.
 proc unit_labels {} {
   set block [ord::get_db_block]
   set label [dict create]
@@ -74,6 +113,21 @@ proc unit_labels {} {
     }
   }
   set named [dict size $label]
+
+  set consumers [dict create]
+  set by_consumer [dict create]
+  set undecided {}
+  foreach inst $free {
+    set regions [unit_consumers $inst]
+    if {[llength $regions] == 1 && $regions ne "mixed"} {
+      dict set by_consumer $inst $regions
+    } else {
+      lappend undecided $inst
+    }
+  }
+  set label [dict merge $label $by_consumer]
+  set free $undecided
+  set consumed [dict size $by_consumer]
 
   set neighbours [dict create]
   foreach inst $free {
@@ -111,8 +165,8 @@ proc unit_labels {} {
     set label [dict merge $label $added]
     set free $left
   }
-  puts "unit regions: $named named cells, [expr {[dict size $label] - $named}] by their neighbours,\
-[llength $free] left to the core region"
+  puts "unit regions: $named named cells, $consumed by their loads,\
+[expr {[dict size $label] - $named - $consumed}] by their neighbours, [llength $free] left to the core region"
   foreach inst $free { dict set label $inst core }
   return $label
 }
