@@ -215,6 +215,12 @@ $(VIEWS)/chachani_%.sdc: $(STAMPS)/finish.done constraints/%.sdc flow/views.tcl
 $(VIEWS)/chachani_%.lib $(VIEWS)/chachani_%.spef: $(STAMPS)/finish.done constraints/func.sdc flow/views.tcl
 	$(VIEWS_RUN) VIEWS_VIEW=timing VIEWS_CORNER=$* RUN_LOG_NAME_STEM=views_timing_$* run
 
+# Pin list of the final layout
+.PHONY: pins
+
+pins: finish
+	$(OPENROAD_PY) scripts/pin_list.py $(FINAL_ODB) --rst doc/pins.rst --csv $(BUILD)/pins.csv
+
 # ============================================================================
 # Checks of the final layout that the sign-off command does not make
 # ============================================================================
@@ -240,6 +246,7 @@ self-test:
 	$(PYTHON) scripts/four_state.py --self-test
 	$(PYTHON) scripts/sram_enables.py --self-test
 	$(PYTHON) scripts/scan_shift.py --self-test
+	$(OPENROAD_PY) scripts/pin_list.py --self-test
 	scripts/bist_netlist.sh --self-test $(RESULTS)/1_2_yosys.v
 	$(PYTHON) scripts/clock_tree.py $(RESULTS)/3_place.odb && exit 1 || true
 	$(OPENROAD_PY) scripts/utilization.py $(RESULTS)/3_place.odb --core-margin 100 && exit 1 || true

@@ -915,7 +915,7 @@ output delay, leaving 30 ns of the 50 ns period for each.
 
 Every register is a scan flop (``sg13g2_sdfrbpq``) and every clock gate
 opens on ``scan_en``. Each domain gets one chain, and the remaining chains
-go to the core domain, as given in the following table (run 009). A chain
+go to the core domain, as given in the following table (run 022). A chain
 takes the registers of one region of its domain, clock net by clock net,
 so that neighbours in a chain share a clock. Each synchronizer's first
 stage is stitched just ahead of its own second stage, so that it drives
@@ -925,10 +925,10 @@ by the flow to ``scan_chains.txt`` beside the placed database.
 =============  ==============  =======
 Chains         Domain          Length
 =============  ==============  =======
-0, 1, 2, 3, 5  ``clk_core``    2,194
-7              ``clk_core``    2,195
-4              ``clk_rmii``    962
-6              ``clk_spi``     112
+1, 2, 4, 5, 7  ``clk_core``    2,357
+3              ``clk_core``    2,356
+6              ``clk_rmii``    963
+0              ``clk_spi``     112
 =============  ==============  =======
 
 10. Verification
@@ -957,32 +957,35 @@ Register request in the first cycle after       not reachable         not reacha
 At the minimum length                           ``resets``            ``resets``            ``resets``            not applicable
 Together with another reset                     ``resets``            ``resets``            ``resets``            ``resets``
 From a random start state                       ``resets``            ``resets``            ``resets``            ``bist``
-In each cycle of a FIFO transfer                ``reset_crossing``    ``reset_crossing``    ``reset_crossing``    not covered
+In each cycle of a FIFO transfer                ``reset_crossing``    ``reset_crossing``    ``reset_crossing``    ``bist``
+In each cycle of the transmit start handshake   ``reset_crossing``    ``reset_crossing``    ``reset_crossing``    not reached
 In each cycle of the SPI handshake              ``reset_crossing``    own write only        not reached           not reached
 ==============================================  ====================  ====================  ====================  ==================
 
 In the first cycles after ``rst_n``, after a core soft reset and after both
 soft resets together, every port must ignore its frame and count nothing,
-because initialization is not complete. After a core soft reset the frame
-starts go on past the bound of 600 core cycles, and the last of them must
-be taken. A port judges a frame when its start frame delimiter arrives, 32
-RMII cycles after ``rmii_crs_dv`` rises, and initialization links one cell
-per cycle, so a frame whose delimiter arrives less than 512 core cycles
-after the minimum length must be ignored. After an RMII
-soft reset a frame that starts within the minimum length must be ignored,
-the last frame, which starts more than 32 core cycles after it, must be
-forwarded whole, and the counters must match the frames taken. Three
-resets with interleaved starts put a frame start in every ``clk_rmii``
-cycle around the end.
+because initialization is not complete. After ``rst_n`` and after the core
+soft reset alone, the starts fall in consecutive ``clk_rmii`` cycles around
+the end, and after both soft resets together they are spread over the 32
+cycles of release allowance. A second core soft reset spreads its starts
+past the bound of 600 core cycles, and the last of them must be taken. A
+port judges a frame when its start frame delimiter arrives, 32 RMII cycles
+after ``rmii_crs_dv`` rises, and initialization links one cell per cycle,
+so a frame whose delimiter arrives less than 512 core cycles after the
+minimum length must be ignored. After an RMII soft reset a frame that
+starts within the minimum length must be ignored, the last frame, which
+starts more than 32 core cycles after it, must be forwarded whole, and the
+counters must match the frames taken. Three resets with interleaved starts
+put a frame start in every ``clk_rmii`` cycle around the end.
 
 BIST takes a fixed number of cycles while every port is idle, so the first
 cycle in which a port register read is served is found by bisection over
 repeated BIST runs. A write in that cycle must take effect, and a write one
 cycle earlier must be refused. Frames starting around the same cycle must
-be ignored or taken whole, and a frame whose start frame delimiter
-arrives before that cycle must be ignored. BIST is also cut short by a core soft reset and
-by ``rst_n``, after which the device must initialize and forward again, and
-an RMII soft reset during BIST must leave its result at pass.
+be ignored or taken whole, and a frame whose start frame delimiter arrives
+before that cycle must be ignored. BIST is also cut short by a core soft
+reset and by ``rst_n``, after which the device must initialize and forward
+again, and an RMII soft reset during BIST must leave its result at pass.
 
 A register request cannot reach the first cycle after a soft reset or
 after ``rst_n``. The earliest request after the ``SOFT_RESET`` write, or
@@ -993,18 +996,35 @@ starts as soon as ``rst_n`` is high, and it must be served.
 For the SPI handshake, ``rst_n`` falls in each of the first 48 core cycles
 after the request clock of a write and in every fourth cycle after them, up
 to the 8 wait clocks that a read is given, and in every half clock of the
-wait and status clocks of a read. The host
-first raises ``spi_cs_n``, as the interface specification, section 9.1,
-requires. The next frame must be served, and the interrupted write must
-have no effect. A soft reset reaches the handshake only through its own
-write, whose acknowledge must read as done.
+wait and status clocks of a read. The host first raises ``spi_cs_n``, as
+the interface specification, section 9.1, requires. The next frame must be
+served, and the interrupted write must have no effect. A soft reset
+reaches the handshake only through its own write, whose acknowledge must
+read as done.
 
-For the FIFOs, each reset falls in every core cycle of one byte time at
-byte 120 of a 200-byte frame, while its cut-through copy crosses the
-transmit FIFO, and in every core cycle around the end of a 64-byte frame.
+For the FIFOs, each reset falls in every core cycle of one byte time and
+two cycles more at byte 120 of a 200-byte frame, while its cut-through copy
+crosses the transmit FIFO, and in every core cycle around the end of a
+64-byte frame. In the same sweep a second frame starts a cut-through copy
+on another port, timed so that the resets fall in every cycle from the
+change of ``tx_start_toggle`` to the return of ``tx_start_seen`` into the
+core. Every copy must end whole or with a stomped FCS, and both ports must
+forward again afterwards.
+
+BIST raises ``bist_hold`` after every port is idle or after its wait limit
+of 16,384 core cycles. A transmitter is idle before the limit, because no
+frame starts while ``frame_stop`` is high and the longest frame ends
+within 14,000 cycles, so the hold never meets a transmit start. A receiver
+whose ``rmii_crs_dv`` stays high is never idle. The ``bist`` run therefore
+holds ``rmii_crs_dv`` high on four ports, one ``clk_rmii`` cycle apart,
+for longer than the limit, and repeats BIST three times with its start a
+third of a ``clk_rmii`` cycle later each time, so the hold falls in every
+core cycle of a byte time of a receive FIFO transfer. BIST must pass, the
+rest of each frame must be ignored and counted nowhere, and the four ports
+must forward again.
+
 The ``resets`` run begins with ``rst_n`` at its minimum length, at a random
-phase, from the power-up state that the simulator fills at random, and the
-gate-level runs repeat it from three random starts and from all ones. Soft
-resets and BIST start at random points of background traffic. BIST raises
-``bist_hold`` only after every port is idle or its wait limit is reached,
-so no FIFO transfer is in flight when it rises.
+phase, from a power-up state that the simulator fills at random
+(``+verilator+rand+reset+2``), and the gate-level runs repeat it from three
+random starts and from all ones. Soft resets and BIST start at random
+points of background traffic.
