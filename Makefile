@@ -231,7 +231,7 @@ OPENROAD_PY = openroad -python -exit -no_splash
 
 checks: handoff
 	$(PYTHON) scripts/four_state.py
-	$(PYTHON) scripts/sram_enables.py
+	$(PYTHON) scripts/sram_enables.py $(FINAL_V)
 	$(PYTHON) scripts/scan_shift.py $(FINAL_V) $(RESULTS)/scan_chains.txt
 	scripts/bist_netlist.sh $(FINAL_V)
 	$(PYTHON) scripts/clock_tree.py $(FINAL_ODB) --spef slow=$(VIEWS)/chachani_slow.spef \
@@ -244,7 +244,8 @@ checks: handoff
 # Each check above fails on a bad input of its own
 self-test:
 	$(PYTHON) scripts/four_state.py --self-test
-	$(PYTHON) scripts/sram_enables.py --self-test
+	$(PYTHON) scripts/sram_enables.py --self-test $(FINAL_V)
+	$(PYTHON) scripts/power_ratios.py $(FINAL_ODB) --self-test
 	$(PYTHON) scripts/scan_shift.py --self-test
 	$(OPENROAD_PY) scripts/pin_list.py --self-test
 	scripts/bist_netlist.sh --self-test $(RESULTS)/1_2_yosys.v

@@ -900,8 +900,16 @@ database of run 013 draws 69 mW at the typical corner with activity from
 the RTL bench (estimate), 52 mW of it in the clock network, so the plan's
 figure was about ten times low. At idle the
 clock load is mainly the trunk, about 1 pF or 0.17 mW at 115 MHz and
-1.2 V, about 3% of full load (estimate), with the ungated flops on top. The ratios are to be run on the routed
-database by the power script.
+1.2 V, about 3% of full load (estimate), with the ungated flops on top.
+
+The power script measures the ratios on the routed database, with the
+activity of every pin from a gate-level simulation of the final netlist
+over each workload's window and the extracted parasitics at the typical
+corner. On run 017's routed database full load draws 47.64 mW in standard
+cells, idle 7.6% and partial load 18.5% of it. SRAM power rests on the
+kit's typical abstract model and is an estimate. The sign-off command's
+power figure takes the whole ``workload`` run, reset, table load and drain
+included, and gave 16.02 mW for the same database.
 
 9. Scan Test
 ============

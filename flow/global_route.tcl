@@ -55,7 +55,13 @@ global_route -end_incremental -allow_congestion \
 # for every 75 iterations (run 019) and is bounded at 2,000
 estimate_parasitics -global_routing
 set ::env(TNS_END_PERCENT) 100
-repair_timing_helper -max_iterations 2000
+repair_timing_helper -setup -max_iterations 2000
+
+# Hold repair moves are routed again one by one too. Run 023's had reached
+# 710 of 2,000 iterations after 25 minutes, slowing to 12 a minute with its
+# worst endpoint unchanged, so it is bounded at 300 here and the ECO stage
+# repairs the rest on the routed parasitics.
+repair_timing_helper -hold -max_iterations 300
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

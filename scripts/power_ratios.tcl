@@ -1,10 +1,13 @@
 # ============================================================================
 # power_ratios.tcl
-# Power of one workload at the typical corner
+# Power of each workload at the typical corner
 # ============================================================================
 
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit_io       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set kit_sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+set_thread_count 2
 
 # ============================================================================
 # Design and typical corner
@@ -12,7 +15,7 @@ set kit_sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 read_db $::env(POWER_ODB)
 read_liberty $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform_lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+read_liberty $kit_io/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
   read_liberty $kit_sram/${macro}_typ_1p20V_25C.lib
 }
@@ -31,52 +34,45 @@ if {$::env(POWER_SPEF) ne ""} {
 }
 
 # ============================================================================
-# Activity
+# Workloads
 # ============================================================================
 
-set activity [dict create]
-set file [open $::env(POWER_ACTIVITY)]
-while {[gets $file line] >= 0} {
-  lassign $line name density duty
-  dict set activity $name [list $density $duty]
-}
-close $file
+# Output pads drive their board load from the pad supply, input pads drive
+# the core from the core supply. The timer sums a cell's internal power over
+# all its supply pins, so only this switching power can be given by rail.
+set output_pads [get_cells -quiet -filter "ref_name == sg13g2_IOPadOut16mA" *]
+set input_pads  [get_cells -quiet -filter "ref_name == sg13g2_IOPadIn" *]
 
-# Each RTL bit is set on the driver of the net that keeps its name; the
-# timer propagates the rest from these
-set flop_outputs 0
-set flops_annotated 0
-set others_annotated 0
-foreach net [get_nets *] {
-  set name [get_full_name $net]
-  set known [dict exists $activity $name]
-  if {$known} {
-    lassign [dict get $activity $name] density duty
-  }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] ne "output"} continue
-    set flop [regexp {^sg13g2_s?df} [get_property [get_cells -of_objects $pin] ref_name]]
-    if {$flop} {
-      incr flop_outputs
+foreach {workload saif} $::env(POWER_WORKLOADS) {
+  read_saif -scope chachani_tb/dut $saif
+  puts "WORKLOAD $workload"
+  report_power -digits 6
+
+  foreach {rail pads} [list iovdd $output_pads vdd $input_pads] {
+    set switching 0.0
+    foreach pad $pads {
+      set switching [expr {$switching + [lindex [sta::instance_power $pad [sta::cmd_scene]] 1]}]
     }
-    if {!$known} continue
-    set_power_activity -pins $pin -density $density -duty $duty
-    if {$flop} {
-      incr flops_annotated
-    } else {
-      incr others_annotated
-    }
-  }
-  foreach port [get_ports -quiet -of_objects $net] {
-    if {!$known || [get_property $port direction] ne "input"} continue
-    set_power_activity -input_ports $port -density $density -duty $duty
-    incr others_annotated
+    puts "PAD_SWITCHING $rail $switching"
   }
 }
-puts "ANNOTATED $flops_annotated $flop_outputs $others_annotated"
 
 # ============================================================================
-# Power
+# Annotation
 # ============================================================================
 
-report_power
+# Pins of the last workload by the origin of their activity: the simulation
+# (saif), an ungated clock (clock), a tie cell (constant), or the timer's
+# own propagation
+set origins [dict create]
+set unknown {}
+foreach pin [get_pins *] {
+  if {[get_property $pin direction] eq "internal"} continue
+  set origin [lindex [get_property $pin activity] 2]
+  dict incr origins $origin
+  if {$origin eq "unknown" && [llength $unknown] < 10} {
+    lappend unknown [get_full_name $pin]
+  }
+}
+puts "ORIGINS $origins"
+puts "UNKNOWN $unknown"
