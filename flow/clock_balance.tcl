@@ -3,8 +3,8 @@
 # Clock fanout limit and branch arrivals
 # ============================================================================
 
-# The branches and the trees below them are balanced by construction in
-# clock_trunk.tcl, so their mean arrivals are only written to the log.
+# The branches are balanced on the placement estimate in clock_trunk.tcl,
+# so their mean arrivals are only written to the log.
 
 set block [ord::get_db_block]
 

@@ -6,14 +6,14 @@
 # The trunk runs from the clk_core pad east along the south band to the foot
 # of the spine and up the spine to the distribution point, and the RMII
 # trunk from its pad to the RMII clock mux there. Every root gate starts a
-# branch of the same length and the same number of buffers, whatever the
-# distance to its unit. Below each branch the script builds the leaf cells
-# and a tree of equal depth for every branch of a clock, so the tree builder
-# is left only the SPI clock.
+# branch to each group of its leaf cells, with the same number of buffers
+# for every branch of a clock, and a tree of equal depth below it. The
+# branches are then lengthened until their latest sinks meet, so the tree
+# builder is left only the SPI clock.
 source $::env(CHACHANI_ROOT)/flow/regions.tcl
 
 # ORFS sources this file inside a procedure, so shared values are global
-global dbu clock_buffer fanout_limit core_ly core_uy tree_buffers
+global dbu clock_buffer fanout_limit core_lx core_ly core_ux core_uy tree_buffers branch_layout macro_boxes
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -87,10 +87,10 @@ proc point_along {points distance} {
 }
 
 # Buffers at count equal steps along a path of corner points (um), the first
-# at its start and the last at its end. Every sink of the source net moves
-# to the last buffer, whose net is returned.
-proc buffer_path {name source points count} {
-  set sinks  [input_pins $source]
+# at its start and the last at its end. The given sinks of the source net,
+# or all of them, move to the last buffer, whose net is returned.
+proc buffer_path {name source points count {sinks all}} {
+  if {$sinks eq "all"} { set sinks [input_pins $source] }
   set length [path_length $points]
   set step   [expr {$count > 1 ? $length / ($count - 1) : 0.0}]
   set previous $source
@@ -340,7 +340,7 @@ set core_fanout [root_fanout clock_root_fanout $core_end]
 set rmii_fanout [root_fanout rmii_root_fanout $rmii_net]
 
 # ============================================================================
-# Branches
+# Branch roots and paths
 # ============================================================================
 
 # Branch roots: the gates of u_clk on the fanout nets and the free roots
@@ -359,43 +359,76 @@ proc branch_roots {nets free_nets} {
   return $roots
 }
 
-# Every branch of a clock gets the length of its longest, from the
-# distribution point to the mean position of its sinks. A short branch
-# makes up the difference by a vertical detour along the spine, which is
-# free of macros.
+# A branch path longer than the distance to its end makes up the
+# difference by a vertical detour along the spine, which is free of
+# macros, and where the core edge ends the detour, by running on past its
+# end and back.
+proc branch_path {start_x start_y end_x end_y length} {
+  global core_lx core_ly core_ux core_uy
+  set spare [expr {max(0.0, $length - abs($end_x - $start_x) - abs($end_y - $start_y)) / 2.0}]
+  set below [expr {min($start_y, $end_y) - $spare}]
+  set above [expr {max($start_y, $end_y) + $spare}]
+  set turn_y [expr {$below - $core_ly > $core_uy - $above ? $below : $above}]
+  set turn_y [expr {max($core_ly + 20.0, min($core_uy - 20.0, $turn_y))}]
+  set rise [expr {$turn_y < min($start_y, $end_y) ? min($start_y, $end_y) - $turn_y : max(0.0, $turn_y - max($start_y, $end_y))}]
+  set over [expr {$spare - $rise}]
+  set turn_x [expr {$end_x >= $start_x ? min($core_ux - 20.0, $end_x + $over) : max($core_lx + 20.0, $end_x - $over)}]
+  return [list [list $start_x $start_y] [list $start_x $turn_y] [list $turn_x $turn_y] \
+    [list $turn_x $end_y] [list $end_x $end_y]]
+}
+
 proc branches {name roots} {
-  global core_ly core_uy
+  global branch_layout
   set spacing 850.0
+  set reach 1200.0
+  set plans {}
   set longest 0.0
+  set heads 0
   foreach root $roots {
     lassign $root inst net
     lassign [inst_center $inst] start_x start_y
-    lassign [centroid [input_pins $net]] end_x end_y
-    set longest [expr {max($longest, abs($end_x - $start_x) + abs($end_y - $start_y))}]
+    set loads [input_pins $net]
+    set groups [join_groups [split_pins $loads [llength $loads] $reach] [llength $loads] $reach]
+    # A root gate drives one buffer. Where the root has several branches
+    # that buffer is shared as the first of each, and their second buffers
+    # stand 60 um out along their paths, so that they do not crowd the
+    # distribution point (in a trial the legalizer put a head buffer 115 um
+    # from its gate, 0.33 ns in the gate).
+    set shared 0
+    set first_x $start_x
+    set first_y $start_y
+    if {[llength $groups] > 1} {
+      set net [add_buffer "${name}_head_[incr heads]" $net $start_x $start_y]
+      set shared 1
+    }
+    foreach group $groups {
+      lassign [centroid $group] end_x end_y
+      if {$shared} {
+        lassign [point_along [branch_path $start_x $start_y $end_x $end_y 0.0] 60.0] first_x first_y
+      }
+      set longest [expr {max($longest, abs($end_x - $start_x) + abs($end_y - $start_y))}]
+      lappend plans [list $net $group $shared $first_x $first_y $end_x $end_y]
+    }
   }
   set count [expr {int(ceil($longest / $spacing)) + 1}]
 
   set nets {}
-  foreach root $roots {
-    lassign $root inst net
-    lassign [inst_center $inst] start_x start_y
-    lassign [centroid [input_pins $net]] end_x end_y
-    set spare [expr {($longest - abs($end_x - $start_x) - abs($end_y - $start_y)) / 2.0}]
-    set below [expr {min($start_y, $end_y) - $spare}]
-    set above [expr {max($start_y, $end_y) + $spare}]
-    set turn_y [expr {$below - $core_ly > $core_uy - $above ? $below : $above}]
-    set turn_y [expr {max($core_ly + 20.0, min($core_uy - 20.0, $turn_y))}]
-    lappend nets [buffer_path "${name}_[llength $nets]" $net [list \
-      [list $start_x $start_y] [list $start_x $turn_y] [list $end_x $turn_y] [list $end_x $end_y]] $count]
+  foreach plan $plans {
+    lassign $plan net group shared start_x start_y end_x end_y
+    set prefix "${name}_[llength $nets]"
+    set direct [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set buffers [expr {$count - $shared}]
+    set end [buffer_path $prefix $net [branch_path $start_x $start_y $end_x $end_y $direct] $buffers $group]
+    dict set branch_layout [$end getName] [list $prefix $buffers $start_x $start_y $end_x $end_y $direct]
+    lappend nets $end
   }
-  puts "clock trunk: [llength $nets] $name nets of [format %.0f $longest] um with $count x $::clock_buffer each"
+  puts "clock trunk: [llength $nets] $name nets for [llength $roots] roots, [format %.0f $longest] um with $count x $::clock_buffer each"
   return $nets
 }
 
+set branch_layout [dict create]
 set core_roots [branch_roots $core_fanout $core_free]
 set rmii_roots [branch_roots $rmii_fanout $rmii_free]
-set core_branches [branches clock_branch $core_roots]
-set rmii_branches [branches rmii_branch $rmii_roots]
 
 # The SPI clock mux stands at the distribution point, far from u_spi, so a
 # branch takes the SPI clock back to its registers. The tree below it is
@@ -411,19 +444,22 @@ set spi_end [buffer_path spi_branch $spi_net $spi_path [expr {int(ceil([path_len
 # Leaf cells
 # ============================================================================
 
-# Every sink below a branch hangs on a leaf cell that drives at most six
+# Every sink below a root hangs on a leaf cell that drives at most four
 # sinks within 90 um directly, since sg13g2_slgcp_1 is too weak to drive a
-# buffer level of its own in time. A leaf gate whose sinks spread over its
+# buffer level of its own in time. With six, as before, the copy at the
+# latest register of port 0 took 0.34 ns, and the insertion on run 022's
+# placement stayed over its limit. A leaf gate whose sinks spread over its
 # unit is copied once for each group of them, with the same inputs, and
-# each copy stands at its group. Registers and macros that a branch
-# reaches without a leaf gate get an sg13g2_buf_1 in the place of one.
-set leaf_limit 6
+# each copy stands at its group. Registers and macros that a root reaches
+# without a leaf gate get an sg13g2_buf_1 in the place of one.
+set leaf_limit 4
 set leaf_reach 90.0
 set leaf_buffers 0
 set gate_copies 0
 set gate_count 0
 set leaf_gates {}
-foreach net [concat $core_branches $rmii_branches] {
+set rmii_nets [lmap root $rmii_roots { lindex $root 1 }]
+foreach net [concat [lmap root $core_roots { lindex $root 1 }] $rmii_nets] {
   set direct {}
   foreach iterm [input_pins $net] {
     set gate [$iterm getInst]
@@ -454,13 +490,25 @@ foreach net [concat $core_branches $rmii_branches] {
     }
   }
   if {![llength $direct]} continue
-  set prefix [expr {[lsearch -exact $rmii_branches $net] >= 0 ? "rmii_leaf" : "clock_leaf"}]
+  set prefix [expr {[lsearch -exact $rmii_nets $net] >= 0 ? "rmii_leaf" : "clock_leaf"}]
   foreach group [join_groups [split_pins $direct $leaf_limit $leaf_reach] $leaf_limit $leaf_reach] {
     set leaf [add_buffer "${prefix}_[incr leaf_buffers]" $net {*}[centroid $group] sg13g2_buf_1]
     move_pins $group $leaf
   }
 }
 puts "clock trunk: $gate_count leaf gates with $gate_copies copies, $leaf_buffers leaf buffers"
+
+# ============================================================================
+# Branches
+# ============================================================================
+
+# The sinks of a root are grouped by position within 1,200 um, and each
+# group gets a branch of its own from the root. In run 022 one branch
+# ended at the mean of port 0, whose registers lie in two clusters 1,500 um
+# apart along the north band, and its tree then carried the clock the
+# rest of the way.
+set core_branches [branches clock_branch $core_roots]
+set rmii_branches [branches rmii_branch $rmii_roots]
 
 # ============================================================================
 # Branch trees
@@ -471,8 +519,13 @@ puts "clock trunk: $gate_count leaf gates with $gate_copies copies, $leaf_buffer
 # within twice the reach of the level below, until the branch's end drives
 # at most eight within its reach. Branches with fewer levels than the
 # deepest of their clock get single buffers on top, each at the middle of
-# the level below it, so that every leaf cell of a clock is the same number
-# of stages from its pad.
+# the level below it.
+#
+# In run 022 the branch end of port 0 drove eight top-level buffers over
+# 2,129 um, which gave 0.72 ns of slew at their inputs and 0.70 ns in the
+# stage after it. A top-level buffer more than 400 um from its branch end
+# therefore stands halfway between the two, so that the wire is shared
+# between two stages.
 set tree_buffers 0
 proc branch_tree {prefix net} {
   global fanout_limit tree_buffers
@@ -485,6 +538,20 @@ proc branch_tree {prefix net} {
     }
     incr levels
     set reach [expr {2.0 * $reach}]
+  }
+
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || $levels == 0} { return $levels }
+  lassign [inst_center $driver] driver_x driver_y
+  global dbu
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    lassign [inst_center $inst] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 400.0} continue
+    $inst setLocation [expr {int(($x + $driver_x) / 2.0 * $dbu)}] [expr {int(($y + $driver_y) / 2.0 * $dbu)}]
   }
   return $levels
 }
@@ -512,6 +579,189 @@ puts "clock trunk: $tree_buffers tree buffers"
 detailed_placement
 
 # ============================================================================
+# Branch balance
+# ============================================================================
+
+# Equal depth leaves compact units early: in run 022 the bank registers
+# were clocked 0.75 ns before the last register of port 0. Each branch
+# therefore starts at the distance to its end and is lengthened by the
+# delay that its latest sink lacks against the latest of its clock,
+# measured on the placement estimate at the slow corner. The delay per
+# length starts at 0.4 ps/um, the marginal delay of a branch step of about
+# 800 um, and is then taken from the pass before. Each of eight passes
+# makes up 70% of the lack, at most 1,500 um, so that a branch closes on
+# its target from below.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [input_pins $current] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp_* $master] && $pin eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {$pin in {CLK A_CLK}} {
+        set sink [get_pins -quiet "[$inst getName]/$pin"]
+        if {$sink ne ""} { lappend sinks $sink }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { set latest [expr {max($latest, $arrival)}] }
+  }
+  return $latest
+}
+
+# A buffer laid on a macro would be moved far from its path by the
+# legalizer, after its delay was measured, so it slides along the path to
+# the nearest point clear of the macros and their halos. The last buffer
+# of a branch keeps its legal site at the branch end.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 15.0}] [expr {[$box yMin] / double($dbu) - 15.0}] \
+    [expr {[$box xMax] / double($dbu) + 15.0}] [expr {[$box yMax] / double($dbu) + 15.0}]]
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box lx ly ux uy
+    if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} { return 1 }
+  }
+  return 0
+}
+
+proc clear_point {points distance} {
+  set length [path_length $points]
+  for {set shift 0.0} {$shift <= 400.0} {set shift [expr {$shift + 10.0}]} {
+    foreach trial [list [expr {$distance + $shift}] [expr {$distance - $shift}]] {
+      if {$trial < 0.0 || $trial > $length} continue
+      set point [point_along $points $trial]
+      if {![on_macro {*}$point]} { return $point }
+    }
+  }
+  return [point_along $points $distance]
+}
+
+proc lay_branch {net length} {
+  global branch_layout dbu
+  lassign [dict get $branch_layout [$net getName]] prefix count start_x start_y end_x end_y
+  set points [branch_path $start_x $start_y $end_x $end_y $length]
+  set step [expr {$count > 1 ? [path_length $points] / ($count - 1) : 0.0}]
+  for {set index 0} {$index < $count - 1} {incr index} {
+    lassign [clear_point $points [expr {$index * $step}]] x y
+    [[ord::get_db_block] findInst "${prefix}_$index"] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  }
+}
+
+proc next_slew {prefix index count} {
+  if {$index + 1 >= $count} { return 0.0 }
+  return [get_property [get_pins "${prefix}_[expr {$index + 1}]/A"] slew_max]
+}
+
+proc balance_branches {label nets} {
+  global branch_layout
+  set sinks   [lmap net $nets { tree_sinks $net }]
+  set natural [lmap net $nets { lindex [dict get $branch_layout [$net getName]] end }]
+  set latest  [lmap pins $sinks { latest_arrival $pins }]
+  set target  [tcl::mathfunc::max {*}$latest]
+  set slowest [[lindex $nets [lsearch -exact $latest $target]] getName]
+  puts [format "clock trunk: %s latest sinks of the branches from %.3f to %.3f ns before balance, latest on %s" \
+    $label [tcl::mathfunc::min {*}$latest] $target $slowest]
+
+  # A branch goes halfway back where a slew in it would pass 0.6 ns, and
+  # stays shorter from then on
+  set lengths $natural
+  set slopes  [lrepeat [llength $nets] 0.0004]
+  set bounds  [lrepeat [llength $nets] 6000.0]
+  set best_lengths $natural
+  set best_latest  $latest
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set previous $latest
+    set previous_lengths $lengths
+    foreach net $nets index [lsearch -all $nets *] {
+      set lack [expr {$target - [lindex $latest $index]}]
+      if {abs($lack) < 0.01} continue
+      set step [expr {max(-1500.0, min(1500.0, 0.7 * $lack / [lindex $slopes $index]))}]
+      set length [expr {[lindex $lengths $index] + $step}]
+      set length [expr {max([lindex $natural $index], min($length, [lindex $bounds $index] - 1.0))}]
+      lset lengths $index $length
+      lay_branch $net $length
+    }
+    estimate_parasitics -placement
+    set halved 0
+    foreach net $nets index [lsearch -all $nets *] {
+      lassign [dict get $branch_layout [$net getName]] prefix count
+      set slew 0.0
+      for {set position 0} {$position < $count - 1} {incr position} {
+        set slew [expr {max($slew, [next_slew $prefix $position $count])}]
+      }
+      if {$slew > 0.6} {
+        lset bounds $index [lindex $lengths $index]
+        lset lengths $index [expr {([lindex $previous_lengths $index] + [lindex $lengths $index]) / 2.0}]
+        lay_branch $net [lindex $lengths $index]
+        incr halved
+      }
+    }
+    if {$halved} { estimate_parasitics -placement }
+    set latest [lmap pins $sinks { latest_arrival $pins }]
+    foreach index [lsearch -all $nets *] {
+      set added [expr {[lindex $lengths $index] - [lindex $previous_lengths $index]}]
+      set gained [expr {[lindex $latest $index] - [lindex $previous $index]}]
+      if {abs($added) > 50.0 && $gained * $added > 0} {
+        lset slopes $index [expr {max(0.0003, min(0.005, $gained / $added))}]
+      }
+    }
+    foreach index [lsearch -all $nets *] {
+      set arrival [lindex $latest $index]
+      if {$arrival <= $target + 0.005 && $arrival > [lindex $best_latest $index]} {
+        lset best_lengths $index [lindex $lengths $index]
+        lset best_latest $index $arrival
+      }
+    }
+    puts [format "clock trunk: %s balance pass %d, latest sinks of the branches from %.3f to %.3f ns" \
+      $label $pass [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
+  }
+
+  # Every branch takes the length of its pass that came closest to the
+  # target without passing it
+  foreach net $nets length $lengths best $best_lengths {
+    if {$length != $best} { lay_branch $net $best }
+  }
+  set lengths $best_lengths
+  estimate_parasitics -placement
+  set latest [lmap pins $sinks { latest_arrival $pins }]
+  puts [format "clock trunk: %s balanced, latest sinks of the branches from %.3f to %.3f ns" \
+    $label [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
+  set added 0.0
+  foreach length $lengths natural_length $natural { set added [expr {$added + $length - $natural_length}] }
+  puts [format "clock trunk: %s paths lengthened by %.0f um in all, %d bounded by slew" \
+    $label $added [llength [lsearch -all -not $bounds 6000.0]]]
+}
+
+# Propagated clocks for the measurement, with the test pins held low as in
+# functional mode
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+balance_branches clock_branch $core_branches
+balance_branches rmii_branch $rmii_branches
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_propagated_clock [all_clocks]
+detailed_placement
+
+# ============================================================================
 # Fixed tree
 # ============================================================================
 
@@ -520,7 +770,7 @@ detailed_placement
 # where they stand
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clock|rmii|spi)_(trunk|root_fanout|branch|leaf|tree)_[0-9_]+$} $name] ||
+  if {[regexp {^(clock|rmii|spi)_(trunk|root_fanout|branch|branch_head|leaf|tree)_[0-9_]+$} $name] ||
       [regexp {^(clock|rmii)_free_root_[0-9]+$} $name] ||
       [string match sg13g2_slgcp_* [[$inst getMaster] getName]] ||
       [string match "u_core.u_clk.u_*_mux.u_cell" $name]} {
