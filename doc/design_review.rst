@@ -153,17 +153,21 @@ L2    Serious   The chain heads' scan inputs fed by rmii_rxd  In func and bist t
                 set the worst setup slack of run 017 (-8.36   stay timed in shift.                          tests/cases/func_scan_enable_free.sdc
                 ns).
 
-L3    Serious   No stage before the ECO repaired setup in     Wire RC fitted to run 017's SPEF              runs 019, 020 and 022 (run 022 placed at
-                full, and the estimates missed extraction:    (flow/set_rc.tcl), and setup repair over      -0.35 ns from -5.92 ns with ideal clocks);
-                the platform's RC gave 0.173 fF/um against    every failing endpoint after placement,       no route yet
-                0.196 extracted, Metal5 at 0.086 against      after the tree and after global route on its
-                0.203, and 2.5 ohm/um against 0.44.           own parasitics.
+L3    Serious   No stage before the ECO repaired setup in     Wire RC fitted to run 017's SPEF              runs 019 to 024: run 023's global route
+                full, and the estimates missed extraction:    (flow/set_rc.tcl), and setup repair over      read -2.72 ns before repair against -7.49
+                the platform's RC gave 0.173 fF/um against    every failing endpoint after placement,       ns in run 022, and -0.05 ns after it, with
+                0.196 extracted, Metal5 at 0.086 against      after the tree and after global route on its  no overflow; no extraction yet
+                0.203, and 2.5 ohm/um against 0.44. Run       own parasitics. Unnamed logic takes the
+                022's global route then read -7.49 ns where   region of the registers it feeds, and the
+                its placement read -0.35 ns: logic voted      global route runs 30 congestion iterations.
+                into the bands sent nets across the SRAM
+                strips, which no vertical track crosses.
 
-L4    Serious   The core tree missed its budget: 6.15 ns      A stage-by-stage budget of 3.38 ns in         scripts/clock_tree.py on the tree stage:
-                insertion and 2.14 ns skew at slow, nine      section 6, a five-stage trunk and equal       3.44 ns and 0.638 ns (run 020) and 3.64 ns
-                trunk buffers, 2 ns of delay cells ahead of   branches on a wide rule, no delay cells on    and 0.857 ns (run 022) at slow (estimates),
-                early gates, no wide rule and four buffers    clk_core, and buffers split to fanout 8.      open
-                at fanout 16.
+L4    Serious   The core tree missed its budget: 6.15 ns      A stage-by-stage budget in section 6.1, a     scripts/clock_tree.py on the tree stage:
+                insertion and 2.14 ns skew at slow, nine      four-stage trunk on a wide rule, a branch     3.64 ns and 0.857 ns (run 022), 3.483 ns
+                trunk buffers, 2 ns of delay cells ahead of   for each group of leaf cells lengthened by    and 0.365 ns (run 022's placement) and
+                early gates, no wide rule and four buffers    its measured lack, no delay cells, and        3.522 ns and 0.378 ns (run 024) at slow
+                at fanout 16.                                 buffers split to fanout 8.                    (estimates), open
 
 L5    Serious   796 endpoints missed recovery by up to 1.57   A one-flop reset_stage per far unit on its    the resets and reset_crossing bench runs;
                 ns, because rst_datapath_n left u_clk at the  own clock, copies in u_clk on the free        recovery slack at least +2.54 ns on the

@@ -725,8 +725,8 @@ moves clock gates towards their sinks (run 009).
 ---------------------
 
 The core clock tree is budgeted stage by stage at the slow corner (1.08 V,
-125 C). The figures are placement estimates on the placement of run 019,
-with the tree built by ``flow/clock_trunk.tcl`` and measured by
+125 C). The figures are placement estimates on the placement of run 023,
+with the tree built by ``flow/clock_trunk.tcl`` in run 024 and measured by
 ``scripts/clock_tree.py``. The estimate takes every clock net at the wire
 values of ``flow/set_rc.tcl``, 1.18 ohm and 0.212 fF per um, which include
 the detour over the Steiner length. Routed Metal4 and Metal5 are fitted at
@@ -737,61 +737,66 @@ default rule, because the global router dropped a wider one net by net
 where they meet at the distribution point and started its overflow
 iterations again for each (run 020).
 
-The trunk from the pad to the distribution point is 2,288 um long. Every
-branch is 1,645 um long, the distance from the distribution point to the
-mean sink position of the farthest unit, and a branch to a nearer unit
-makes up the difference by a detour along the spine. Below each branch the
-leaf cells are grouped by position into a tree of buffers, and every
-branch gets the depth of the deepest, so every register passes through the
-same number of stages. The stages of the earliest sink (a bank register)
-and of the latest (a port 0 parser register) are given in the following
-table.
+The trunk from the pad to the distribution point is 2,288 um long. Below
+each root gate every sink hangs on a leaf cell, and the leaf cells of a
+root are grouped by position within 1,200 um. Each group gets a branch
+of its own, with a shared head buffer where a root has several, and three
+``sg13g2_buf_16`` on every branch. Below the branches the leaf cells are
+grouped into a tree of buffers, and every branch gets the depth of the
+deepest, so every register passes through the same number of stages. A
+branch starts at its direct length and is then lengthened by the delay
+that its latest sink lacks against the latest of the clock, as measured
+on the estimate, in up to eight passes. The stages of the earliest sink
+(a receive assembler register) and of the latest (a transmit reader
+register of port 0) are given in the following table.
 
 ============  ================================================  ========  ========
 Stage         Cells                                             Earliest  Latest
                                                                 (ns)      (ns)
 ============  ================================================  ========  ========
 Pad           ``clk_core`` input and ``sg13g2_IOPadIn``            0.406     0.406
-Trunk         4 ``sg13g2_buf_16`` at 763 um steps                  0.997     0.997
-Root fanout   one of 8 ``sg13g2_buf_16``                           0.156     0.150
-Root gate     ``sg13g2_slgcp_1`` driving one buffer                0.219     0.225
-Branch        3 ``sg13g2_buf_16`` at 822 um steps                  0.679     0.672
-Branch tree   2 levels of ``sg13g2_buf_16``                        0.287     0.646
-Leaf cell     ``sg13g2_buf_1`` or ``sg13g2_slgcp_1``               0.101     0.309
-Total                                                              2.845     3.405
+Trunk         4 ``sg13g2_buf_16`` at 763 um steps                  0.999     0.999
+Root fanout   one of 8 ``sg13g2_buf_16``                           0.158     0.154
+Root gate     ``sg13g2_slgcp_1`` driving one buffer                0.215     0.312
+Branch head   one ``sg13g2_buf_16``                                0.168     0.215
+Branch        3 ``sg13g2_buf_16``                                  0.741     0.912
+Branch tree   2 levels of ``sg13g2_buf_16``                        0.317     0.268
+Leaf cell     ``sg13g2_buf_1`` or ``sg13g2_slgcp_1``               0.139     0.255
+Total                                                              3.143     3.522
 ============  ================================================  ========  ========
 
-The insertion is at most 3.41 ns against the limit of 3.5 ns, and the skew
-is 0.56 ns against 0.6 ns. At the typical and fast corners the insertion
-is at most 2.40 and 1.79 ns, and the skew 0.40 and 0.32 ns.
+The insertion is at most 3.52 ns against the limit of 3.5 ns, and the skew
+is 0.38 ns against 0.6 ns. At the typical and fast corners the insertion
+is at most 2.49 and 1.89 ns, and the skew 0.29 and 0.27 ns. The balance
+puts every branch at the latest one, so the insertion is set by the
+slowest branch, and the margin to the limit must come from a faster trunk
+or root stage.
 
-Each leaf cell drives at most six sinks within 90 um directly, because
+Each leaf cell drives at most four sinks within 90 um directly, because
 ``sg13g2_slgcp_1`` cannot drive a buffer level and its sinks in time. A
 leaf gate whose registers are spread over its unit is therefore copied
 once for each such group, with the same inputs, and the copy is placed at
-its group. Registers and macros without a leaf gate get an
-``sg13g2_buf_1`` in its place. On run 019's placement the 696 leaf gates
-take 2,715 copies, and the tree has 688 leaf buffers and 874 tree buffers.
-
-The skew comes from the trees below the branches. A compact unit reaches
-its leaf cells in 0.29 ns through two single buffers, while the widest
-units (the port slices and the queue manager, spread over up to 1,400 um)
-need up to 0.65 ns. A leaf cell takes 0.10 ns with one sink and about
-0.3 ns with six. Every clock buffer drives at most eight pins. The largest
-slew is 0.36 ns at a buffer input and 0.32 ns at a register clock pin.
+its group. The copies' enable nets are repaired for slew and fanout in the
+tree stage. Registers and macros without a leaf gate get an
+``sg13g2_buf_1`` in its place. In run 024 the 705 leaf gates take 3,411
+copies, and the tree has 890 leaf buffers, 1,088 tree buffers and 83
+branches for 42 roots, lengthened by 130 mm in all. Every clock buffer
+drives at most eight pins. The largest slew is 0.60 ns at a branch buffer
+input and 0.32 ns at a register clock pin.
 
 The RMII clock enters at the middle of the east edge. Its trunk of three
 ``sg13g2_buf_16`` runs 1,587 um to the RMII clock mux at the distribution
 point, which drives the eight RMII root gates and the free RMII registers
 through four fanout buffers. The free registers include the port capture
 registers of every slice, so each group of them within 600 um gets its own
-``sg13g2_buf_1`` root and branch. The 19 branches are 2,088 um long with
-four buffers each, one tree level follows, and the leaf cells follow the
-core rule. No delay cells are used. The RMII insertion is 2.91 to 3.34 ns
-at the slow corner (estimate), and 2.91 to 3.27 ns at the port registers.
-The slowest output, ``rmii_txd[12]``, which also carries a scan output,
-arrives in 10.58 ns against the 11.40 ns left by its output delay and
-setup uncertainty. The 2 ns minimum input delay meets the capture clock
+``sg13g2_buf_1`` root and branch. The 19 branches carry four buffers
+each and are balanced as the core branches are, one tree level follows,
+and the leaf cells follow the core rule. No delay cells are used. The
+RMII insertion is 2.99 to 3.36 ns at the slow corner in run 024
+(estimate). On run 019's placement it was 2.91 to 3.27 ns at the port
+registers, and the slowest output, ``rmii_txd[12]``, which also carries a
+scan output, arrived in 10.58 ns against the 11.40 ns left by its output
+delay and setup uncertainty. The 2 ns minimum input delay meets the capture clock
 with 0.09 ns to spare at the slow corner.
 
 7. Power Grid
@@ -1016,20 +1021,21 @@ crosses the transmit FIFO, and in every core cycle around the end of a
 64-byte frame. In the same sweep a second frame starts a cut-through copy
 on another port, timed so that the resets fall in every cycle from the
 change of ``tx_start_toggle`` to the return of ``tx_start_seen`` into the
-core. Every copy must end whole or with a stomped FCS, and both ports must
-forward again afterwards.
+core. A copy may end whole, with a stomped FCS or cut short, but never
+with a good FCS over wrong data, and both ports must forward again
+afterwards.
 
 BIST raises ``bist_hold`` after every port is idle or after its wait limit
 of 16,384 core cycles. A transmitter is idle before the limit, because no
-frame starts while ``frame_stop`` is high and the longest frame ends
-within 14,000 cycles, so the hold never meets a transmit start. A receiver
-whose ``rmii_crs_dv`` stays high is never idle. The ``bist`` run therefore
-holds ``rmii_crs_dv`` high on four ports, one ``clk_rmii`` cycle apart,
-for longer than the limit, and repeats BIST three times with its start a
-third of a ``clk_rmii`` cycle later each time, so the hold falls in every
-core cycle of a byte time of a receive FIFO transfer. BIST must pass, the
-rest of each frame must be ignored and counted nowhere, and the four ports
-must forward again.
+frame starts while ``frame_stop`` is high and the longest frame, preamble
+included, is sent in about 14,080 cycles, so the hold never meets a
+transmit start. A receiver whose ``rmii_crs_dv`` stays high is never idle.
+The ``bist`` run therefore holds ``rmii_crs_dv`` high on four ports, one
+``clk_rmii`` cycle apart, for longer than the limit, and repeats BIST three
+times with its start a third of a ``clk_rmii`` cycle later each time, so
+the hold falls in every core cycle of a byte time of a receive FIFO
+transfer. BIST must pass, the rest of each frame must be ignored and
+counted nowhere, and the four ports must forward again.
 
 The ``resets`` run begins with ``rst_n`` at its minimum length, at a random
 phase, from a power-up state that the simulator fills at random

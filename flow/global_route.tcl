@@ -52,20 +52,35 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Each move is routed again at once, so the repair takes about a minute
-# for every 75 iterations (run 019) and is bounded at 2,000
+# for every 75 iterations (run 019) and is bounded at 2,000. Hold is left
+# to the ECO stage, on the routed parasitics: hold moves are routed again
+# one by one too, and run 023's hold repair here had reached 710
+# iterations after 25 minutes, slowing to 12 a minute with its worst
+# endpoint unchanged, while -max_iterations bounds only the setup repair.
 estimate_parasitics -global_routing
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -max_iterations 2000
-
-# Hold repair moves are routed again one by one too. Run 023's had reached
-# 710 of 2,000 iterations after 25 minutes, slowing to 12 a minute with its
-# worst endpoint unchanged, so it is bounded at 300 here and the ECO stage
-# repairs the rest on the routed parasitics.
-repair_timing_helper -hold -max_iterations 300
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Legalization and the incremental route move cells and wires once more:
+# run 023 ended its repair at -0.05 ns and read -0.80 ns after the
+# incremental route, and two more rounds from its database took it to
+# -0.22 ns and -0.03 ns. Rounds go on while setup fails, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "global route: worst setup slack $worst ns before round $round"
+  if {$worst >= 0} break
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper -setup -max_iterations 1000
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_round_$round.rpt
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max

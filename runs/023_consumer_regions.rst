@@ -79,3 +79,37 @@ The tree measured by ``scripts/clock_tree.py`` on the stage's database
 corner (skew 1.109 ns), where run 022's placement had 2.779 to 3.636 ns.
 The latest sink, a queue register of port 0, lies behind a branch into
 which a repair had put a long-wire buffer (``wire26520``, 0.46 ns). Run 024 takes this placement with the rebuilt tree.
+
+4. Repair at global route
+=========================
+
+The stage's design-rule repair inserted 458 buffers in 421 nets, and its
+setup repair took the worst slack from -2.72 ns to -0.052 ns with one
+endpoint left (73 seconds). The hold repair then found 1,578 endpoints
+(worst -1.48 ns, TNS -420 ns). It slowed to 12 iterations a minute with
+its worst endpoint (``u_cls.held_key[115]``, a register fed straight from
+``u_port[2]``'s parser, +0.03 ns with placement parasitics) unchanged,
+and ``-max_iterations`` did not bound it. Two runs were stopped at 710
+and 420 iterations. The stage now leaves hold to the ECO stage.
+
+After the last incremental route the worst setup slack read -0.80 ns (TNS
+-7.82 ns), since legalization and the reroute of moved cells changed the
+nets again. The guides that the database keeps restore the route, so two
+more rounds of design-rule and setup repair with an incremental route
+were run from the stage's database in a variant of its own (run 023b,
+``5_1_grt_round``). The results are given in the following table.
+
+===============  ==========  ========  ========
+Step             WNS ns      TNS ns    Buffers
+===============  ==========  ========  ========
+Stage, end       -0.80       -7.82
+Round 1          -0.22       -0.27     28 + 4
+Round 2          -0.03       -0.03
+===============  ==========  ========  ========
+
+Run 023b ended with no overflow and the worst slack within 5% of the
+period, and went on to the detailed route. Its global route still holds
+the old tree's clock slews: 1.66 ns at ``clock_branch_5_1/A`` and up to
+1.58 ns in three tree buffers, against the 1.0 ns of the flow's
+constraints. The stage's script now runs such rounds itself while setup
+fails, three at most.
