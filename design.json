@@ -83,7 +83,7 @@
       "+test=admission +seed=7",
       "+test=shaping +seed=8",
       "+test=errors +seed=9",
-      "+test=resets +seed=10",
+      "+test=resets +seed=10 +verilator+rand+reset+2",
       "+test=reset_crossing +seed=11",
       "+test=bist +seed=12"
     ],

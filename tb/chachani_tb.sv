@@ -50,6 +50,7 @@ module chachani_tb;
   localparam int          LINE_RATE_CYCLES  = 336;
   localparam int          CUT_THROUGH_LIMIT = 26;
   localparam int          TICK_CYCLES       = 1024;
+  localparam int          MULTICAST_SLOT    = 17;
 
   function automatic logic [15:0] port_register(int port, logic [7:0] offset);
     return 16'h1000 + 16'(port * 256) + {8'h00, offset};
@@ -315,7 +316,7 @@ module chachani_tb;
     // Asynchronous resets may move the RMII outputs off the clock edge
     output_timing_on = !(test_name inside {"resets", "reset_crossing", "bist", "capture_mode", "reset_edges",
                                            "reset_spi", "bist_edges",
-                                           "capture_reset"});
+                                           "capture_reset", "bist_jabber"});
   endtask
 
   // ==========================================================================
@@ -864,6 +865,96 @@ module chachani_tb;
   endtask
 
   // ==========================================================================
+  // Test: contention for one bank
+  // ==========================================================================
+
+  localparam logic [31:0] STORE_COMID       = 32'h000A_0000;
+  localparam int          CONTENTION_PORT   = 5;
+  localparam int          CONTENTION_PHASES = 8;
+
+  // Port 7 multicasts to ports 0 to 6 while port 6 sends to port 7, so all eight
+  // readers ask for the same bank in eight consecutive cycles, once per cell. Ports
+  // 0 to 5 store frames whose first cells end in that bank in those cycles, port 5
+  // one clk_rmii cycle ahead of the others, so port 5 is granted its second cell
+  // while the last word of its first cell still waits behind the reads and five
+  // writes. Ports 0 to 4 send MD frames with a bad FCS, which are stored whole and
+  // never sent. The writers start 149 clk_rmii cycles after the readers' source.
+  // The tries move all frames by an eighth of a core period against clk_core,
+  // which moves the writes against the reads by a cycle.
+  task automatic check_bank_contention();
+    int          lead = 149;
+    int          errors_before[CONTENTION_PORT];
+    logic [31:0] data;
+
+    void'($value$plusargs("contention_lead=%d", lead));
+    load_slot(MULTICAST_SLOT);
+    load_slot(CONTENTION_PORT);
+    load_slot(6);
+    load_entry(STORE_COMID, 12'h000, 8'h80, 1, 0);
+    for (int port = 0; port < CONTENTION_PORT; port++) begin
+      read_register(port_register(port, RX_ERRORS), data);
+      errors_before[port] = int'(data);
+    end
+
+    for (int trial = 0; trial < CONTENTION_PHASES; trial++) begin
+      realtime wanted_phase = trial * period_ns / CONTENTION_PHASES;
+      realtime core_edge;
+      realtime start;
+      realtime best_error = period_ns;
+      realtime starts[PORTS];
+      frame    trial_frames[PORTS];
+
+      // Ten clk_rmii edges cover every phase against clk_core in steps of 0.87 ns
+      @(posedge clk_core);
+      core_edge = $realtime;
+      @(posedge clk_rmii);
+      for (int step = 50; step < 60; step++) begin
+        realtime edge_time = $realtime + step * RMII_PERIOD;
+        realtime phase     = edge_time - core_edge - period_ns * $floor((edge_time - core_edge) / period_ns);
+        realtime error     = (phase > wanted_phase) ? phase - wanted_phase : wanted_phase - phase;
+        if (error > period_ns / 2.0) error = period_ns - error;
+        if (error < best_error) begin
+          best_error = error;
+          start      = edge_time;
+        end
+      end
+
+      trial_frames[7] = slot_frame(7, MULTICAST_SLOT, 128);
+      trial_frames[6] = slot_frame(6, 6, 128);
+      for (int port = 0; port < CONTENTION_PORT; port++) begin
+        trial_frames[port] = plain_frame(port, KIND_MD, STORE_COMID, 0, 72);
+        trial_frames[port].data[71] ^= 8'h01;
+      end
+      trial_frames[CONTENTION_PORT] = slot_frame(CONTENTION_PORT, CONTENTION_PORT, 72);
+
+      // The first dibit of each frame is sampled on the clk_rmii edge given. Port 6
+      // starts a cycle after port 7, which closes the gap between their reads.
+      starts[7] = start;
+      starts[6] = start + RMII_PERIOD;
+      for (int port = 0; port < CONTENTION_PORT; port++) starts[port] = start + lead * RMII_PERIOD;
+      starts[CONTENTION_PORT] = start + (lead - 1) * RMII_PERIOD;
+      for (int port = 0; port < PORTS; port++) begin
+        trial_frames[port].gap_cycles = 0;
+        fork
+          automatic int index = port;
+          start_frame_at(trial_frames[index], starts[index] - RMII_PERIOD / 4.0);
+        join_none
+      end
+      foreach (trial_frames[port]) begin
+        while (trial_frames[port] == null || !trial_frames[port].sent) @(negedge clk_rmii);
+      end
+      wait_quiet(2000.0);
+    end
+    board.account("bank contention");
+
+    for (int port = 0; port < CONTENTION_PORT; port++) begin
+      expect_register(port_register(port, RX_ERRORS), errors_before[port] + CONTENTION_PHASES,
+                      $sformatf("RX_ERRORS %0d after stored frames with a bad FCS", port));
+    end
+    expect_free_cells("after bank contention");
+  endtask
+
+  // ==========================================================================
   // Test: admission
   // ==========================================================================
 
@@ -1300,8 +1391,13 @@ module chachani_tb;
   // Rising edge of write clock 55, counted from the fall of spi_cs_n
   localparam realtime SPI_WRITE_REQUEST = 5550.0;
 
-  task automatic crossing_point(int kind, realtime offset, int length = 64);
+  // Frame start on port 1 after the start on port 0, in clk_rmii cycles, that puts
+  // the start toggle of its cut-through copy at the byte 120 sweep on port 0
+  int handshake_lead = 260;
+
+  task automatic crossing_point(int kind, realtime offset, int length = 64, bit handshake = 1'b0);
     frame    item;
+    frame    starter;
     realtime frame_start;
     realtime target;
     realtime eof_time;
@@ -1318,10 +1414,25 @@ module chachani_tb;
     board.allow_stomp = 1'b1;
     board.allow_truncated = 1'b1;
 
+    // A second frame, from port 1 to port 2, starts its copy during the sweep
+    if (handshake) begin
+      slots = '{0, 1};
+      starter = slot_frame(1, 1, 64);
+      starter.optional_mask = starter.good_mask;
+      starter.stomp_mask    = starter.good_mask;
+      starter.gap_cycles    = 48;
+    end
+
     fork
       begin
         #(frame_start - $realtime - 19.0);
         send(item);
+      end
+      // A soft reset takes effect about three core cycles after the target and
+      // rst_n at once, so for rst_n the second frame starts a clk_rmii cycle earlier
+      if (handshake) begin
+        #(frame_start + (handshake_lead - ((kind == 2) ? 1 : 0)) * RMII_PERIOD - $realtime - 19.0);
+        send(starter);
       end
       begin
         if (kind == 2) begin
@@ -1354,8 +1465,10 @@ module chachani_tb;
     realtime offset;
 
     void'($value$plusargs("points=%d", near_points));
+    void'($value$plusargs("handshake_lead=%d", handshake_lead));
     start_chip();
     load_slot(0);
+    load_slot(1);
 
     for (int kind = 0; kind < 3; kind++) begin
       // Each core cycle around the receive eof, then the cut-through copy's end, then a header byte
@@ -1369,10 +1482,12 @@ module chachani_tb;
       end
       crossing_point(kind, -4200.0 + real'(random_range(0, 80)));
 
-      // Every core cycle of one byte time at byte 120 of 200, with the copy's bytes in flight too
-      for (int point = 0; point < byte_points; point++) begin
+      // Every core cycle of one byte time at byte 120 of 200, with the copy's bytes in
+      // flight too, and the start of a copy from port 1 crossing to the RMII side of
+      // port 2 and back. The start handshake takes two cycles more than a byte time.
+      for (int point = 0; point < byte_points + 2; point++) begin
         offset = -6400.0 + point * period_ns + real'(random_range(0, 999)) / 1000.0;
-        crossing_point(kind, offset, 200);
+        crossing_point(kind, offset, 200, 1'b1);
       end
       expect_free_cells(names[kind]);
     end
@@ -1703,12 +1818,18 @@ module chachani_tb;
                             edge_frames[PORTS-1].send_start - reset_end));
     end
 
-    // Both soft resets together, every start within the reset_end allowance
-    soft_reset_edges(2'b11, end_span, "core and RMII soft resets", taken, reset_end);
-    for (int port = 0; port < PORTS; port++) begin
-      if (taken[port]) begin
-        board.error($sformatf("core and RMII soft resets: frame starting %0.1f ns after the minimum length taken before init",
-                              edge_frames[port].send_start - reset_end));
+    // Core soft reset alone with a start in each clk_rmii cycle around its end, and
+    // both soft resets together over the release allowance. Init is not complete
+    // for any of these starts.
+    for (int both = 0; both < 2; both++) begin
+      string what = both ? "core and RMII soft resets" : "core soft reset at its end";
+      soft_reset_edges(both ? 2'b11 : 2'b01, both ? end_span : (PORTS - 1) * RMII_PERIOD, what, taken,
+                       reset_end);
+      for (int port = 0; port < PORTS; port++) begin
+        if (taken[port]) begin
+          board.error($sformatf("%s: frame starting %0.1f ns after the minimum length taken before init",
+                                what, edge_frames[port].send_start - reset_end));
+        end
       end
     end
 
@@ -1938,16 +2059,117 @@ module chachani_tb;
   endtask
 
   // ==========================================================================
+  // Test: BIST hold during a jabber
+  // ==========================================================================
+
+  localparam int JABBER_PORTS      = 4;
+  localparam int JABBER_BYTES      = 1950;
+  localparam int JABBER_TRIES      = 3;
+  localparam int JABBER_SLOT       = 6;
+  localparam int BIST_WAIT_CYCLES  = 16384;
+
+  // A port whose rmii_crs_dv stays high is never idle, so BIST waits its whole
+  // limit and then holds the datapath while the frame crosses the receive FIFO.
+  // Ports 0 to 3 start one clk_rmii cycle apart, and each try puts the BIST
+  // start a third of a clk_rmii cycle later against them, so over the tries the
+  // hold falls in every core cycle of a byte time.
+  task automatic check_bist_jabber();
+    logic [31:0] data;
+    frame        probes[JABBER_PORTS];
+
+    for (int trial = 0; trial < JABBER_TRIES; trial++) begin
+      frame    jabbers[JABBER_PORTS];
+      realtime reference;
+      realtime edge_time;
+      realtime target;
+      realtime offset;
+      realtime best_error = RMII_PERIOD;
+      longint  edge_cycle;
+      longint  start = 0;
+      bit      done  = 1'b0;
+
+      for (int port = 0; port < JABBER_PORTS; port++) begin
+        jabbers[port] = plain_frame(port, KIND_OTHER_ETHERTYPE, 0, 0, JABBER_BYTES);
+        jabbers[port].gap_cycles = 0;
+        fork
+          automatic int index = port;
+          start_frame_at(jabbers[index], $realtime + 100.0 + index * RMII_PERIOD);
+        join_none
+      end
+      while (jabbers[0].progress == 0) @(negedge clk_rmii);
+      reference = jabbers[0].send_start;
+
+      // The core edge 23 cycles on lies 200 ns later, so one of 23 edges sits
+      // within half a nanosecond of the wanted place in the clk_rmii cycle
+      @(posedge clk_core);
+      edge_time  = $realtime;
+      edge_cycle = core_cycles;
+      target     = trial * RMII_PERIOD / JABBER_TRIES;
+      for (int step = 700; step < 723; step++) begin
+        real error;
+        offset = edge_time + step * period_ns - reference;
+        offset = offset - RMII_PERIOD * $floor(offset / RMII_PERIOD);
+        error  = offset - target;
+        if (error < 0.0) error = -error;
+        if (error > RMII_PERIOD / 2.0) error = RMII_PERIOD - error;
+        if (error < best_error) begin
+          best_error = error;
+          start      = edge_cycle + step;
+        end
+      end
+      request_at(start, SPI_WRITE_REQUEST);
+      fork
+        write_register(REG_CONTROL, 32'h1);
+        begin
+          #((BIST_WAIT_CYCLES + RELEASE_SLACK_CYCLES) * period_ns);
+          if (jabbers[JABBER_PORTS-1].sent) board.error("a jabber ended before the BIST wait limit");
+        end
+      join
+
+      // Drain limit, March C- and init
+      #(80000.0);
+      for (int attempt = 0; attempt < 20 && !done; attempt++) begin
+        read_register(REG_STATUS, data);
+        done = data[2] && !data[1];
+      end
+      if (!done) board.error($sformatf("BIST with a jabber, try %0d: BIST done not seen", trial));
+      if (data[3:0] != 4'b1101) begin
+        board.error($sformatf("BIST with a jabber, try %0d: STATUS %08h", trial, data));
+      end
+      expect_register(REG_BIST_RESULT, 0, "BIST_RESULT after a jabber");
+      write_register(REG_IRQ_STATUS, 32'h1);
+
+      // The rest of each jabber began before the hold, so it is ignored
+      for (int port = 0; port < JABBER_PORTS; port++) begin
+        while (!jabbers[port].sent) @(negedge clk_rmii);
+      end
+      wait_quiet(2000.0);
+      // A jabber taken after BIST would be oversize, so it could count only as an error
+      for (int port = 0; port < JABBER_PORTS; port++) begin
+        expect_register(port_register(port, RX_ERRORS), 0, $sformatf("RX_ERRORS %0d after a jabber", port));
+      end
+    end
+
+    load_slot(JABBER_SLOT);
+    for (int port = 0; port < JABBER_PORTS; port++) begin
+      probes[port] = slot_frame(port, JABBER_SLOT, 64);
+      send(probes[port]);
+    end
+    wait_quiet(3000.0);
+    board.account("BIST with a jabber");
+    expect_free_cells("after BIST with a jabber");
+  endtask
+
+  // ==========================================================================
   // Test: capture mode
   // ==========================================================================
 
-  localparam int MULTICAST_SLOT = 17;
   localparam int FRAME_DIBITS   = 4 * (8 + 64);
 
   // Length of the last rmii_tx_en pulse of each port, in dibits. Test mode routes
   // the scan chains out on the even rmii_txd pins, so only rmii_tx_en is judged there.
-  int tx_dibits   [PORTS];
-  int last_dibits [PORTS];
+  int tx_dibits   [PORTS] = '{default: 0};
+  int last_dibits [PORTS] = '{default: 0};
 
   always @(negedge phy_clock) begin
     for (int port = 0; port < PORTS; port++) begin
@@ -2190,7 +2412,10 @@ module chachani_tb;
       "partial":        test_partial();
       "cut_through":    test_cut_through();
       "table":          test_table();
-      "multicast":      test_multicast();
+      "multicast": begin
+        test_multicast();
+        check_bank_contention();
+      end
       "admission":      test_admission();
       "errors":         test_errors();
 
@@ -2211,7 +2436,10 @@ module chachani_tb;
         test_reset_crossing();
         test_reset_spi();
       end
-      "bist":           test_bist();
+      "bist": begin
+        test_bist();
+        check_bist_jabber();
+      end
 
       "shaper_step": begin
         start_chip();
@@ -2228,6 +2456,14 @@ module chachani_tb;
       "capture_reset": begin
         start_chip();
         check_capture_resets();
+      end
+      "bank_contention": begin
+        start_chip();
+        check_bank_contention();
+      end
+      "bist_jabber": begin
+        start_chip();
+        check_bist_jabber();
       end
       "reset_edges":    test_reset_edges();
       "reset_spi":      test_reset_spi();

@@ -62,8 +62,8 @@ package frame_pkg;
 
   // Egress activity seen by the PHY models
   bit      output_timing_on = 1'b0;
-  bit      tx_busy      [PORTS];
-  int      tx_count     [PORTS];
+  bit      tx_busy      [PORTS] = '{default: 1'b0};
+  int      tx_count     [PORTS] = '{default: 0};
   realtime tx_starts    [PORTS][$];
 
   // ==========================================================================

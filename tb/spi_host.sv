@@ -41,10 +41,15 @@ module spi_host (
 
   always @(posedge abort) aborted = 1'b1;
 
+  // Chip select rises once at power-up. Simulation resets a flop on the edge of
+  // its reset, and the frame logic is reset by chip select high, so without
+  // that edge it would keep the state that the simulator filled at random.
   initial begin
     sclk_drive = 1'b0;
-    cs_drive   = 1'b1;
+    cs_drive   = 1'b0;
     mosi       = 1'b0;
+    #(1.0);
+    cs_drive   = 1'b1;
   end
 
   // ==========================================================================
