@@ -239,6 +239,7 @@ checks: handoff
 	$(OPENROAD_PY) scripts/utilization.py $(FINAL_ODB)
 	$(OPENROAD_PY) scripts/gated_flops.py $(FINAL_ODB)
 	$(PYTHON) scripts/power_ratios.py $(FINAL_ODB) --spef $(VIEWS)/chachani_typ.spef
+	$(PYTHON) scripts/ir_drop.py $(FINAL_ODB) --spef $(VIEWS)/chachani_typ.spef
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(SEALED)
 
 # Each check above fails on a bad input of its own
@@ -246,6 +247,7 @@ self-test:
 	$(PYTHON) scripts/four_state.py --self-test
 	$(PYTHON) scripts/sram_enables.py --self-test $(FINAL_V)
 	$(PYTHON) scripts/power_ratios.py $(FINAL_ODB) --self-test
+	$(PYTHON) scripts/ir_drop.py $(FINAL_ODB) --spef $(VIEWS)/chachani_typ.spef --self-test
 	$(PYTHON) scripts/scan_shift.py --self-test
 	$(OPENROAD_PY) scripts/pin_list.py --self-test
 	scripts/bist_netlist.sh --self-test $(RESULTS)/1_2_yosys.v

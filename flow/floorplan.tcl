@@ -116,16 +116,20 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
   place_io_fill -row $row {*}$io_fillers
 }
 
-connect_by_abutment
-place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] \
-  [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
-remove_io_rows
-
 # Pad supplies
+# The rules must stand before the abutment: connect_by_abutment names the
+# ring's nets after them, and otherwise gives each ring a net of its own
+# (IO_CORNER_NORTH_WEST_INST.vdd_RING), which no core wire joins (runs 013
+# to 024, found on run 017 by scripts/ir_drop.py).
 add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
 add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+connect_by_abutment
+place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] \
+  [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
+remove_io_rows
 
 # ============================================================================
 # SRAM columns
