@@ -14,7 +14,8 @@ The architecture was reviewed before design work began, by working
 concrete cases through it and recomputing its budgets, and its admission
 and gating rules were read again once the interfaces were fixed. Rows 1
 to 17 come from the first review and rows R1 to R3 from the second. Rows
-L1 to L11 come from the review of run 017's layout and sign-off run, rows
+L1 to L11 come from the review of run 017's layout and sign-off run, row
+L12 from the project's IR-drop check of that layout, rows
 R4 to R9 from the review of the reset and register-bus change of run 018,
 row B1 from the reset tests of that run, and rows R10 to R13 from the
 review of the bank reservation and lookup copy of run 021. A
@@ -208,6 +209,14 @@ L11   Minor     The checks allowed 55% utilization, which is  A tolerance of one
                 not the specification's 52%, and run 017      section 5.4, both checks at 53%, and a core   scripts/utilization.py gives 51.1% after run
                 held 55.4%.                                   of 2,760 x 1,940 um inside the die-area       020's global route, the final layout is open
                                                               goal.
+
+L12   Serious   No core supply pad reached the core grid:     The pad supply rules stand ahead of           scripts/ir_drop.py on run 017 (fails on the
+                the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the ring takes VDD,   pads); a floorplan of run 023's netlist puts
+                ring's own nets (vdd_RING), which no core     VSS, IOVDD and IOVSS. scripts/ir_drop.py      every supply pad pin on its net; the ring's
+                wire joins, in every layout since run 013.    feeds each rail at its six pads, not at       reach to each pad is open
+                LVS matched because the netlist carried the   every strap.
+                same split, and the sign-off IR check fed
+                the grid at its TopMetal2 pins.
 
 R4    Serious   Read as written, section 3.2 let the          The handshake is held by the stage copy of    +test=bist and +test=resets (BIST cut short
                 handshake refuse every request during BIST,   rst_core_n, which bist_hold does not reach.   by a core soft reset, an RMII soft reset

@@ -90,3 +90,18 @@ clock slew is 0.604 ns at ``clock_branch_70_2/A``, and every clock
 buffer drives at most eight pins. The stage's setup repair ended at
 +0.001 ns with no failing endpoint, and its hold repair at -0.112 ns
 (``u_qm.u_link.u_ram/A_ADDR[0]``) with 14 hold buffers.
+
+5. Global route of run 024
+==========================
+
+The global route of run 024 left one overflow after 30 iterations, and
+read -3.42 ns before repair (TNS -1,008 ns, hold -1.81 ns), against
+-2.72 ns and -110 ns for run 023's tree on the same placement. The tree's
+130 mm of branch detours raised the route's usage from 29.5% to 31.0%,
+and the setup misses spread over 1,160 endpoints. The stage's repair
+ended at -0.463 ns with two endpoints and read -0.82 ns (TNS -4.62 ns)
+after its incremental route. A further round from the stage's database,
+as run 023b had, stopped with GRT-0228 in its first incremental route,
+so run 024 was not routed. The balance was measured on the placement
+estimate, and the route shows where it does not hold: the tree must be
+judged again at global route before it is routed.

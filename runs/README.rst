@@ -10,32 +10,36 @@ runs are given in the following table. Timing is at the slow corner with
 the functional constraints and placement parasitics, hold with ideal
 clocks.
 
-====  ======================  ================  ========  ========  ========  ========  =====  ===============
-Run   Record                  Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC    Core um
-====  ======================  ================  ========  ========  ========  ========  =====  ===============
-001   001_plan_core.rst       synthesis         n/a       n/a       n/a       n/a       n/a    2240 x 1800
-002   002_power_grid.rst      floorplan         n/a       n/a       n/a       n/a       n/a    2324 x 1800
-003   003_placed_density.rst  global placement  +0.139    0.0       -0.479    0.0987    n/a    2324 x 1800
-004   004_core_2400.rst       global placement  -0.127    -0.4      -0.452    0.0996    n/a    2400 x 1870
-005   none                    global placement  -0.030    0.0       -0.377    0.0997    n/a    2400 x 1870
-006   006_message_queues.rst  trial synthesis   n/a       n/a       n/a       n/a       n/a    n/a
-007   007_one_queue.rst       legalized         +0.218    0.0       -0.633    0.0985    n/a    2300 x 1790
-008   008_stock_tree.rst      clock tree        -0.110    -0.59     +0.030    n/a       n/a    2300 x 1790
-009   009_scan_trunk.rst      global route      n/a       n/a       n/a       30,138    n/a    2300 x 1790
-010   010_wide_spine.rst      global route      n/a       n/a       n/a       164,979   n/a    2500 x 1790
-011   011_blocked_strips.rst  global route      n/a       n/a       n/a       77,945    n/a    2500 x 1790
-012   012_control_row.rst     global route      n/a       n/a       n/a       46,853    n/a    2500 x 1790
-013   013_first_route.rst     routed, GDS       -9.734    -3,703    -1.561    16,570    28317  2500 x 1790
-014   014_unit_regions.rst    global route      n/a       n/a       n/a       368       n/a    2700 x 1790
-015   015_second_route.rst    detailed route    -13.61    -14,292   -1.23     2,890     9892   2700 x 1790
-016   016_tall_channel.rst    sealed GDS        -12.42    -5,514    -2.17     151       30     2700 x 1910
-017   017_eco_stage.rst       sealed GDS, ECO   -8.36     -2,394    -0.37     n/a       14     2700 x 1910
-018   018_rtl_timing.rst      RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
-019   019_repair_flow.rst     global route      -4.44     -486      0.00      156       n/a    2760 x 1940
-020   020_new_rtl_flow.rst    global route      -3.11     -321      -0.44     61        n/a    2760 x 1940
-021   021_rtl_depth.rst       RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
-022   022_shallow_logic.rst   global route      -3.37     -10.7     n/a       179       n/a    2760 x 1940
-====  ======================  ================  ========  ========  ========  ========  =====  ===============
+====  ==========================  ================  ========  ========  ========  ========  =====  ===============
+Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC    Core um
+====  ==========================  ================  ========  ========  ========  ========  =====  ===============
+001   001_plan_core.rst           synthesis         n/a       n/a       n/a       n/a       n/a    2240 x 1800
+002   002_power_grid.rst          floorplan         n/a       n/a       n/a       n/a       n/a    2324 x 1800
+003   003_placed_density.rst      global placement  +0.139    0.0       -0.479    0.0987    n/a    2324 x 1800
+004   004_core_2400.rst           global placement  -0.127    -0.4      -0.452    0.0996    n/a    2400 x 1870
+005   none                        global placement  -0.030    0.0       -0.377    0.0997    n/a    2400 x 1870
+006   006_message_queues.rst      trial synthesis   n/a       n/a       n/a       n/a       n/a    n/a
+007   007_one_queue.rst           legalized         +0.218    0.0       -0.633    0.0985    n/a    2300 x 1790
+008   008_stock_tree.rst          clock tree        -0.110    -0.59     +0.030    n/a       n/a    2300 x 1790
+009   009_scan_trunk.rst          global route      n/a       n/a       n/a       30,138    n/a    2300 x 1790
+010   010_wide_spine.rst          global route      n/a       n/a       n/a       164,979   n/a    2500 x 1790
+011   011_blocked_strips.rst      global route      n/a       n/a       n/a       77,945    n/a    2500 x 1790
+012   012_control_row.rst         global route      n/a       n/a       n/a       46,853    n/a    2500 x 1790
+013   013_first_route.rst         routed, GDS       -9.734    -3,703    -1.561    16,570    28317  2500 x 1790
+014   014_unit_regions.rst        global route      n/a       n/a       n/a       368       n/a    2700 x 1790
+015   015_second_route.rst        detailed route    -13.61    -14,292   -1.23     2,890     9892   2700 x 1790
+016   016_tall_channel.rst        sealed GDS        -12.42    -5,514    -2.17     151       30     2700 x 1910
+017   017_eco_stage.rst           sealed GDS, ECO   -8.36     -2,394    -0.37     n/a       14     2700 x 1910
+018   018_rtl_timing.rst          RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
+019   019_repair_flow.rst         global route      -4.44     -486      0.00      156       n/a    2760 x 1940
+020   020_new_rtl_flow.rst        global route      -3.11     -321      -0.44     61        n/a    2760 x 1940
+021   021_rtl_depth.rst           RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
+022   022_shallow_logic.rst       global route      -3.37     -10.7     n/a       179       n/a    2760 x 1940
+023   023_consumer_regions.rst    global route      -0.80     -7.82     -1.48     0         n/a    2760 x 1940
+023b  023_consumer_regions.rst    global route      -0.03     -0.03     n/a       0         n/a    2760 x 1940
+024   024_measured_branches.rst   global route      -0.82     -4.62     -1.81     1         n/a    2760 x 1940
+025   025_bench_survivors.rst     RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
+====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
 not otherwise changed. Its worst path, from ``u_core.u_tx_rd[1].u_unit.rd_req``
@@ -64,7 +68,12 @@ and 020 are the global-route stage's after repair (slow corner,
 global-route parasitics, propagated clocks, the flow's constraints), with
 the global router's overflow before the repair's incremental routes.
 Run 022's figures are the global-route stage's after its setup repair,
-the resizer's own TNS; its hold repair was stopped unfinished.
+the resizer's own TNS; its hold repair was stopped unfinished. Runs 023
+and 024 give the global-route stage's figures after its last incremental
+route (slow corner, global-route parasitics, propagated clocks), with
+hold before any hold repair, since the stage leaves hold to the ECO
+stage. Run 023b is two more rounds of repair on run 023's database, and
+its hold was not reported. Run 024's overflow is the first route's.
 
 Run 017 takes run 016b's routed database through the ECO stage and the
 new metal fill. Its WNS, TNS and hold come from the whole sign-off run on
