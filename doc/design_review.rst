@@ -211,11 +211,11 @@ L11   Minor     The checks allowed 55% utilization, which is  A tolerance of one
                                                               goal.
 
 L12   Serious   No core supply pad reached the core grid:     The pad supply rules stand ahead of           scripts/ir_drop.py on run 017 (fails on the
-                the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the ring takes VDD,   pads); a floorplan of run 023's netlist puts
-                ring's own nets (vdd_RING), which no core     VSS, IOVDD and IOVSS. scripts/ir_drop.py      every supply pad pin on its net; the ring's
-                wire joins, in every layout since run 013.    feeds each rail at its six pads, not at       reach to each pad is open
-                LVS matched because the netlist carried the   every strap.
-                same split, and the sign-off IR check fed
+                the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the pad ring takes    pads); on a floorplan of run 023's netlist
+                ring's own nets (vdd_RING), which no core     VDD, VSS, IOVDD and IOVSS and the core ring   every supply pad pin is on its net, and 98
+                wire joins, in every layout since run 013.    is joined to the pads. scripts/ir_drop.py     VDD and 129 VSS TopMetal2 straps reach the
+                LVS matched because the netlist carried the   feeds each rail at its six pads, not at       pad rows (none before); no route yet
+                same split, and the sign-off IR check fed     every strap.
                 the grid at its TopMetal2 pins.
 
 R4    Serious   Read as written, section 3.2 let the          The handshake is held by the stage copy of    +test=bist and +test=resets (BIST cut short
