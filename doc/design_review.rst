@@ -214,9 +214,9 @@ L12   Serious   No core supply pad reached the core grid:     The pad supply rul
                 the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the pad ring takes    pads); on a floorplan of run 023's netlist
                 ring's own nets (vdd_RING), which no core     VDD, VSS, IOVDD and IOVSS and the core ring   every supply pad pin is on its net, and 98
                 wire joins, in every layout since run 013.    is joined to the pads. scripts/ir_drop.py     VDD and 129 VSS TopMetal2 straps reach the
-                LVS matched because the netlist carried the   feeds each rail at its six pads, not at       pad rows (none before); no route yet
-                same split, and the sign-off IR check fed     every strap.
-                the grid at its TopMetal2 pins.
+                LVS matched because the netlist carried the   feeds each rail at its six pads, not at       pad rows (none before). A VSS strap lands
+                same split, and the sign-off IR check fed     every strap.                                  on each VSS pad, but no VDD strap on a VDD
+                the grid at its TopMetal2 pins.                                                             pad, open; no route yet
 
 R4    Serious   Read as written, section 3.2 let the          The handshake is held by the stage copy of    +test=bist and +test=resets (BIST cut short
                 handshake refuse every request during BIST,   rst_core_n, which bist_hold does not reach.   by a core soft reset, an RMII soft reset
