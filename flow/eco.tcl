@@ -1,40 +1,83 @@
 # ============================================================================
 # eco.tcl
-# Timing repair on the routed database
+# Timing repair and incremental route on the routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
+# The kit setup asks for eight threads, and the stage runs on NUM_CORES
+set_thread_count $::env(NUM_CORES)
+set stage_start [clock seconds]
+
 set ::clock_tree_built 1
 read_sdc $::env(CHACHANI_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================
-# Parasitics of every corner
+# Parasitics and figures
 # ============================================================================
 
-# One extraction, read back into each corner by name. In run 016 the
-# extraction annotated with both corners loaded saw only six failing
-# setup endpoints where the hand-off view's SPEF, read into the slow
-# corner alone, gave -10.52 ns.
-proc annotate_routed {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# One extraction with the platform's rules, read back into each corner by
+# name. In run 016 the extraction annotated with both corners loaded saw
+# only six failing setup endpoints where the hand-off view's SPEF, read
+# into the slow corner alone, gave -10.52 ns.
+#
+# The extraction writes every wire of its session again as trees of long
+# paths, and drops the router's patches (all 149,002 of them on the
+# route stage's database that run 017 took over).
+# The input is therefore extracted in a session of its own, so that the
+# kept wires reach the router as it wrote them.
+proc annotate_routed {stem {odb ""}} {
   set spef $::env(RESULTS_DIR)/$stem.spef
   file delete $spef
-  write_spef $spef
+  if {$odb eq ""} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  } else {
+    set script $::env(OBJECTS_DIR)/$stem.tcl
+    set channel [open $script w]
+    puts $channel [list read_db $odb]
+    puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $channel [list write_spef $spef]
+    close $channel
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  }
   if {![file exists $spef]} { error "eco: no parasitics extracted" }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  file delete $spef
+}
+
+# Violators are counted from the checks' reports, since the count of
+# fanout violations crashed the timer in run 017
+proc violator_count {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc report_figures {stem} {
   puts "eco: $stem, corners $::env(CORNERS)"
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
   report_tns -min
+  foreach check {-max_slew -max_capacitance -max_fanout} {
+    puts "eco: $stem [string range $check 1 end] violators [violator_count $check]"
+  }
+  puts "eco: $stem at [expr {[clock seconds] - $::stage_start}] s"
 }
 
-annotate_routed 5_4_eco_before
+annotate_routed 5_4_eco_before $::env(RESULTS_DIR)/5_3_fillcell.odb
+report_figures before
+
+# ============================================================================
+# Repair
+# ============================================================================
 
 # Net signature: the places and cells of the pins it joins, so that a net
 # on a resized cell counts as changed too
@@ -47,77 +90,351 @@ proc net_signatures {} {
       set inst [$iterm getInst]
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
     }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
 
-# ============================================================================
-# Repair
-# ============================================================================
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] "[$inst getLocation]:[[$inst getMaster] getName]"
+  }
+  return $places
+}
 
-set before [net_signatures]
 remove_fillers
+set nets_before [net_signatures]
+set cells_before [cell_places]
 
-# Design rules first: no stage before this one saw routed wire, and in
-# run 016b single-strength gates drove 200 to 300 fF of it, with slews of
-# up to 17.64 ns. Setup repair then takes the worst fifth of the failing
-# endpoints, as the earlier stages do; hold repair takes every one.
+# The global router takes the route stage's guides, and the overflow
+# that the route stage left is kept, as there
+global_route -start_incremental -allow_congestion -congestion_iterations 15
+if {![grt::have_routes]} { error "eco: no global route in the database" }
+
+# Each net that the resizer changes gets a Steiner-tree estimate with the
+# flow's fitted layer RC, while every other net keeps the extracted
+# parasitics. Without a source the changed nets are timed by wire load
+# (EST-0027) and no rebuffering can be built (RSZ-0075). The global-route
+# source stopped on a guide that did not reach every pin of its net
+# (RSZ-0074).
+est::set_parasitics_src placement
+
+# Design rules first, then the worst fifth of the failing setup
+# endpoints, as the earlier stages do, and every hold endpoint. Buffers
+# stay: removing one merges two routed nets, and the global router's
+# callback then crashed on the merged net (signal 11 in removeNet).
 repair_design_helper
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp -repair_tns 20
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffer_removal \
+  -repair_tns 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "eco: repair done at [expr {[clock seconds] - $stage_start}] s"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Only new and resized cells move: every other placed cell is locked
+# around the legalizer and placed again after it
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne "[$inst getLocation]:[[$inst getMaster] getName]"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] cells locked"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-
-# A global route of the repaired design serves the antenna repair. It
-# routes the whole design, keeping the few overflowed edges as the route
-# stage does (run 016: GRT-0116 without -allow_congestion): an
-# incremental route of the 13,133 changed nets was still in its maze
-# route after 40 minutes in run 017, where the full route takes about
-# three.
-global_route -allow_congestion -congestion_iterations 15
-
-# Antennas: the route stage repairs none, since its detailed route would
-# start again from the first pass, and this stage routes in detail anyway
-repair_antennas -iterations 1
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
-# Nets whose pins changed, moved or changed cell, the antenna repair's
-# diodes and legalization included, are counted. Every wire is then
-# removed, and the detailed router routes the design anew on the new
-# guides. Kept wires stopped it in its first pass in run 017: with only
-# the changed nets' wires removed, on segments that it read as neither
-# horizontal nor vertical at the pad pins (DRT-1010), though no such
-# segment was in the database, and with the pad nets' wires removed as
-# well, on 24 other nets in the core.
-set touched 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  incr touched
-}
-puts "eco: $touched nets changed"
+# ============================================================================
+# Nets to route
+# ============================================================================
 
-set removed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+# The router reads a kept wire path by path, and it misreads two kinds
+# of path that the extraction writes, though not the one-segment paths
+# of its own output. It ends a segment where the next point turns, but
+# looks ahead only at plain points, so a turn into a point with an
+# extension (mostly at SRAM pins) reads as one diagonal segment, on which
+# it stops (DRT-1010). And it takes the layer after each via from the
+# first layer of the path, so a path that turns back through a via layer
+# runs on the wrong layer in its reading. Run 017's database, written
+# after its extraction, had 63,670 such nets, 1,509 of them with a
+# diagonal, and the router's own check found 2,427 shorts in a box of
+# 160 x 120 um at bank 3's pins, and none once the paths were split.
+# This walk follows the router's reading and names the first fault of a
+# wire.
+proc misread_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set opcode [$decoder next]
+  set turned 0
+  lassign {-1 -1 -1 -1} end_x end_y next_x next_y
+  while {$opcode != 12} {
+    if {$turned} {
+      lassign [list 1 $end_x $end_y] has_begin begin_x begin_y
+    } else {
+      lassign {0 -1 -1} has_begin begin_x begin_y
+    }
+    lassign {0 0 -1 -1 0} has_end turned end_x end_y path_done
+    while {!$path_done} {
+      switch -- $opcode {
+        0 - 1 - 2 - 3 {
+          set path_layer [$decoder getLayer]
+          set layer $path_layer
+          set wrong_layer 0
+        }
+        4 - 5 {
+          if {$opcode == 4} {
+            lassign [$decoder getPoint] x y
+          } else {
+            lassign [$decoder getPoint_ext] x y
+          }
+          if {$has_begin} {
+            lassign [list 1 $x $y] has_end end_x end_y
+            if {$wrong_layer} {
+              return "layer [$read_layer getName] for [$layer getName] at $begin_x $begin_y"
+            }
+          } else {
+            lassign [list 1 $x $y] has_begin begin_x begin_y
+          }
+        }
+        6 - 7 {
+          if {$opcode == 6} {
+            set via [$decoder getVia]
+          } else {
+            set via [$decoder getTechVia]
+          }
+          set top [$via getTopLayer]
+          set bottom [$via getBottomLayer]
+          set layer [expr {$layer eq $top ? $bottom : $top}]
+          set read_layer [expr {$path_layer eq $top ? $bottom : $top}]
+          set wrong_layer [expr {$read_layer ne $layer}]
+          if {!$has_begin} {
+            lassign [list 1 $next_x $next_y] has_begin begin_x begin_y
+          }
+        }
+      }
+      set opcode [$decoder next]
+      if {$opcode == 4 && $has_end} {
+        lassign [$decoder getPoint] x y
+        set turned [expr {($begin_x == $end_x) != ($end_x == $x)}]
+      }
+      if {$opcode <= 3 || $opcode == 6 || $opcode == 7 || $opcode == 12 || $turned} {
+        if {$has_end} {
+          lassign [list $end_x $end_y] next_x next_y
+        } else {
+          lassign [list $begin_x $begin_y] next_x next_y
+        }
+        set path_done 1
+      }
+    }
+    if {$has_end && $begin_x != $end_x && $begin_y != $end_y} {
+      return "diagonal $begin_x $begin_y $end_x $end_y"
+    }
   }
+  return {}
 }
-puts "eco: wires of $removed nets removed"
 
-# The antenna repair's reroute leaves the guides marked congested, on
-# which the detailed router stops (DRT-0352, run 016), so the design is
-# routed globally once more with the overflow kept
-global_route -allow_congestion -congestion_iterations 15
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guides.odb
+# A wire is written again with a path of its own after every such turn
+# and every via that the router would misread; the shapes stay as they
+# were. The GDS stream-out draws a path's corner as a mitre, so where the
+# last leg was shorter than half the wire width it left a notch. Run 017
+# had 21 such legs, and one of them, 70 nm long into an SRAM pin after a
+# Metal2 jog, broke M2.a and M2.b. A path of its own for the leg avoids
+# that too.
+proc rewrite_for_router {wire} {
+
+  # Every opcode is read first, since the encoder starts the wire anew.
+  # A wire with an opcode that the router does not write is left alone.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set opcodes {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch -- $opcode {
+      0 { lappend opcodes [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend opcodes [list junction [$decoder getJunctionValue] [$decoder getWireType] [$decoder getLayer]] }
+      2 { lappend opcodes [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend opcodes [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend opcodes [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend opcodes [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend opcodes [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 {
+        # Patch offsets come from the wire data, as the decoder's rectangle
+        # query takes output arguments that Tcl cannot pass
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set i $index} {$i < $index + 4} {incr i} {
+          lappend offsets [$wire getData $i]
+        }
+        lappend opcodes [list rect {*}$offsets]
+      }
+      9 { lappend opcodes [list iterm [$decoder getITerm]] }
+      10 { lappend opcodes [list bterm [$decoder getBTerm]] }
+      default { return 0 }
+    }
+  }
+
+  # Junctions name points by their place in the wire, which the new
+  # paths shift, so every old id is mapped to its new one
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  set junction {}
+  set run {}
+  set splits 0
+  foreach op $opcodes {
+    set rest [lassign $op kind]
+    switch -- $kind {
+      path {
+        lassign $rest layer type
+        $encoder newPath $layer $type
+        set path_layer $layer
+        set run {}
+      }
+      short {
+        lassign $rest target layer type
+        $encoder newPathShort [dict get $ids $target] $layer $type
+        set path_layer $layer
+        set run {}
+      }
+      junction {
+        set junction $rest
+      }
+      point {
+        lassign $rest id x y ext
+        if {[llength $junction]} {
+          lassign $junction target type layer
+          set path_layer $layer
+          set new_id [dict get $ids $target]
+          if {$ext eq ""} {
+            $encoder newPath $new_id $type
+          } else {
+            $encoder newPathExt $new_id $ext $type
+          }
+          dict set ids $id $new_id
+          set run [list [list $x $y $new_id]]
+          set junction {}
+          continue
+        }
+        if {$ext ne "" && [llength $run] >= 2} {
+          lassign [lindex $run end-1] x0 y0
+          lassign [lindex $run end] x1 y1 corner_id
+          if {($x0 == $x1) != ($x1 == $x)} {
+            $encoder newPath $corner_id $type
+            set run [list [lindex $run end]]
+            incr splits
+          }
+        }
+        if {$ext eq ""} {
+          set new_id [$encoder addPoint $x $y]
+        } else {
+          set new_id [$encoder addPoint $x $y $ext]
+        }
+        dict set ids $id $new_id
+        lappend run [list $x $y $new_id]
+      }
+      via - tech_via {
+        lassign $rest id via
+        if {$kind eq "via"} {
+          set new_id [$encoder addVia $via]
+        } else {
+          set new_id [$encoder addTechVia $via]
+        }
+        dict set ids $id $new_id
+        lassign [lindex $run end] x y
+        set run [list [list $x $y $new_id]]
+        set top [$via getTopLayer]
+        set bottom [$via getBottomLayer]
+        set layer [expr {$layer eq $top ? $bottom : $top}]
+        if {$layer ne [expr {$path_layer eq $top ? $bottom : $top}]} {
+          $encoder newPath $new_id $type
+          set path_layer $layer
+          incr splits
+        }
+      }
+      rect { $encoder addRect {*}$rest }
+      iterm { $encoder addITerm {*}$rest }
+      bterm { $encoder addBTerm {*}$rest }
+    }
+  }
+  $encoder end
+  return $splits
+}
+
+proc rewrite_misread_wires {} {
+  set rewritten 0
+  set left {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [misread_wire $wire] eq ""} continue
+    rewrite_for_router $wire
+    if {[misread_wire $wire] eq ""} {
+      incr rewritten
+    } else {
+      lappend left $net
+    }
+  }
+  return [list $rewritten $left]
+}
+
+# Nets whose pins changed, moved or changed cell lose their wires and
+# are routed again
+set changed {}
+dict for {name pins} [net_signatures] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  lappend changed $name
+}
+
+set block [ord::get_db_block]
+set rerouted 0
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr rerouted
+}
+puts "eco: [llength $changed] nets changed, $rerouted of their wires removed"
+
+# A kept wire that cannot be written again loses its wire too, and the
+# router routes it again on its guides
+lassign [rewrite_misread_wires] rewritten left
+foreach net $left {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: $rewritten kept wires written again for the router, [llength $left] removed"
+
+# ============================================================================
+# Route
+# ============================================================================
+
+global_route -end_incremental -allow_congestion -congestion_iterations 15
+puts "eco: global route done at [expr {[clock seconds] - $stage_start}] s"
 
 # The router takes the route stage's bound on its passes
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+puts "eco: detailed route done at [expr {[clock seconds] - $stage_start}] s"
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# The router's new wires are written again too, for the next ECO and the
+# GDS
+lassign [rewrite_misread_wires] rewritten left
+puts "eco: $rewritten routed wires written again, [llength $left] left as they are"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -129,8 +446,8 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # ============================================================================
-# Slack after
+# Figures after
 # ============================================================================
 
 annotate_routed 5_4_eco_after
-file delete $::env(RESULTS_DIR)/5_4_eco_before.spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_figures after
