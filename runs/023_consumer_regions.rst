@@ -113,3 +113,28 @@ the old tree's clock slews: 1.66 ns at ``clock_branch_5_1/A`` and up to
 1.58 ns in three tree buffers, against the 1.0 ns of the flow's
 constraints. The stage's script now runs such rounds itself while setup
 fails, three at most.
+
+5. Detailed route of run 023b
+=============================
+
+The detailed route of run 023b (20 passes on 10 threads, 76 minutes)
+ended with 6 Metal2 shorts and 10.34 m of wire, against 14 violations
+in run 017. Its violations by pass are given in the following table.
+
+========  ==========
+Pass      Violations
+========  ==========
+0         63,793
+1         27,146
+3         2,537
+5         591
+8         200
+10        80
+13        70
+17        6
+20        6
+========  ==========
+
+The antenna check after the route found 759 nets over the ratio. The
+repair placed 276 diodes and jumpers, and the router's first pass over
+the changed nets found 38,133 violations, 5,187 after its third pass.
