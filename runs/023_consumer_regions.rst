@@ -130,8 +130,10 @@ Pass      Violations
 5         591
 8         200
 10        80
-13        70
-17        6
+12        70
+13        12
+16        8
+18        6
 20        6
 ========  ==========
 
