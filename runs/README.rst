@@ -36,7 +36,7 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 021   021_rtl_depth.rst           RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
 022   022_shallow_logic.rst       global route      -3.37     -10.7     n/a       179       n/a    2760 x 1940
 023   023_consumer_regions.rst    global route      -0.80     -7.82     -1.48     0         n/a    2760 x 1940
-023b  023_consumer_regions.rst    global route      -0.03     -0.03     n/a       0         n/a    2760 x 1940
+023b  023_consumer_regions.rst    detailed route    -0.03     -0.03     n/a       0         6      2760 x 1940
 024   024_measured_branches.rst   global route      -0.82     -4.62     -1.81     1         n/a    2760 x 1940
 025   025_bench_survivors.rst     RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
@@ -73,7 +73,9 @@ and 024 give the global-route stage's figures after its last incremental
 route (slow corner, global-route parasitics, propagated clocks), with
 hold before any hold repair, since the stage leaves hold to the ECO
 stage. Run 023b is two more rounds of repair on run 023's database, and
-its hold was not reported. Run 024's overflow is the first route's.
+its hold was not reported; its DRC count is the detailed router's after
+pass 20, ahead of the antenna round. Run 024's overflow is the first
+route's.
 
 Run 017 takes run 016b's routed database through the ECO stage and the
 new metal fill. Its WNS, TNS and hold come from the whole sign-off run on
