@@ -82,3 +82,12 @@ Mutant    Change                                      Reason it survives
 
 * The gate-level bench of the sign-off command (``gatesim``), and the
   four-state and scan shift scripts, whose benches did not change.
+
+4. Check at the landed bench
+============================
+
+The same checks ran again on the committed bench and RTL
+(``signoff run --only lock,design,bench,coverage,mutants``): lock,
+design, bench (17 of 17, cut-through 21 cycles, line rate 100%),
+coverage and mutants passed, with the same survivors 7, 9, 18, 26 and
+105.
