@@ -65,23 +65,6 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Legalization and the incremental route move cells and wires once more:
-# run 023 ended its repair at -0.05 ns and read -0.80 ns after the
-# incremental route, and two more rounds from its database took it to
-# -0.22 ns and -0.03 ns. Rounds go on while setup fails, three at most.
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -global_routing
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts "global route: worst setup slack $worst ns before round $round"
-  if {$worst >= 0} break
-  global_route -start_incremental
-  repair_design_helper
-  repair_timing_helper -setup -max_iterations 1000
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_round_$round.rpt
-}
-
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -111,8 +111,8 @@ Run 023b ended with no overflow and the worst slack within 5% of the
 period, and went on to the detailed route. Its global route still holds
 the old tree's clock slews: 1.66 ns at ``clock_branch_5_1/A`` and up to
 1.58 ns in three tree buffers, against the 1.0 ns of the flow's
-constraints. The stage's script now runs such rounds itself while setup
-fails, three at most.
+constraints. The same rounds inside the stage stopped with GRT-0228 on
+run 024's tree (record 024, section 6).
 
 5. Detailed route of run 023b
 =============================

@@ -105,3 +105,23 @@ as run 023b had, stopped with GRT-0228 in its first incremental route,
 so run 024 was not routed. The balance was measured on the placement
 estimate, and the route shows where it does not hold: the tree must be
 judged again at global route before it is routed.
+
+6. Repair rounds in the stage
+=============================
+
+The flow of commit 1bd12d1 ran further rounds of repair inside the
+global-route stage while setup failed, as run 023b had done from its
+stage's database. On the placement and tree of run 024, built again
+from HEAD with the joined supply pads (variant ``head``, whose CI checks
+of the placed database and ``signoff run --early`` passed), the stage
+reached the same -0.82 ns, and its first round stopped the stage:
+
+::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (282, 179) usage=65535 limit=3400
+
+The usage of 65,535 is an edge count below zero, met by the router's
+incremental update during the round's setup repair. The rounds were
+taken out of the stage again, so that it ends as run 024's did. Run
+023b's two rounds ran in a session of their own on a database of run
+023's tree.

@@ -35,9 +35,11 @@ The RTL at HEAD is run 021's (commit ce93f7c). Run 023 placed it with
 every unnamed cell in the region of the registers it feeds, which took
 the global route's estimate before repair from -7.49 ns (run 022) to
 -2.72 ns, and with 30 congestion iterations the route had no overflow.
-Two more rounds of repair took it to -0.03 ns (run 023b, commit
-1bd12d1 runs such rounds in the stage), and run 023b was routed in
-detail with 6 Metal2 shorts left after pass 20. Its antenna round was
+Two more rounds of repair, in a session of their own on the stage's
+database, took it to -0.03 ns (run 023b), and run 023b was routed in
+detail with 6 Metal2 shorts left after pass 20. The same rounds inside
+the stage stopped with GRT-0228 on the tree at HEAD, so the stage at HEAD
+ends after one repair (-0.82 ns on that tree). Its antenna round was
 still routing when this commit was made, so it has no sign-off run.
 Run 023b carries the clock tree of commit 803d1db, which reached 4.75 ns
 of insertion and 1.11 ns of skew at slow on its placement (estimate).
@@ -125,8 +127,8 @@ Closed:
   gate on `scan_en`.
 - Placement by region, with unnamed logic in the region of the registers
   it feeds, wire RC fitted to extraction, setup repair after placement,
-  after the tree and in rounds after global route, and a global route
-  without overflow (run 023).
+  after the tree and after global route, and a global route without
+  overflow (run 023).
 - Power ratios, SRAM enables and IR drop from a gate-level simulation of
   the final netlist (scripts, each with a self-test that fails on a bad
   input).
@@ -145,6 +147,9 @@ Open:
 - Clock tree: 3.52 ns against 3.5 ns at slow on run 024 (estimate), and
   its global route read worse than run 023's tree; both must be judged
   on a route.
+- Global route at HEAD ends at -0.82 ns after its repair, over the 5% of
+  the period that a detailed route waits for; further repair rounds in
+  the stage stopped with GRT-0228 (run 024).
 - Design rules, antennas, DRC, LVS and utilization of a final layout of
   the present flow; run 017's figures stand in the table.
 - The routing check of the sign-off command counts the 66 signal pads'
