@@ -156,10 +156,10 @@ L2    Serious   The chain heads' scan inputs fed by rmii_rxd  In func and bist t
 
 L3    Serious   No stage before the ECO repaired setup in     Wire RC fitted to run 017's SPEF              runs 019 to 024: run 023's global route
                 full, and the estimates missed extraction:    (flow/set_rc.tcl), and setup repair over      read -2.72 ns before repair against -7.49
-                the platform's RC gave 0.173 fF/um against    every failing endpoint after placement,       ns in run 022, and -0.05 ns after it, with
-                0.196 extracted, Metal5 at 0.086 against      after the tree and after global route on its  no overflow; no extraction yet
+                the platform's RC gave 0.173 fF/um against    every failing endpoint after placement,       ns in run 022, and -0.80 ns after it, with
+                0.196 extracted, Metal5 at 0.086 against      after the tree and after global route on its  no overflow, and -0.03 ns after two more
                 0.203, and 2.5 ohm/um against 0.44. Run       own parasitics. Unnamed logic takes the
-                022's global route then read -7.49 ns where   region of the registers it feeds, and the
+                022's global route then read -7.49 ns where   region of the registers it feeds, and the     rounds (run 023b); no extraction yet
                 its placement read -0.35 ns: logic voted      global route runs 30 congestion iterations.
                 into the bands sent nets across the SRAM
                 strips, which no vertical track crosses.

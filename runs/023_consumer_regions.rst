@@ -1,6 +1,6 @@
-==========================================
+============================================
 023 Logic placed with the registers it feeds
-==========================================
+============================================
 
 1. Cause
 ========
