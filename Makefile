@@ -42,7 +42,8 @@ PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/set_rc.tcl flow/place.tcl flow/g
                    flow/scan_stitch.tcl flow/report_place.tcl flow/unit_regions.tcl \
                    flow/global_place_units.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
-GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl
+GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl \
+                   flow/global_route_rounds.tcl
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk
 ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/detail_route.mk $(STAMPS)/eco.mode
 FINISH_INPUTS   := $(STAMPS)/eco.sum
@@ -101,13 +102,14 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global route
+# Global route, then setup repair rounds in a session of their own
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
 	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" MAX_REPAIR_ANTENNAS_ITER_GRT=$(GRT_ANTENNA_ITERATIONS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/global_route_rounds.tcl RUN_LOG_NAME_STEM=5_1_grt_rounds run
 	touch $@
 
 # Detailed route and filler cells

@@ -359,22 +359,71 @@ proc branch_roots {nets free_nets} {
   return $roots
 }
 
-# A branch path longer than the distance to its end makes up the
-# difference by a vertical detour along the spine, which is free of
-# macros, and where the core edge ends the detour, by running on past its
-# end and back.
+# Macros with their halos, in um. A branch leg that crosses one is routed
+# round it: in run 024 the branches that turned off the spine above or
+# below their group and then ran upright through the SRAM columns read
+# about 3.5 times their length at global route (0.8 pF on 1.1 mm nets),
+# and 1.5 ns more delay than the placement estimate that balanced them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 15.0}] [expr {[$box yMin] / double($dbu) - 15.0}] \
+    [expr {[$box xMax] / double($dbu) + 15.0}] [expr {[$box yMax] / double($dbu) + 15.0}]]
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box lx ly ux uy
+    if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} { return 1 }
+  }
+  return 0
+}
+
+# Whether a row at y from x0 to x1 stays clear of the macros
+proc clear_row {y x0 x1} {
+  set lo [expr {min($x0, $x1)}]
+  set hi [expr {max($x0, $x1)}]
+  foreach box $::macro_boxes {
+    lassign $box lx ly ux uy
+    if {$y > $ly && $y < $uy && $hi > $lx && $lo < $ux} { return 0 }
+  }
+  return 1
+}
+
+# The row nearest the group's end that reaches it from the spine clear of
+# the macros: the group's own row where it lies in a band, or the nearest
+# band where it lies in a side channel
+proc band_row {start_x end_x end_y} {
+  global core_ly core_uy
+  for {set shift 0.0} {$shift <= 1500.0} {set shift [expr {$shift + 5.0}]} {
+    foreach y [list [expr {$end_y - $shift}] [expr {$end_y + $shift}]] {
+      if {$y < $core_ly + 20.0 || $y > $core_uy - 20.0} continue
+      if {[clear_row $y $start_x $end_x]} { return $y }
+    }
+  }
+  return $end_y
+}
+
+# A branch runs up or down the spine, which is free of macros, to the band
+# of its group, along the band and, in a side channel, up or down to the
+# group, so that no leg crosses a macro. A path longer than that makes up
+# the difference on the spine, past the band and back, and where the core
+# edge ends that, along the band past the group and back.
 proc branch_path {start_x start_y end_x end_y length} {
   global core_lx core_ly core_ux core_uy
-  set spare [expr {max(0.0, $length - abs($end_x - $start_x) - abs($end_y - $start_y)) / 2.0}]
-  set below [expr {min($start_y, $end_y) - $spare}]
-  set above [expr {max($start_y, $end_y) + $spare}]
-  set turn_y [expr {$below - $core_ly > $core_uy - $above ? $below : $above}]
-  set turn_y [expr {max($core_ly + 20.0, min($core_uy - 20.0, $turn_y))}]
-  set rise [expr {$turn_y < min($start_y, $end_y) ? min($start_y, $end_y) - $turn_y : max(0.0, $turn_y - max($start_y, $end_y))}]
-  set over [expr {$spare - $rise}]
+  set row [band_row $start_x $end_x $end_y]
+  set direct [expr {abs($row - $start_y) + abs($end_x - $start_x) + abs($end_y - $row)}]
+  set spare [expr {max(0.0, $length - $direct) / 2.0}]
+  if {$row >= $start_y} {
+    set far [expr {min($core_uy - 20.0, $row + $spare)}]
+  } else {
+    set far [expr {max($core_ly + 20.0, $row - $spare)}]
+  }
+  set over [expr {$spare - abs($far - $row)}]
   set turn_x [expr {$end_x >= $start_x ? min($core_ux - 20.0, $end_x + $over) : max($core_lx + 20.0, $end_x - $over)}]
-  return [list [list $start_x $start_y] [list $start_x $turn_y] [list $turn_x $turn_y] \
-    [list $turn_x $end_y] [list $end_x $end_y]]
+  return [list [list $start_x $start_y] [list $start_x $far] [list $start_x $row] \
+    [list $turn_x $row] [list $end_x $row] [list $end_x $end_y]]
 }
 
 proc branches {name roots} {
@@ -626,22 +675,6 @@ proc latest_arrival {pins} {
 # legalizer, after its delay was measured, so it slides along the path to
 # the nearest point clear of the macros and their halos. The last buffer
 # of a branch keeps its legal site at the branch end.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 15.0}] [expr {[$box yMin] / double($dbu) - 15.0}] \
-    [expr {[$box xMax] / double($dbu) + 15.0}] [expr {[$box yMax] / double($dbu) + 15.0}]]
-}
-
-proc on_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box lx ly ux uy
-    if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} { return 1 }
-  }
-  return 0
-}
-
 proc clear_point {points distance} {
   set length [path_length $points]
   for {set shift 0.0} {$shift <= 400.0} {set shift [expr {$shift + 10.0}]} {
