@@ -43,9 +43,9 @@ PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/set_rc.tcl flow/place.tcl flow/g
                    flow/global_place_units.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
 GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl \
-                   flow/global_route_rounds.tcl
+                   flow/global_route_rounds.tcl flow/hold_cells.tcl
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk
-ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/detail_route.mk $(STAMPS)/eco.mode
+ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/hold_cells.tcl flow/detail_route.mk $(STAMPS)/eco.mode
 FINISH_INPUTS   := $(STAMPS)/eco.sum
 
 $(STAMPS)/%.sum: FORCE
@@ -102,7 +102,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global route, then setup repair rounds in a session of their own
+# Global route, then setup repair rounds and hold repair in a session of
+# their own
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done

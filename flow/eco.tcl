@@ -131,6 +131,12 @@ repair_design_helper
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffer_removal \
   -repair_tns 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Delay cells ahead of the endpoints that the hold repair leaves
+source $::env(CHACHANI_ROOT)/flow/hold_cells.tcl
+hold_delay_cells $::env(HOLD_SLACK_MARGIN) eco_hold
+report_worst_slack -min
+report_tns -min
 puts "eco: repair done at [expr {[clock seconds] - $stage_start}] s"
 
 # ============================================================================

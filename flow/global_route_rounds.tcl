@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route_rounds.tcl
-# Setup repair rounds on the global-routed database
+# Setup repair rounds and hold repair on the global-routed database
 # ============================================================================
 
 # Legalization and the incremental route after the stage's repair move
@@ -34,9 +34,24 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
 }
 
+# Hold, once setup is repaired. With run 023's tree the hold repair here
+# had not converged after 25 minutes (1,578 endpoints at -1.48 ns); on
+# run 027's tree it took 23 seconds from -0.75 ns (585 endpoints) to
+# -0.09 ns. What it leaves gets delay cells where setup allows, so that
+# the detailed route takes them in and the ECO stage has little to do.
+source $::env(CHACHANI_ROOT)/flow/hold_cells.tcl
+repair_timing_helper -hold -max_iterations 1000
+hold_delay_cells $::env(HOLD_SLACK_MARGIN) grt_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+estimate_parasitics -global_routing
+
 report_worst_slack -max
 report_worst_slack -min
-report_tns
+report_tns -max
+report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/global_route_drv.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 \
