@@ -287,7 +287,7 @@ ci: test
 
 # Every check of the command on the final layout
 signoff: gds
-	$(SIGNOFF) --out build/signoff/chachani
+	$(SIGNOFF) -D variant=$(VARIANT) --out build/signoff/chachani$(if $(filter-out main,$(VARIANT)),_$(VARIANT))
 
 clean:
 	rm -rf $(BUILD)

@@ -7,10 +7,15 @@ include = "signoff/chachani.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The build variant under judgement: make's VARIANT, main unless given
+# (signoff run ... -D variant=NAME)
+[vars]
+variant = "main"
+
 [files]
-synth = "build/chachani/results/ihp-sg13g2/chachani/main/1_2_yosys.v"
-odb   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final.odb"
-gds   = "build/chachani/results/ihp-sg13g2/chachani/main/6_final_sealed.gds"
+synth = "build/chachani/results/ihp-sg13g2/chachani/$variant/1_2_yosys.v"
+odb   = "build/chachani/results/ihp-sg13g2/chachani/$variant/6_final.odb"
+gds   = "build/chachani/results/ihp-sg13g2/chachani/$variant/6_final_sealed.gds"
 
 # The kit's extra rule decks are left out, as a release run leaves them out
 # above 10,000 cells. On run 016b's sealed GDS two of them ran single-core

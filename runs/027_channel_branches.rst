@@ -1,0 +1,112 @@
+==========================================
+027 Clock branches along the spine and bands
+==========================================
+
+1. Cause
+========
+
+Run 024's tree met its placement estimate (3.522 ns of insertion, 0.378 ns
+of skew at slow) and lost it at global route (-3.42 ns before repair, TNS
+-1,008 ns, hold -1.81 ns). The flow's global-route database of run 024,
+timed with global-route parasitics, shows where. The worst path launched
+at 4.678 ns of clock insertion, and 1.463 ns of it was one stage, from
+``clock_branch_66_1`` to ``clock_branch_66_2``:
+
+::
+
+  1    0.814    0.103    0.438    2.598 ^ clock_branch_66_1/X (sg13g2_buf_16)
+  1    0.023    0.101    1.463    4.061 ^ clock_branch_66_2/X (sg13g2_buf_16)
+
+The branch nets are two-pin nets of about 1.1 mm half-perimeter. On the
+global route they carried 0.55 to 0.97 pF of wire, which at the flow's
+layer capacitance (0.16 to 0.20 fF/um) is 3 to 4 mm of wire. The guides of
+``clock_branch_66_1_net`` run on Metal2 to Metal5 around the SRAM columns.
+
+``branch_path`` turned off the spine at the row of the branch's start or
+of its end, whichever left more room for the balance detour. Where it
+turned at the start's row, the path went along that row and then up or
+down at the group's x, through an SRAM column, where no vertical track
+exists. The buffers stood on the path, but the wire between two of them
+had to go round the SRAMs. The balance measured the straight path on the
+placement estimate, so it never saw the detour.
+
+A second fault: the GRT-0228 stop of run 024's repair rounds came from
+rounds that repaired inside ``global_route -start_incremental``, so that
+each move was routed at once.
+
+2. Fix
+======
+
+* ``flow/clock_trunk.tcl``: a branch runs along the spine, which is free of
+  macros, to the nearest row that reaches its group clear of the macros
+  and their halos. It then runs along that band, and in a side channel up
+  or down to the group. A path longer than that makes up the difference on
+  the spine, past the band and back, and where the core edge ends that,
+  along the band past the group and back. The macro boxes are now read
+  before the branches are laid.
+* ``flow/global_route_rounds.tcl``, a second session of the ``grt``
+  target: up to three rounds of design-rule and setup repair while setup
+  fails, each repairing as the stage does, with only the legalization
+  inside the incremental route. Then hold repair, and delay cells
+  (``flow/hold_cells.tcl``) ahead of the endpoints that it leaves, where
+  setup allows.
+
+3. Runs
+=======
+
+Every variant starts from the placement of variant ``head`` (flow of commit
+1d3ab1b, RTL of run 021, supply pads joined). Figures are at the slow
+corner for setup and the fast corner for hold, with global-route
+parasitics and propagated clocks (estimates).
+
+================  =========================================  =======  ========  =======  ========
+Variant           What                                       WNS ns   TNS ns    Hold ns  Overflow
+================  =========================================  =======  ========  =======  ========
+head              run 024's tree, stage before repair        -3.42    -1,007.9  -1.81    1
+head              after the stage's repair                   -0.82    -4.62     -1.81    n/a
+ht                new branch paths, stage before repair      -2.95    -243.3    -0.75    0
+ht                after the stage's repair                   -0.42    -0.71     -0.75    0
+hta               rounds inside the incremental route        +0.003   0.00      -0.75    0
+htb               rounds as committed (two ran)              +0.002   0.00      -0.75    0
+htc, htd          htb, then hold repair and delay cells      0.00     0.00      -0.09    0
+================  =========================================  =======  ========  =======  ========
+
+The global route of ``ht`` is 12.67 m of wire against 13.10 m for
+``head`` (usage 29.9% against 31.0%), and its largest branch net carries 0.645 pF
+(``clock_branch_29_0_net``, 1,219 um half-perimeter) against 0.969 pF. On
+the placement estimate the new branches balance less closely: the latest
+sinks of the core branches lie between 3.203 and 3.668 ns, against 3.470
+and 3.643 ns in run 024, since a detour folded back on the spine adds
+little wire between two buffers.
+
+Variant ``hta`` took the trunk's non-default rule off for the rounds and
+put it back before writing. Both ways of running the rounds ended without
+GRT-0228, so the committed rounds keep the stage's way, which needs no
+change of rule.
+
+The hold repair of ``htc`` found 585 endpoints at -0.75 ns and left -0.09 ns
+after 42 buffers and 23 seconds. Of the 11 endpoints still within the
+0.03 ns margin, one took a delay cell and 10 lacked the setup slack for
+one (the worst is ``u_qm.u_link.u_ram/A_ADDR[4]``). Variant ``htd`` ran the
+committed ``global_route_rounds.tcl`` on ``htb``'s database and gave the
+same figures.
+
+The clock latency of ``clk_core`` on the global route of ``ht`` spans
+1.128 to 4.236 ns (``report_clock_latency``, rise, every register of the
+clock, gated ones included). That is not the insertion measure of
+``scripts/clock_tree.py``, which has not been run on this tree.
+
+4. ECO trial on run 023b
+========================
+
+The ECO stage of commit 1d3ab1b ran on run 023b's routed database on six
+threads. With the extracted parasitics it read setup -0.32 ns (TNS
+-1.38 ns) and hold -1.53 ns (TNS -464 ns), with 420 slew, 27 capacitance
+and 73 fanout violators. Its repair inserted 122 buffers for the design
+rules and 4 for setup, and the hold repair stopped at -0.45 ns with 10
+buffers (RSZ-0064). Legalization moved 2,258 cells (up to 239 um), and
+3,925 nets changed, 1,702 of whose wires were removed. Its detailed route
+started at 37,795 violations and stood at 1,328 after pass 9, when it was
+stopped after about 40 minutes to give its threads to the route of
+``htc``. Repairing hold at global route, ahead of the detailed route, is
+the answer taken here. Why the incremental route stalls was not found.
