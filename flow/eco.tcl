@@ -431,9 +431,21 @@ global_route -end_incremental -allow_congestion -congestion_iterations 15
 puts "eco: global route done at [expr {[clock seconds] - $stage_start}] s"
 
 # The router takes the route stage's bound on its passes
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
 puts "eco: detailed route done at [expr {[clock seconds] - $stage_start}] s"
+
+# Antennas after the last detailed route, as the route stage repairs
+# them after its own: the nets routed here are new to the rule check
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  incr rounds
+  puts "eco: antenna round $rounds done at [expr {[clock seconds] - $stage_start}] s"
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
