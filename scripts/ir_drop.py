@@ -158,20 +158,29 @@ def report(arguments, origin, core_mw, pads_mw, share, scale, scaled_mw, pads, d
 
     failures = []
     print()
-    print("The core supply pads and their feed points are listed below. A pad apart from its")
-    print("rail is fed on the rail's ring where the ring faces it.")
+    print("The core supply pads and their feed points are listed below. A pad on its rail feeds")
+    print("it at the two nearest stubs where the rail's straps join the pad ring's bus (the")
+    print("first is given); a pad apart from its rail, or with no stub within reach, is fed on")
+    print("the rail's ring where the ring faces it.")
     print(f"{'rail':<5} {'pad':<24} {'edge':<6} {'feed':<5} {'x um':>7} {'y um':>7}  pin net")
     for rail, name, edge, joined, net, x, y in pads:
-        print(f"{rail:<5} {name:<24} {edge:<6} {'pad' if joined == 'joined' else 'ring':<5} "
+        print(f"{rail:<5} {name:<24} {edge:<6} {'stub' if joined == 'joined' else 'ring':<5} "
               f"{x:>7.1f} {y:>7.1f}  {net}")
     for rail in RAILS:
         count = sum(1 for pad in pads if pad[0] == rail)
-        apart = [pad[1] for pad in pads if pad[0] == rail and pad[3] != "joined"]
+        apart = [pad[1] for pad in pads if pad[0] == rail and pad[3] == "apart"]
+        far = [pad[1] for pad in pads if pad[0] == rail and pad[3] == "far"]
+        unknown = [pad[1] for pad in pads if pad[0] == rail and pad[3] not in ("joined", "apart", "far")]
         if count != PADS_PER_RAIL:
             failures.append(("pads", f"{rail} has {count} supply pads, expected {PADS_PER_RAIL}"))
         if apart:
             failures.append(("pads", f"{len(apart)} of the {count} {rail} pads are not on {rail}, so "
                                      f"they feed no core rail in this layout"))
+        if far:
+            failures.append(("pads", f"{len(far)} of the {count} {rail} pads have no strap of {rail} "
+                                     f"joining the pad ring's bus within reach"))
+        if unknown:
+            raise BenchError(f"unparsed pad state for {', '.join(unknown)}")
 
     print()
     print(f"The worst static drop of each rail is given below, at {scale:g} times the full-load")

@@ -60,14 +60,17 @@ if {$::env(IR_STEP) eq "power"} {
 # Feed points at the core supply pads
 # ============================================================================
 
-# Outer edge of a rail's ring, taken as its widest shapes on the two top
-# layers, since the straps of the inner ring reach out to the outer one
+# Outer edge of a rail's ring, taken as its widest long shapes on the two
+# top layers, since the straps of the inner ring reach out to the outer
+# one. The stubs that join the pad ring are wider but short.
 proc ring_of {net} {
+  global dbu
   set boxes {}
   set widest 0
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} continue
+      if {max([$box getDX], [$box getDY]) < 1000 * $dbu} continue
       lappend boxes $box
       set widest [expr {max($widest, min([$box getDX], [$box getDY]))}]
     }
@@ -89,10 +92,34 @@ set die [$block getDieArea]
 set volts $::env(IR_VOLTS)
 set rails {VDD {sg13g2_IOPadVdd vdd} VSS {sg13g2_IOPadVss vss}}
 
-# A pad whose supply pin is on the rail feeds it at the middle of its outer
-# edge, where the bond pad joins it. A pad off the rail is reported, and its
-# feed point is put on the rail's ring where the ring faces it, so that the
-# grid can still be judged. Each feed point spans the pad's width.
+# Landing stubs of a rail: its top-layer shapes that reach beyond its ring
+# into the pad rows, where they join the supply bus that runs through
+# every pad cell by abutment
+proc stubs_of {net ring} {
+  global dbu
+  lassign $ring x0 y0 x1 y1
+  set stubs {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} continue
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} continue
+      if {max([$box getDX], [$box getDY]) > 200 * $dbu} continue
+      lappend stubs [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [expr {min([$box getDX], [$box getDY])}]]
+    }
+  }
+  return $stubs
+}
+
+# A supply pad feeds its rail through the pad ring's bus, which the rail's
+# straps join at their stubs: the pad whose supply pin is on the rail
+# feeds it at the two stubs nearest to it along its edge, within
+# STUB_REACH um. The bus between pad and stub is left out (about 0.02 ohm
+# over 100 um of its four layers, estimate). A pad off the rail, or with
+# no stub within reach, is reported, and its feed point is put on the
+# rail's ring where the ring faces it, so that the grid can still be
+# judged.
+set stub_reach 400.0
 dict for {rail pad_kind} $rails {
   lassign $pad_kind master pin_name
   set net [$block findNet $rail]
@@ -102,7 +129,9 @@ dict for {rail pad_kind} $rails {
     continue
   }
 
-  lassign [ring_of $net] ring_x0 ring_y0 ring_x1 ring_y1
+  set ring [ring_of $net]
+  lassign $ring ring_x0 ring_y0 ring_x1 ring_y1
+  set stubs [stubs_of $net $ring]
   set sources [file join $::env(IR_WORK) $rail.sources]
   set output [open $sources w]
   foreach inst [$block getInsts] {
@@ -112,27 +141,47 @@ dict for {rail pad_kind} $rails {
     set y [expr {([$pad yMin] + [$pad yMax]) / 2}]
     set width [expr {min([$pad getDX], [$pad getDY])}]
 
-    # Outer edge of the pad, toward the nearest die edge
+    # The pad's edge of the die
     set edges [list [expr {[$pad xMin] - [$die xMin]}] west [expr {[$die xMax] - [$pad xMax]}] east \
                     [expr {[$pad yMin] - [$die yMin]}] south [expr {[$die yMax] - [$pad yMax]}] north]
     set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-    switch $edge {
-      west  { set x [$pad xMin] }
-      east  { set x [$pad xMax] }
-      south { set y [$pad yMin] }
-      north { set y [$pad yMax] }
+    set along [expr {$edge in {west east} ? 1 : 0}]
+
+    # Stubs in the pad's row, by distance along the edge
+    set near {}
+    foreach stub $stubs {
+      set stub_edges [list [expr {[lindex $stub 0] - [$die xMin]}] west [expr {[$die xMax] - [lindex $stub 0]}] east \
+                           [expr {[lindex $stub 1] - [$die yMin]}] south [expr {[$die yMax] - [lindex $stub 1]}] north]
+      if {[lindex [lsort -real -stride 2 -index 0 $stub_edges] 1] ne $edge} continue
+      set distance [expr {abs([lindex $stub $along] - [lindex [list $x $y] $along])}]
+      if {$distance <= $stub_reach * $dbu} { lappend near [list $distance {*}$stub] }
     }
+    set near [lrange [lsort -real -index 0 $near] 0 1]
 
     set pin_net [[$inst findITerm $pin_name] getNet]
     set on [expr {$pin_net eq "NULL" ? "none" : [$pin_net getName]}]
-    if {$on ne $rail} {
-      set x [expr {min(max($x, $ring_x0), $ring_x1)}]
-      set y [expr {min(max($y, $ring_y0), $ring_y1)}]
+    if {$on eq $rail && [llength $near]} {
+      set state joined
+      set feeds [lmap stub $near { lrange $stub 1 3 }]
+    } else {
+      set state [expr {$on eq $rail ? "far" : "apart"}]
+      switch $edge {
+        west  { set x [$pad xMin] }
+        east  { set x [$pad xMax] }
+        south { set y [$pad yMin] }
+        north { set y [$pad yMax] }
+      }
+      set feeds [list [list [expr {min(max($x, $ring_x0), $ring_x1)}] [expr {min(max($y, $ring_y0), $ring_y1)}] $width]]
     }
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    puts "PAD $rail [$inst getName] $edge [expr {$on eq $rail ? "joined" : "apart"}] $on $x $y"
-    puts $output "$x,$y,[expr {$width / double($dbu)}],[expr {$rail eq "VDD" ? $volts : 0.0}]"
+    lassign [lindex $feeds 0] feed_x feed_y
+    puts "PAD $rail [$inst getName] $edge $state $on [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]"
+    foreach stub $near {
+      puts [format "STUB %s %s %.1f um from the pad" $rail [$inst getName] [expr {[lindex $stub 0] / double($dbu)}]]
+    }
+    foreach feed $feeds {
+      lassign $feed feed_x feed_y size
+      puts $output "[expr {$feed_x / double($dbu)}],[expr {$feed_y / double($dbu)}],[expr {$size / double($dbu)}],[expr {$rail eq "VDD" ? $volts : 0.0}]"
+    }
   }
   close $output
   dict set rails $rail $sources
