@@ -746,7 +746,15 @@ grouped into a tree of buffers, and every branch gets the depth of the
 deepest, so every register passes through the same number of stages. A
 branch starts at its direct length and is then lengthened by the delay
 that its latest sink lacks against the latest of the clock, as measured
-on the estimate, in up to eight passes. The stages of the earliest sink
+on the estimate, in up to eight passes. A branch runs along the spine to
+the nearest band that reaches its group clear of the SRAMs and their
+halos, along that band, and up or down a side channel, so that no leg
+crosses an SRAM column, where no vertical track exists. Length that the
+balance adds goes on the spine past that band and back, and where the
+core edge ends that, along the band past the group and back. Branches
+that turned off the spine at their start's row and then crossed an SRAM
+column were routed round it at three to four times their length, and
+lost the balance at global route (run 027). The stages of the earliest sink
 (a receive assembler register) and of the latest (a transmit reader
 register of port 0) are given in the following table.
 
