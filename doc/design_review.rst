@@ -158,17 +158,18 @@ L3    Serious   No stage before the ECO repaired setup in     Wire RC fitted to 
                 full, and the estimates missed extraction:    (flow/set_rc.tcl), and setup repair over      read -2.72 ns before repair against -7.49
                 the platform's RC gave 0.173 fF/um against    every failing endpoint after placement,       ns in run 022, and -0.80 ns after it, with
                 0.196 extracted, Metal5 at 0.086 against      after the tree and after global route on its  no overflow, and -0.03 ns after two more
-                0.203, and 2.5 ohm/um against 0.44. Run       own parasitics. Unnamed logic takes the
-                022's global route then read -7.49 ns where   region of the registers it feeds, and the     rounds (run 023b); no extraction yet
-                its placement read -0.35 ns: logic voted      global route runs 30 congestion iterations.
-                into the bands sent nets across the SRAM
-                strips, which no vertical track crosses.
+                0.203, and 2.5 ohm/um against 0.44. Run       own parasitics, with up to three more         rounds (run 023b); run 027: +0.002 ns
+                022's global route then read -7.49 ns where   rounds in a session of their own. Unnamed     after two rounds, no overflow; no
+                its placement read -0.35 ns: logic voted      logic takes the region of the registers it    extraction yet
+                into the bands sent nets across the SRAM      feeds, and the global route runs 30
+                strips, which no vertical track crosses.      congestion iterations.
 
 L4    Serious   The core tree missed its budget: 6.15 ns      A stage-by-stage budget in section 6.1, a     scripts/clock_tree.py on the tree stage:
                 insertion and 2.14 ns skew at slow, nine      four-stage trunk on a wide rule, a branch     3.64 ns and 0.857 ns (run 022), 3.483 ns
                 trunk buffers, 2 ns of delay cells ahead of   for each group of leaf cells lengthened by    and 0.365 ns (run 022's placement) and
-                early gates, no wide rule and four buffers    its measured lack, no delay cells, and        3.522 ns and 0.378 ns (run 024) at slow
-                at fanout 16.                                 buffers split to fanout 8.                    (estimates), open
+                early gates, no wide rule and four buffers    its measured lack and kept clear of the       3.522 ns and 0.378 ns (run 024) at slow
+                at fanout 16.                                 SRAM columns, no delay cells, and buffers     (estimates); run 027's global route: latest
+                                                              split to fanout 8.                            register at 4.24 ns (estimate), open
 
 L5    Serious   796 endpoints missed recovery by up to 1.57   A one-flop reset_stage per far unit on its    the resets and reset_crossing bench runs;
                 ns, because rst_datapath_n left u_clk at the  own clock, copies in u_clk on the free        recovery slack at least +2.54 ns on the
@@ -192,12 +193,12 @@ L8    Serious   467 antenna nets after the ECO stage's        Antenna repair aft
                 route, and its 3,971 diodes, placed before    route, by layer changes first.
                 that route, took utilization over its limit.
 
-L9    Serious   The ECO stage removed every wire and routed   A small repair on the routed database with    open
-                the design anew, because kept wires stopped   an incremental route of the changed nets.
-                the router (DRT-1010).                        The misread segments are the first points of
-                                                              two paths of one net, a pattern found in
-                                                              81,853 nets of run 016b's route, so the
-                                                              cause is not yet isolated.
+L9    Serious   The ECO stage removed every wire and routed   A small repair on the routed database with    run 026 on run 017's database (3,606
+                the design anew, because kept wires stopped   an incremental route of the changed nets,     violations left); run 027 on run 023b's
+                the router (DRT-1010).                        kept wires that the router misreads written   (stopped at 1,328 after pass 9); hold is
+                                                              again as segments, and an antenna round       now repaired at global route, so the
+                                                              after its route. Hold is repaired at global   stage's changes are small; open
+                                                              route, ahead of the detailed route.
 
 L10   Serious   14 route violations and 4 LVS shorts at the   A density screen of 40% at the mouth of       open
                 east end of channel T, where cells filled     channel T, left empty in runs 020 and 022.
@@ -214,9 +215,10 @@ L12   Serious   No core supply pad reached the core grid:     The pad supply rul
                 the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the pad ring takes    pads); on a floorplan of run 023's netlist
                 ring's own nets (vdd_RING), which no core     VDD, VSS, IOVDD and IOVSS and the core ring   every supply pad pin is on its net, and 98
                 wire joins, in every layout since run 013.    is joined to the pads. scripts/ir_drop.py     VDD and 129 VSS TopMetal2 straps reach the
-                LVS matched because the netlist carried the   feeds each rail at its six pads, not at       pad rows (none before). A VSS strap lands
-                same split, and the sign-off IR check fed     every strap.                                  on each VSS pad, but no VDD strap on a VDD
-                the grid at its TopMetal2 pins.                                                             pad, open; no route yet
+                LVS matched because the netlist carried the   feeds each rail at its six pads, at the       pad rows (none before). The straps join
+                same split, and the sign-off IR check fed     straps that join the pad ring's bus beside    the pad ring's supply bus 7 to 170 um from
+                the grid at its TopMetal2 pins.               each, not at every strap.                     each supply pad (run 027's floorplan); no
+                                                                                                            layout measured yet, open
 
 R4    Serious   Read as written, section 3.2 let the          The handshake is held by the stage copy of    +test=bist and +test=resets (BIST cut short
                 handshake refuse every request during BIST,   rst_core_n, which bist_hold does not reach.   by a core soft reset, an RMII soft reset

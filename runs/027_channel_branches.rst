@@ -1,6 +1,6 @@
-==========================================
+============================================
 027 Clock branches along the spine and bands
-==========================================
+============================================
 
 1. Cause
 ========
@@ -91,6 +91,18 @@ one (the worst is ``u_qm.u_link.u_ram/A_ADDR[4]``). Variant ``htd`` ran the
 committed ``global_route_rounds.tcl`` on ``htb``'s database and gave the
 same figures.
 
+On the global route the 267 branch nets of ``ht`` carry 38.6 pF of wire
+for 154 mm of half-perimeter, about 203 mm of wire at 0.19 fF/um, and 12
+of them carry over twice their half-perimeter. Run 024's carried 69.6 pF
+for 188 mm (about 366 mm), 63 of them over twice.
+
+The latest register of ``clk_core`` sits behind ``clock_branch_29``, the
+branch of port 5's transmit reader gate. Its balance detour runs along
+the 60 um band between banks 6 and 7, past its group to x = 2,416 um and
+back, and the router took the net from ``clock_branch_29_0`` round bank 6
+(guides from x = 1,432 to 2,880 um, 0.645 pF). The balance still rests on
+the placement estimate, so such detours stay unseen until global route.
+
 The clock latency of ``clk_core`` on the global route of ``ht`` spans
 1.128 to 4.236 ns (``report_clock_latency``, rise, every register of the
 clock, gated ones included). That is not the insertion measure of
@@ -110,3 +122,16 @@ started at 37,795 violations and stood at 1,328 after pass 9, when it was
 stopped after about 40 minutes to give its threads to the route of
 ``htc``. Repairing hold at global route, ahead of the detailed route, is
 the answer taken here. Why the incremental route stalls was not found.
+
+5. Detailed route of htc
+========================
+
+The route stage (20 passes, 14 threads, two antenna rounds, as
+``make route``) started on ``htc``'s database at 13:47. Its passes read
+75,472, 36,876 and 35,767 violations, then 6,119, 3,306, 2,624, 2,360,
+2,158, 2,138 and 1,835 after pass 9, about ten minutes a pass, against
+run 023b's 970 after pass 4. The report after pass 5 places them: 1,034
+of its 2,624 in the 50 um square at (1,350, 1,250) um, the east end of
+channel T (row L10), and about 800 along the spine beside the
+distribution point (x 1,450 to 1,800 um, y 1,200 to 1,350 um), where the
+branches now run. Metal2 shorts (1,208) and spacing (556) lead.

@@ -39,6 +39,9 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 023b  023_consumer_regions.rst    detailed route    -0.03     -0.03     n/a       0         6      2760 x 1940
 024   024_measured_branches.rst   global route      -0.82     -4.62     -1.81     1         n/a    2760 x 1940
 025   025_bench_survivors.rst     RTL, bench        n/a       n/a       n/a       n/a       n/a    n/a
+026   026_incremental_eco.rst     ECO trial         -8.04     -1,362    -0.00     n/a       3606   2700 x 1910
+027   027_channel_branches.rst    global route      -0.42     -0.71     -0.75     0         n/a    2760 x 1940
+027c  027_channel_branches.rst    detailed route    0.00      0.00      -0.09     0         n/a    2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -76,6 +79,14 @@ stage. Run 023b is two more rounds of repair on run 023's database, and
 its hold was not reported; its DRC count is the detailed router's after
 pass 20, ahead of the antenna round. Run 024's overflow is the first
 route's.
+
+Run 026 is the ECO stage's trial on run 017's database, with the stage's
+own timing on extracted parasitics after its repair, and the detailed
+router's count after its passes. Run 027's rows are the global-route
+stage of variant ``ht`` after its repair, and variant ``htc`` after the
+repair rounds and hold repair (global-route parasitics, estimates); the
+detailed route of ``htc`` had not ended at this table's commit, so its
+DRC count is not given.
 
 Run 017 takes run 016b's routed database through the ECO stage and the
 new metal fill. Its WNS, TNS and hold come from the whole sign-off run on

@@ -25,29 +25,25 @@ The design is not signed off. The last whole sign-off run is still run
 SIGNOFF OPEN, and the table below gives its figures where no newer
 measurement exists. Every miss stands in `signoff/pending`.
 
-Every layout up to run 023b has its core supply pads on the pad ring's
-own nets, which no core wire joins (review row L12, found by
-`scripts/ir_drop.py` on run 017). LVS matched because the netlist
-carried the same split. The floorplan at HEAD joins the pads to VDD and
-VSS, but no layout has been built with it yet.
+The RTL at HEAD is run 021's (commit ce93f7c). The floorplan at HEAD
+joins the core supply pads to VDD and VSS (review row L12): the straps
+of both rails join the supply bus that runs through every pad cell, 7
+to 170 um from each supply pad, and `scripts/ir_drop.py` now feeds each
+pad at those joints. Every layout up to run 023b had its supply pads on
+the pad ring's own nets.
 
-The RTL at HEAD is run 021's (commit ce93f7c). Run 023 placed it with
-every unnamed cell in the region of the registers it feeds, which took
-the global route's estimate before repair from -7.49 ns (run 022) to
--2.72 ns, and with 30 congestion iterations the route had no overflow.
-Two more rounds of repair, in a session of their own on the stage's
-database, took it to -0.03 ns (run 023b), and run 023b was routed in
-detail with 6 Metal2 shorts left after pass 20. The same rounds inside
-the stage stopped with GRT-0228 on the tree at HEAD, so the stage at HEAD
-ends after one repair (-0.82 ns on that tree). Its antenna round was
-still routing when this commit was made, so it has no sign-off run.
-Run 023b carries the clock tree of commit 803d1db, which reached 4.75 ns
-of insertion and 1.11 ns of skew at slow on its placement (estimate).
-The tree at HEAD (run 024) reaches 3.52 ns and 0.378 ns on the same
-placement, and its global route read -0.82 ns after repair with one
-overflow. The ECO stage at HEAD repairs the routed database and routes
-only the nets that changed (run 026), so hold, which the global-route
-stage no longer repairs, is left to it.
+Run 027 (commits 321aea8 to cd2264d) took the placement of a build at
+commit 1d3ab1b (supply pads joined) through a new clock tree and global
+route. The clock branches now keep to the spine, the bands and the side
+channels, where run 024's crossed the SRAM columns and were routed at
+three to four times their length. Global route read -2.95 ns before
+repair (run 024's tree: -3.42 ns), no overflow, and after the stage's
+repair and two more rounds in a session of their own, setup was met
+(+0.002 ns) and hold repaired to -0.09 ns (estimates, global-route
+parasitics). Its detailed route (variant `htc`) was still in its passes
+at this commit: 1,835 violations after pass 9, most of them at the east
+end of channel T and along the spine at the distribution point. It has
+no ECO stage, finish or sign-off run yet.
 
 The targets are given against the measured results in the following table.
 The figures come from run 017 (flow at commit 6bd4ffc, RTL at commit
@@ -58,18 +54,18 @@ says otherwise.
 |---|---|---|---|
 | Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL at HEAD, run 025) |
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
-| Global route | no overflow | none after 25 of 30 iterations (run 023); one after 30 (run 024) | global router's report, runs 023 and 024 |
+| Global route | no overflow | none (run 027, and run 023); one after 30 iterations (run 024) | global router's report, runs 023, 024 and 027 |
 | Routing | no violation | run 023b: 6 Metal2 shorts after pass 20 (router's count, before its antenna round); run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | open |
-| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b: -0.03 ns at global route (estimate) | `signoff` slack, open |
-| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023: -1.48 ns at global route, left to the ECO stage (estimate) | `signoff` slack, open |
+| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds (estimates) | `signoff` slack, open |
+| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair (estimates) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints) | `signoff` slack, open |
 | Antenna | no violation | run 017: 467 nets; run 023b: 759 nets before its antenna round | `signoff` antenna, open |
 | Design rules, func slow | none over | run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate) | `scripts/clock_tree.py`, open |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate) | `scripts/clock_tree.py`, open |
 | Core utilization of the free area | 52%, at most 53% | 55.4% | `scripts/utilization.py` on the final layout, open |
 | Standard cells | at most 126,000 (twice the 62,785 planned) | 94,415 standard cells without fillers (3,971 antenna diodes) | `scripts/utilization.py` on the final layout |
 | Metal density | the kit's density rules | pass: no density marker (Metal1 to Metal5 at 35% or more in the deck run on run 016b's route with the same fill: Metal2 35.05%) | `signoff` drc |
-| Static IR drop per rail | 2% at 1.25 times full-load power | run 017 fed on the ring beside each supply pad: 0.345% VDD and 0.326% VSS (estimate); the check fails, since no supply pad is on VDD or VSS (row L12). The sign-off command gave 0.048% at the 16.02 mW of its whole workload run, fed at every TopMetal2 pin | `scripts/ir_drop.py`, open; `signoff` ir |
+| Static IR drop per rail | 2% at 1.25 times full-load power | run 017 fed on the ring beside each supply pad: 0.345% VDD and 0.326% VSS (estimate); the check failed, since no supply pad was on VDD or VSS (row L12); it now feeds each pad at the straps that join the pad ring's bus beside it, and no layout with joined pads has been measured. The sign-off command gave 0.048% at the 16.02 mW of its whole workload run, fed at every TopMetal2 pin | `scripts/ir_drop.py`, open; `signoff` ir |
 | Idle and partial-load power | 15% and 30% of full load | 7.6% and 18.5% of 47.64 mW (gate-level activity of run 017's netlist, extracted parasitics, typical corner; SRAM part estimate) | `scripts/power_ratios.py` on the routed database |
 | Flops behind clock gates | at least 95% | 98.74% | `scripts/gated_flops.py` |
 | SRAM enabled only with an access | all three workloads | none without an access (gate-level, run 017's netlist) | `scripts/sram_enables.py` on the final netlist |
@@ -83,13 +79,15 @@ says otherwise.
 | Coverage | 90% of lines and branches | 97.39% of lines, 96.89% of branches (run 025) | `signoff` coverage |
 | Buffer protocol | no error | pass (three Murphi models) | `make model` |
 
-The flow stages of runs 022 to 024 are given in the following table
+The flow stages of runs 022 to 027 are given in the following table
 (slow corner, the flow's constraints; placement figures with ideal
 clocks, all figures from placement or global-route parasitics and
 therefore estimates). Run 022 used commit ce93f7c, run 023 the flow of
 commit 803d1db on the same synthesis and floorplan, run 023b two more
 repair rounds on run 023's global route, and run 024 run 023's placement
-with the tree of commit a51a1a7. Each run's record in `runs/` gives the
+with the tree of commit a51a1a7. Run 027 took the placement of a build
+at commit 1d3ab1b with the tree of commit 321aea8 and the global-route
+rounds and hold repair of commit cd2264d. Each run's record in `runs/` gives the
 rest, and those of runs 019 and 020.
 
 | Run | Stage | WNS ns | TNS ns | Endpoints | Other |
@@ -103,6 +101,9 @@ rest, and those of runs 019 and 020.
 | 023b | global route, two more rounds | -0.03 | -0.03 | n/a | routed in detail: 6 Metal2 shorts |
 | 024 | clock tree, after repair | +0.001 | 0 | 0 | insertion 3.52 ns, skew 0.378 ns |
 | 024 | global route, after repair | -0.82 | -4.62 | n/a | one overflow, hold -1.81 ns |
+| 027 | global route, before repair | -2.95 | -243 | n/a | new branch paths, no overflow, hold -0.75 ns |
+| 027 | global route, after repair | -0.42 | -0.71 | n/a | stage's repair |
+| 027 | global route, rounds and hold | 0.00 | 0.00 | n/a | two setup rounds, then hold -0.09 ns |
 
 ## Closed and open
 
@@ -128,28 +129,33 @@ Closed:
 - Placement by region, with unnamed logic in the region of the registers
   it feeds, wire RC fitted to extraction, setup repair after placement,
   after the tree and after global route, and a global route without
-  overflow (run 023).
+  overflow (runs 023 and 027).
+- Global route meets setup and repairs hold before the detailed route:
+  up to three repair rounds in a session of their own, then hold repair
+  and delay cells where it stops (run 027, estimates at global route).
+- Clock branches that keep clear of the SRAM columns (run 027).
 - Power ratios, SRAM enables and IR drop from a gate-level simulation of
   the final netlist (scripts, each with a self-test that fails on a bad
   input).
 
 Open:
-- The core supply pads (row L12): the floorplan at HEAD joins them to
-  VDD and VSS, and a VSS strap lands on each VSS pad, but no VDD strap
-  on a VDD pad yet. No layout has been built with it.
-- No sign-off run of a layout of the RTL at HEAD. Run 023b was routed
-  in detail (6 Metal2 shorts) and was in its antenna round at this
-  commit.
+- No sign-off run of a layout of the RTL at HEAD. Run 027's detailed
+  route was in its passes at this commit (1,835 violations after pass
+  9), and the route stage's antenna rounds, the ECO stage, the finish
+  and the sign-off run follow it.
+- The core supply pads (row L12) are joined at HEAD through the pad
+  ring's bus, with no strap on a VDD pad itself; no layout with them has
+  been measured by `scripts/ir_drop.py` or the sign-off command.
 - Timing on routed parasitics: run 017's setup -8.36 ns, recovery
-  -1.57 ns and hold misses; run 023b met setup within 0.03 ns at global
-  route. Hold is left to the ECO stage, which on run 017's database
-  repaired it but left 3,606 route violations (run 026).
-- Clock tree: 3.52 ns against 3.5 ns at slow on run 024 (estimate), and
-  its global route read worse than run 023's tree; both must be judged
-  on a route.
-- Global route at HEAD ends at -0.82 ns after its repair, over the 5% of
-  the period that a detailed route waits for; further repair rounds in
-  the stage stopped with GRT-0228 (run 024).
+  -1.57 ns and hold misses stand; run 027 met setup and came within
+  0.09 ns of hold at global route (estimates).
+- Clock tree: the branches' balance still rests on the placement
+  estimate. On run 027's global route the latest clk_core register sits
+  at 4.24 ns (estimate), over the 3.5 ns limit, behind a branch whose
+  balance detour runs along a 60 um band that the router leaves.
+- The ECO stage's incremental route of run 023b's 3,925 changed nets
+  stood at 1,328 violations after pass 9 when it was stopped (run 027),
+  and no run of the stage has yet ended with a clean route.
 - Design rules, antennas, DRC, LVS and utilization of a final layout of
   the present flow; run 017's figures stand in the table.
 - The routing check of the sign-off command counts the 66 signal pads'
@@ -183,14 +189,17 @@ setup repair) with its netlist, constraint, macro and supply checks, the
 floorplan check and `signoff run --early` on the placed database.
 
 The flow stages are `make synth`, `floorplan`, `place`, `cts`, `grt`,
-`route`, `eco` and `finish`, all in the flow variant `main`. Every stage
+`route`, `eco` and `finish`, all in the flow variant `main` unless
+`VARIANT` names another. The `grt` stage ends with a second session of
+setup repair rounds and hold repair on the global route. Every stage
 reruns when the content of its inputs changes, and `build/` holds every
 result and is not committed. `make ECO=0 ...` passes the routed database on
 without the ECO stage's repair, as for the sign-off run of run 016b. The
 default runs the ECO stage, which repairs the routed database and routes
 only the nets that changed. `make gds` adds the seal ring and fill,
 `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
-SDC), `make pins` writes the pin list from the final database, `make signoff` runs every check of the sign-off command, `make checks`
+SDC), `make pins` writes the pin list from the final database, `make signoff` runs every check of the sign-off command on
+the final layout of the variant (`VARIANT`, `main` unless given), `make checks`
 runs the project's own checks of the final layout and `make self-test`
 runs each of them on a bad input, where it must fail. `make model` runs the
 Murphi models and `make picture` draws the layout picture.
