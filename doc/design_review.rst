@@ -143,10 +143,11 @@ R3    Serious   An MD descriptor for an idle egress port is   Every enqueue is a
                 the lookup opened it.
 
 L1    Serious   Run 017's port budgets counted from the mean  Every mode sets its port delays with a plain  signoff run --early on the placed database
-                register clock arrival, while the limits      -clock against the clock at its pin, so the   (sdc, constrained and exceptions pass); the
-                time rmii_*, spi_* and every shift port       tree's insertion is part of each port path.   whole run's sdc and clocks checks are open
-                against the pin, so the sdc check failed
-                with rmii inputs at [6.67, 14.67] ns.
+                register clock arrival, while the limits      -clock against the clock at its pin, so the   (sdc, constrained and exceptions pass); on
+                time rmii_*, spi_* and every shift port       tree's insertion is part of each port path.   run 023b's routed database sdc,
+                against the pin, so the sdc check failed                                                    constrained and exceptions pass, clocks
+                with rmii inputs at [6.67, 14.67] ns.                                                       open (clk_rmii port registers 0.611 ns
+                                                                                                            from their mean, run 027's record)
 
 L2    Serious   The chain heads' scan inputs fed by rmii_rxd  In func and bist the pads' paths to exactly   flow/ci_checks.tcl in CI: 8 heads found and
                 are timed in func and bist, where scan_en is  those SCD pins keep only a bound of 18.6957   each scan enable held at 0 by case analysis;
@@ -174,7 +175,11 @@ L4    Serious   The core tree missed its budget: 6.15 ns      A stage-by-stage b
 L5    Serious   796 endpoints missed recovery by up to 1.57   A one-flop reset_stage per far unit on its    the resets and reset_crossing bench runs;
                 ns, because rst_datapath_n left u_clk at the  own clock, copies in u_clk on the free        recovery slack at least +2.54 ns on the
                 die centre for about 3,000 flops across the   clocks, root gates held open for the release  databases of runs 020 and 022 (placement
-                die in one cycle.                             edge.                                         parasitics, estimate), sign-off open
+                die in one cycle.                             edge.                                         parasitics, estimate); recovery met at
+                                                                                                            every corner on run 023b's routed
+                                                                                                            database (+2.229 ns at slow, sign-off
+                                                                                                            command, run 027's record); shift removal
+                                                                                                            from rst_n open
 
 L6    Serious   Long data paths: the register bus to the      The register bus is registered at u_regs and  runs 018 and 021 (bench, coverage, mutants,
                 slices (951 endpoints, -3.84 ns), bus_addr    in each slice, and u_cls registers the init   models; cut-through 21 cycles, line rate

@@ -135,3 +135,42 @@ of its 2,624 in the 50 um square at (1,350, 1,250) um, the east end of
 channel T (row L10), and about 800 along the spine beside the
 distribution point (x 1,450 to 1,800 um, y 1,200 to 1,350 um), where the
 branches now run. Metal2 shorts (1,208) and spacing (556) lead.
+
+6. Sign-off groups on run 023b
+==============================
+
+Run 023b's routed database (RTL at HEAD; run 023's tree and its unjoined
+supply pads; the route stage's two antenna rounds; no ECO stage) was
+judged by ``signoff run --only placement,macros,grid,routing,antenna,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+(variant ``r023b``). Sign-off 1.6d gave SIGNOFF FAIL, with sdc failing
+only on its pending row: the command found nothing failing under it, so
+the row was taken out. The drc, lvs, power, ir, function and logic
+groups were not run. Its findings:
+
+* routing: the router's rules, opens and shorts pass; only top_layer
+  fails, on the 66 bond pads of the ``tool:`` row.
+* antenna: 6 nets, worst ratio 399.92 on Metal3 at ``fanout25474/A``.
+* electrical: 52 pins over the slew limit at slow, all SRAM data inputs
+  (worst ``A_DIN[33]`` of banks 0 and 1, 0.914 ns against 0.595 ns), and
+  16 SRAM data outputs over capacitance (72.38 fF against 64 fF).
+* slack, func: setup -0.933 ns at slow only (201 endpoints, from
+  ``u_qm.init_count[9]`` to the link SRAM's ``A_ADDR[8]``); hold -1.649,
+  -1.531 and -1.365 ns at slow, typical and fast (613, 933 and 1,467
+  endpoints), worst from ``u_port[2].u_slice.u_parser.comid_upper[9]`` to
+  ``u_cls.held_key[105]``; recovery met at every corner (+2.229 ns at
+  slow).
+* slack, shift: removal -3.346 ns at slow from ``rst_n`` to
+  ``u_clk.u_free_reset.stage1`` (283 endpoints), and hold -3.963 ns from
+  ``rmii_rxd[10]`` to a scan input (931 endpoints), both against the
+  clk_core insertion of that tree.
+* clocks: clk_rmii port registers 0.611 ns from their mean (4 of 57,
+  limit 0.6 ns); clock-pin slew up to 198.98 ps at typical (1,057 of
+  15,216 pins over 150 ps).
+* placement, macros, grid, corners, parasitics, constrained and
+  exceptions pass.
+
+The database has no hold repair at all, and its tree is the one that
+run 027 replaces, so its hold and clock figures say little of run 027's
+layout. Its routing, recovery and sdc results come from the stages that
+run 027 shares.

@@ -55,12 +55,12 @@ says otherwise.
 | Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL at HEAD, run 025) |
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
 | Global route | no overflow | none (run 027, and run 023); one after 30 iterations (run 024) | global router's report, runs 023, 024 and 027 |
-| Routing | no violation | run 023b: 6 Metal2 shorts after pass 20 (router's count, before its antenna round); run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | open |
-| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds (estimates) | `signoff` slack, open |
-| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair (estimates) | `signoff` slack, open |
-| Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints) | `signoff` slack, open |
-| Antenna | no violation | run 017: 467 nets; run 023b: 759 nets before its antenna round | `signoff` antenna, open |
-| Design rules, func slow | none over | run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
+| Routing | no violation | run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
+| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds (estimates) | `signoff` slack, open |
+| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair (estimates) | `signoff` slack, open |
+| Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints); run 023b routed: recovery met, shift removal -3.35 ns from rst_n (283 endpoints, slow) | `signoff` slack, open |
+| Antenna | no violation | run 023b: 6 nets after the route stage's two antenna rounds (worst ratio 399.92, sign-off command); run 017: 467 nets | `signoff` antenna, open |
+| Design rules, func slow | none over | run 023b: 52 SRAM data inputs over the slew limit (worst 0.91 ns against 0.595 ns) and 16 SRAM data outputs over capacitance (72.4 fF against 64 fF); run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate) | `scripts/clock_tree.py`, open |
 | Core utilization of the free area | 52%, at most 53% | 55.4% | `scripts/utilization.py` on the final layout, open |
 | Standard cells | at most 126,000 (twice the 62,785 planned) | 94,415 standard cells without fillers (3,971 antenna diodes) | `scripts/utilization.py` on the final layout |
