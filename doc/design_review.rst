@@ -205,16 +205,16 @@ L9    Serious   The ECO stage removed every wire and routed   A small repair on 
                                                               after its route. Hold is repaired at global   stage's changes are small; open
                                                               route, ahead of the detailed route.
 
-L10   Serious   14 route violations and 4 LVS shorts at the   A density screen of 40% at the mouth of       open
-                east end of channel T, where cells filled     channel T, left empty in runs 020 and 022.
-                79% of the area; one M2.a and one M2.b        The ECO stage writes its database ahead of
-                marker at (1,262.6, 1,912.0) um; 19,032       its extraction. The M2 marker is a 5 nm step
+L10   Serious   14 route violations and 4 LVS shorts at the   A density screen of 40% at the mouth of       run 023b's whole sign-off run: the
+                east end of channel T, where cells filled     channel T, left empty in runs 020 and 022.    router's rules, DRC and LVS pass, with no
+                79% of the area; one M2.a and one M2.b        The ECO stage writes its database ahead of    ECO stage; run 027's detailed route meets
+                marker at (1,262.6, 1,912.0) um; 19,032       its extraction. The M2 marker is a 5 nm step  its densest violations there again, open
                 wires under the minimum area.                 at pin A_BIST_BM[53] of bank 0's SRAM.
 
 L11   Minor     The checks allowed 55% utilization, which is  A tolerance of one point above 52% in         scripts/check_floorplan.py in CI;
                 not the specification's 52%, and run 017      section 5.4, both checks at 53%, and a core   scripts/utilization.py gives 51.1% after run
-                held 55.4%.                                   of 2,760 x 1,940 um inside the die-area       020's global route, the final layout is open
-                                                              goal.
+                held 55.4%.                                   of 2,760 x 1,940 um inside the die-area       020's global route, and 50.7% on run
+                                                              goal.                                         023b's final layout
 
 L12   Serious   No core supply pad reached the core grid:     The pad supply rules stand ahead of           scripts/ir_drop.py on run 017 (fails on the
                 the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the pad ring takes    pads); on a floorplan of run 023's netlist

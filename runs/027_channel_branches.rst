@@ -127,14 +127,18 @@ the answer taken here. Why the incremental route stalls was not found.
 ========================
 
 The route stage (20 passes, 14 threads, two antenna rounds, as
-``make route``) started on ``htc``'s database at 13:47. Its passes read
-75,472, 36,876 and 35,767 violations, then 6,119, 3,306, 2,624, 2,360,
-2,158, 2,138 and 1,835 after pass 9, about ten minutes a pass, against
-run 023b's 970 after pass 4. The report after pass 5 places them: 1,034
-of its 2,624 in the 50 um square at (1,350, 1,250) um, the east end of
-channel T (row L10), and about 800 along the spine beside the
-distribution point (x 1,450 to 1,800 um, y 1,200 to 1,350 um), where the
-branches now run. Metal2 shorts (1,208) and spacing (556) lead.
+``make route``) ran on ``htc``'s database. Its passes read 75,472,
+36,876 and 35,767 violations, then 6,119, 3,306, 2,624, 2,360, 2,158,
+2,138, 1,835, 1,072, 739, 506 and 465 after pass 13, ten to twenty
+minutes a pass, against run 023b's 970 after pass 4. From pass 10 on the
+machine's load stayed near two threads: the last workers of each pass,
+at the hotspots, ran alone. The report after pass 5 places the
+violations: 1,034 of its 2,624 in the 50 um square at (1,350, 1,250) um,
+the east end of channel T (row L10), and about 800 along the spine
+beside the distribution point (x 1,450 to 1,800 um, y 1,200 to
+1,350 um), where the branches now run. Metal2 shorts (1,208) and
+spacing (556) lead. The route had not ended when this record was
+committed, so it has no antenna, ECO or sign-off figures.
 
 6. Sign-off groups on run 023b
 ==============================
@@ -174,3 +178,61 @@ The database has no hold repair at all, and its tree is the one that
 run 027 replaces, so its hold and clock figures say little of run 027's
 layout. Its routing, recovery and sdc results come from the stages that
 run 027 shares.
+
+7. Whole sign-off run of run 023b
+=================================
+
+Run 023b was then finished (``do-6_report do-gds`` and the seal ring and
+fill of ``flow/seal_fill.py``) and judged by a whole sign-off run
+(``signoff run signoff/chachani.toml -D variant=r023b``, sign-off 1.6d),
+with the project's own checks of ``make checks`` run by hand on its final
+database and views. The verdict was SIGNOFF FAIL.
+
+* Pass: lock, design, size, structure, bench, equiv, placement,
+  crossings, parasitics, corners, coverage, constrained, exceptions,
+  sdc, grid, power (16.20 mW over the whole workload run at typical),
+  ir (0.046% on VSS at that power, fed at the 27 and 28 TopMetal2 pins
+  of VDD and VSS), macros, gatesim (24 runs), mutants and goals.
+* drc and lvs failed only on their pending rows: the kit's main, wells
+  and density decks found no marker outside the pads' own cells, and the
+  layout matched its netlist. Both rows were taken out.
+* rtl failed: 14 of 26 outputs, 5,184 of 15,004 registers' next states,
+  347 resets and 26 SRAM inputs differ from the RTL, and 320 RTL
+  registers have no partner, among them the FIFOs' peer reset stages
+  that synthesis merges and ``u_rmii_rx.state``. equiv proves the final
+  netlist equal to the synthesized one and the bench passes on both, so
+  the difference lies between the RTL and the synthesized netlist as the
+  check reads them. Its cause was not looked for in this run; a new
+  open row holds it.
+* record failed on 10 figures that moved from run 017's, such as the
+  cut-through (21 cycles for 19) and the areas; the file is left at run
+  017's until a layout is signed off.
+* routing, antenna, slack, clocks and electrical stayed open with the
+  figures of section 6.
+
+The own checks on run 023b's final database, with its views written by
+``flow/views.tcl`` one corner a session:
+
+=====================  ======  ================================================
+Check                  Result  Figure
+=====================  ======  ================================================
+four_state.py          pass
+sram_enables.py        pass    no SRAM enabled without an access
+scan_shift.py          pass    eight chains
+bist_netlist.sh        pass    BIST over SPI on the final netlist
+clock_tree.py          fail    clk_core 2.947 to 5.449 ns, skew 2.502 ns (slow)
+utilization.py         pass    50.7% of the free area
+gated_flops.py         pass    98.80% of 15,216 flops
+power_ratios.py        pass    full 61.90 mW, idle 5.9%, partial 17.1%
+ir_drop.py             fail    0.388% VDD, 0.336% VSS; pads apart from the rails
+tm2_spacing.py         pass
+=====================  ======  ================================================
+
+The power figures are from a gate-level simulation of the final netlist
+with its extracted parasitics at the typical corner, with the SRAMs on
+the kit's abstract model (estimate): standard cells 50.54 mW, of which
+the clock 36.98 mW, SRAMs 0.30 mW and pads 11.06 mW at full load. The
+drop is fed on the ring beside each pad, because run 023b's pads are
+apart from the rails, so that check fails as it must on this layout.
+The latest clk_core register of run 023b sits behind a branch into which
+the global route stage's repair put wire buffers (``wire26457``).

@@ -10,7 +10,7 @@ buffer of eight 512x64 SRAM banks chained through a 512x16 link SRAM. An SPI
 register port loads the table and reads the counters. The chip is one flat
 level, `chachani`, with 86 pads and eleven SRAMs.
 
-![Routed layout (run 017)](doc/images/layout.png)
+![Routed layout of run 023b, the RTL at HEAD (make picture on its final database)](doc/images/layout.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`specification.rst`), the interface seen at the pins and registers
@@ -20,10 +20,12 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run is still run
-017's (flow at commit 6bd4ffc, RTL at dc27530), with the verdict
-SIGNOFF OPEN, and the table below gives its figures where no newer
-measurement exists. Every miss stands in `signoff/pending`.
+The design is not signed off. The last whole sign-off run is of run
+023b's layout (RTL at HEAD, an older tree, unjoined supply pads, no ECO
+stage): SIGNOFF FAIL, with rtl failing and routing, antenna, slack,
+clocks and electrical open; DRC, LVS, power, IR, the bench on the final
+netlist, equivalence, crossings, coverage and mutants pass. Every miss
+stands in `signoff/pending`.
 
 The RTL at HEAD is run 021's (commit ce93f7c). The floorplan at HEAD
 joins the core supply pads to VDD and VSS (review row L12): the straps
@@ -41,14 +43,18 @@ repair (run 024's tree: -3.42 ns), no overflow, and after the stage's
 repair and two more rounds in a session of their own, setup was met
 (+0.002 ns) and hold repaired to -0.09 ns (estimates, global-route
 parasitics). Its detailed route (variant `htc`) was still in its passes
-at this commit: 1,835 violations after pass 9, most of them at the east
+at this commit: 465 violations after pass 13 (1,835 after pass 9), most of them at the east
 end of channel T and along the spine at the distribution point. It has
 no ECO stage, finish or sign-off run yet.
 
 The targets are given against the measured results in the following table.
-The figures come from run 017 (flow at commit 6bd4ffc, RTL at commit
-dc27530), and from the whole sign-off run on its sealed GDS, unless a row
-says otherwise.
+Each row names its run. Run 023b is the RTL at HEAD through the flow of
+commit 1bd12d1 with run 023's tree, unjoined supply pads and no ECO
+stage; its figures come from a whole sign-off run on its sealed GDS at
+commit edbe2e6's configuration (SIGNOFF FAIL) and from the project's own
+checks of its final layout, run during run 027. Run 017's figures (flow
+at commit 6bd4ffc, RTL at commit dc27530) stand where no newer
+measurement exists.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,25 +62,28 @@ says otherwise.
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
 | Global route | no overflow | none (run 027, and run 023); one after 30 iterations (run 024) | global router's report, runs 023, 024 and 027 |
 | Routing | no violation | run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
+| DRC | no marker of the kit's main, wells and density decks | pass, run 023b: no marker (the kit's extra decks left out) | `signoff` drc |
+| LVS | the layout matches its netlist | pass, run 023b (its netlist carries the unjoined supply pads too) | `signoff` lvs |
 | Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds (estimates) | `signoff` slack, open |
 | Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair (estimates) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints); run 023b routed: recovery met, shift removal -3.35 ns from rst_n (283 endpoints, slow) | `signoff` slack, open |
 | Antenna | no violation | run 023b: 6 nets after the route stage's two antenna rounds (worst ratio 399.92, sign-off command); run 017: 467 nets | `signoff` antenna, open |
 | Design rules, func slow | none over | run 023b: 52 SRAM data inputs over the slew limit (worst 0.91 ns against 0.595 ns) and 16 SRAM data outputs over capacitance (72.4 fF against 64 fF); run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate) | `scripts/clock_tree.py`, open |
-| Core utilization of the free area | 52%, at most 53% | 55.4% | `scripts/utilization.py` on the final layout, open |
-| Standard cells | at most 126,000 (twice the 62,785 planned) | 94,415 standard cells without fillers (3,971 antenna diodes) | `scripts/utilization.py` on the final layout |
-| Metal density | the kit's density rules | pass: no density marker (Metal1 to Metal5 at 35% or more in the deck run on run 016b's route with the same fill: Metal2 35.05%) | `signoff` drc |
-| Static IR drop per rail | 2% at 1.25 times full-load power | run 017 fed on the ring beside each supply pad: 0.345% VDD and 0.326% VSS (estimate); the check failed, since no supply pad was on VDD or VSS (row L12); it now feeds each pad at the straps that join the pad ring's bus beside it, and no layout with joined pads has been measured. The sign-off command gave 0.048% at the 16.02 mW of its whole workload run, fed at every TopMetal2 pin | `scripts/ir_drop.py`, open; `signoff` ir |
-| Idle and partial-load power | 15% and 30% of full load | 7.6% and 18.5% of 47.64 mW (gate-level activity of run 017's netlist, extracted parasitics, typical corner; SRAM part estimate) | `scripts/power_ratios.py` on the routed database |
-| Flops behind clock gates | at least 95% | 98.74% | `scripts/gated_flops.py` |
-| SRAM enabled only with an access | all three workloads | none without an access (gate-level, run 017's netlist) | `scripts/sram_enables.py` on the final netlist |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | pass | `scripts/tm2_spacing.py` on the sealed GDS |
-| Scan shift through every chain | 8 chains | pass | `scripts/scan_shift.py` on the final netlist |
-| BIST on the final netlist | pass | pass (37,325 cycles) | `scripts/bist_netlist.sh` |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | run 023b routed: 5.449/2.502 ns slow, 4.162/2.107 typical, 3.367/1.852 fast (run 023's tree); run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate) | `scripts/clock_tree.py`, open |
+| Core utilization of the free area | 52%, at most 53% | run 023b: 50.7%; run 017: 55.4% | `scripts/utilization.py` on the final layout |
+| Standard cells | at most 126,000 (twice the 62,785 planned) | run 023b: 92,868 without fillers (1,624 antenna diodes); run 017: 94,415 | `scripts/utilization.py` on the final layout |
+| Metal density | the kit's density rules | pass: no density marker (run 023b, with the project's fill) | `signoff` drc |
+| Static IR drop per rail | 2% at 1.25 times full-load power | run 023b at 1.25 times its 61.90 mW: 0.388% VDD, 0.336% VSS, fed on the ring beside each pad, since its pads are apart, so the check fails (estimate); the sign-off command gave 0.046% at the 16.20 mW of its whole workload run, fed at every TopMetal2 pin | `scripts/ir_drop.py`, open; `signoff` ir |
+| Idle and partial-load power | 15% and 30% of full load | 5.9% and 17.1% of 61.90 mW (run 023b: gate-level activity of its final netlist, extracted parasitics, typical corner; SRAM part estimate); run 017: 7.6% and 18.5% of 47.64 mW | `scripts/power_ratios.py` on the routed database |
+| Flops behind clock gates | at least 95% | 98.80% (run 023b's final netlist) | `scripts/gated_flops.py` |
+| SRAM enabled only with an access | all three workloads | none without an access (gate-level, run 023b's final netlist) | `scripts/sram_enables.py` on the final netlist |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | pass (run 023b's sealed GDS) | `scripts/tm2_spacing.py` on the sealed GDS |
+| Scan shift through every chain | 8 chains | pass (run 023b's final netlist) | `scripts/scan_shift.py` on the final netlist |
+| BIST on the final netlist | pass | pass (run 023b's final netlist) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
-| Equivalence, gate-level bench | proved, 24 runs | pass | `signoff` equiv, gatesim |
-| Crossings and structure | every crossing listed | pass | `signoff` crossings, structure |
+| Equivalence, gate-level bench | proved, 24 runs | pass (run 023b) | `signoff` equiv, gatesim |
+| Final netlist against the RTL | every output, register and reset | fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ, 320 RTL registers without a partner; cause not found | `signoff` rtl, open |
+| Crossings and structure | every crossing listed | pass (run 023b) | `signoff` crossings, structure |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 025) | `signoff` mutants |
 | Coverage | 90% of lines and branches | 97.39% of lines, 96.89% of branches (run 025) | `signoff` coverage |
 | Buffer protocol | no error | pass (three Murphi models) | `make model` |
@@ -136,19 +145,33 @@ Closed:
 - Clock branches that keep clear of the SRAM columns (run 027).
 - Power ratios, SRAM enables and IR drop from a gate-level simulation of
   the final netlist (scripts, each with a self-test that fails on a bad
-  input).
+  input). On run 023b's routed database of the RTL at HEAD: idle 5.9%
+  and partial load 17.1% of full load, no SRAM enabled without an
+  access, 98.80% of flops gated, scan shift and BIST pass on the final
+  netlist.
+- The route stage's output of the RTL at HEAD is clean in DRC (main,
+  wells and density decks), LVS and the router's rules, and meets
+  recovery at every corner (run 023b's whole sign-off run).
 
 Open:
-- No sign-off run of a layout of the RTL at HEAD. Run 027's detailed
-  route was in its passes at this commit (1,835 violations after pass
-  9), and the route stage's antenna rounds, the ECO stage, the finish
-  and the sign-off run follow it.
+- No sign-off run of a layout of the flow at HEAD. Run 027's detailed
+  route was in its passes at this commit, and the route stage's antenna
+  rounds, the ECO stage, the finish and the sign-off run follow it. The
+  whole run of run 023b (older tree, unjoined pads, no ECO stage) is the
+  newest.
+- The sign-off command's rtl check fails on run 023b: 14 outputs, 5,184
+  registers' next states and 347 resets differ from the RTL, and 320
+  RTL registers have no partner, while equiv and the 24 bench runs on
+  the final netlist pass. The cause is not yet found.
+- Run 023b's timing, with no hold repair and an older tree: setup
+  -0.93 ns at slow into the link SRAM's address, hold -1.36 to -1.65 ns,
+  and in shift mode removal -3.35 ns from `rst_n` and hold -3.96 ns into
+  scan inputs, both against the clk_core insertion.
 - The core supply pads (row L12) are joined at HEAD through the pad
   ring's bus, with no strap on a VDD pad itself; no layout with them has
   been measured by `scripts/ir_drop.py` or the sign-off command.
-- Timing on routed parasitics: run 017's setup -8.36 ns, recovery
-  -1.57 ns and hold misses stand; run 027 met setup and came within
-  0.09 ns of hold at global route (estimates).
+- Run 027 met setup and came within 0.09 ns of hold at global route
+  (estimates), not yet confirmed on a route.
 - Clock tree: the branches' balance still rests on the placement
   estimate. On run 027's global route the latest clk_core register sits
   at 4.24 ns (estimate), over the 3.5 ns limit, behind a branch whose
@@ -156,8 +179,9 @@ Open:
 - The ECO stage's incremental route of run 023b's 3,925 changed nets
   stood at 1,328 violations after pass 9 when it was stopped (run 027),
   and no run of the stage has yet ended with a clean route.
-- Design rules, antennas, DRC, LVS and utilization of a final layout of
-  the present flow; run 017's figures stand in the table.
+- Antennas (6 nets on run 023b after the route stage's two rounds) and
+  design rules at the SRAM data pins (52 inputs over the slew limit, 16
+  outputs over capacitance, run 023b).
 - The routing check of the sign-off command counts the 66 signal pads'
   bond pads on TopMetal2 as nets above Metal5 (a `tool:` row, tried
   again with signoff 1.6d on run 017).
