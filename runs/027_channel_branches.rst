@@ -202,8 +202,13 @@ database and views. The verdict was SIGNOFF FAIL.
   that synthesis merges and ``u_rmii_rx.state``. equiv proves the final
   netlist equal to the synthesized one and the bench passes on both, so
   the difference lies between the RTL and the synthesized netlist as the
-  check reads them. Its cause was not looked for in this run; a new
-  open row holds it.
+  check reads them. The check's points list names only the eight
+  ``u_rmii_rx.state`` registers as differing, and the rest as unmatched:
+  state and count registers appear under other bit names on each side
+  (``u_rmii_rx.state``, ``u_rmii_tx.state``, ``u_rx_asm`` close_state,
+  the queue FIFOs' read pointers and counts, the port FIFOs' binary
+  write counts). The likely cause, not yet tried, is synthesis recoding
+  those state machines and counters; a new open row holds it.
 * record failed on 10 figures that moved from run 017's, such as the
   cut-through (21 cycles for 19) and the areas; the file is left at run
   017's until a layout is signed off.
