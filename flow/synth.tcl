@@ -11,7 +11,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ============================================================================
 
-synth -flatten -run :fine
+# State machines keep their RTL encoding: recoded by the fsm pass, the
+# receive and transmit state machines, the assemblers' close states and
+# the FIFO counters of run 023b's netlist could not be matched to the RTL
+# register by register, and the sign-off command's rtl check failed on
+# 14 outputs and 5,175 registers of the synthesized netlist itself. With
+# -nofsm the same netlist check left one register (run 027's record).
+synth -flatten -nofsm -run :fine
 synth -top $::env(DESIGN_NAME) -run fine:
 
 chformal -remove

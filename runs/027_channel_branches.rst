@@ -241,3 +241,35 @@ drop is fed on the ring beside each pad, because run 023b's pads are
 apart from the rails, so that check fails as it must on this layout.
 The latest clk_core register of run 023b sits behind a branch into which
 the global route stage's repair put wire buffers (``wire26457``).
+
+8. RTL match of the synthesized netlist
+=======================================
+
+To find whether the rtl check's failure comes from synthesis or from the
+layout, the check was run alone (``signoff run --only rtl``) on two
+synthesized netlists of the RTL at HEAD, each given as the final netlist
+of a variant of its own:
+
+==========  =========================================  ===========  =========================================
+Variant     Synthesis                                  Items        Registers that differ
+==========  =========================================  ===========  =========================================
+synbase     run 023b's, fsm pass on (15,216 flops)     2 of 6       5,175 of 15,023, 14 outputs, 347 resets,
+                                                                    26 SRAM inputs; 293 RTL registers and
+                                                                    254 netlist registers without a partner
+synfsm      ``synth -nofsm`` (15,179 flops)            5 of 6       22 of 15,310, all through one register
+                                                                    without a partner
+==========  =========================================  ===========  =========================================
+
+So the failure is synthesis's, not the layout's: the fsm pass recoded
+the state machines, and the check could not pair their registers. With
+``-nofsm`` outputs, resets and SRAM inputs match, and the check names the
+one register that every remaining difference comes through,
+``u_qm.md_queue_select``. With one message queue that register is one
+bit, loaded with ``1 << md_clamped_queue`` and never reset, so synthesis
+holds it at its only loaded value, 1, while the RTL starts it at an
+unknown value. Its 22 dependents (``u_qm.enq_wake`` and others) differ
+only before the first MD request loads it. ``flow/synth.tcl`` now runs
+with ``-nofsm``. The register is left as it is: a reset or a constant
+select is an RTL change, to be made with the bench, coverage and mutant
+runs that such a change needs. Runs 023b and 027 were synthesized before
+this change.

@@ -27,7 +27,9 @@ clocks and electrical open; DRC, LVS, power, IR, the bench on the final
 netlist, equivalence, crossings, coverage and mutants pass. Every miss
 stands in `signoff/pending`.
 
-The RTL at HEAD is run 021's (commit ce93f7c). The floorplan at HEAD
+The RTL at HEAD is run 021's (commit ce93f7c). Synthesis at HEAD keeps
+the state machines' encoding (`synth -nofsm`), which no layout has yet;
+runs 023b and 027 were synthesized before that change. The floorplan at HEAD
 joins the core supply pads to VDD and VSS (review row L12): the straps
 of both rails join the supply bus that runs through every pad cell, 7
 to 170 um from each supply pad, and `scripts/ir_drop.py` now feeds each
@@ -82,7 +84,7 @@ measurement exists.
 | BIST on the final netlist | pass | pass (run 023b's final netlist) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
 | Equivalence, gate-level bench | proved, 24 runs | pass (run 023b) | `signoff` equiv, gatesim |
-| Final netlist against the RTL | every output, register and reset | fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ, 320 RTL registers without a partner; cause not found | `signoff` rtl, open |
+| Final netlist against the RTL | every output, register and reset | fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis); a synthesis with `-nofsm` leaves 22 registers behind `u_qm.md_queue_select` | `signoff` rtl, open |
 | Crossings and structure | every crossing listed | pass (run 023b) | `signoff` crossings, structure |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 025) | `signoff` mutants |
 | Coverage | 90% of lines and branches | 97.39% of lines, 96.89% of branches (run 025) | `signoff` coverage |
@@ -160,9 +162,12 @@ Open:
   whole run of run 023b (older tree, unjoined pads, no ECO stage) is the
   newest.
 - The sign-off command's rtl check fails on run 023b: 14 outputs, 5,184
-  registers' next states and 347 resets differ from the RTL, and 320
-  RTL registers have no partner, while equiv and the 24 bench runs on
-  the final netlist pass. The cause is not yet found.
+  registers' next states and 347 resets differ from the RTL, while
+  equiv and the 24 bench runs on the final netlist pass. The cause is
+  synthesis recoding the state machines: with `synth -nofsm`, now in the
+  flow but not yet laid out, the check on the synthesized netlist leaves
+  only 22 registers, all behind `u_qm.md_queue_select`, a one-bit
+  register without reset that synthesis holds at 1 (run 027's record).
 - Run 023b's timing, with no hold repair and an older tree: setup
   -0.93 ns at slow into the link SRAM's address, hold -1.36 to -1.65 ns,
   and in shift mode removal -3.35 ns from `rst_n` and hold -3.96 ns into
