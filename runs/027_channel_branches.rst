@@ -129,8 +129,8 @@ the answer taken here. Why the incremental route stalls was not found.
 The route stage (20 passes, 14 threads, two antenna rounds, as
 ``make route``) ran on ``htc``'s database. Its passes read 75,472,
 36,876 and 35,767 violations, then 6,119, 3,306, 2,624, 2,360, 2,158,
-2,138, 1,835, 1,072, 739, 506 and 465 after pass 13, ten to twenty
-minutes a pass, against run 023b's 970 after pass 4. From pass 10 on the
+2,138, 1,835, 1,072, 739, 506, 465 and 358 after pass 14, ten to
+twenty minutes a pass, against run 023b's 970 after pass 4. From pass 10 on the
 machine's load stayed near two threads: the last workers of each pass,
 at the hotspots, ran alone. The report after pass 5 places the
 violations: 1,034 of its 2,624 in the 50 um square at (1,350, 1,250) um,

@@ -45,7 +45,7 @@ repair (run 024's tree: -3.42 ns), no overflow, and after the stage's
 repair and two more rounds in a session of their own, setup was met
 (+0.002 ns) and hold repaired to -0.09 ns (estimates, global-route
 parasitics). Its detailed route (variant `htc`) was still in its passes
-at this commit: 465 violations after pass 13 (1,835 after pass 9), most of them at the east
+at this commit: 358 violations after pass 14 (1,835 after pass 9), most of them at the east
 end of channel T and along the spine at the distribution point. It has
 no ECO stage, finish or sign-off run yet.
 
