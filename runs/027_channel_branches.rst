@@ -273,3 +273,9 @@ with ``-nofsm``. The register is left as it is: a reset or a constant
 select is an RTL change, to be made with the bench, coverage and mutant
 runs that such a change needs. Runs 023b and 027 were synthesized before
 this change.
+
+The CI flow at commit f96b132 (``make VARIANT=cinew CHACHANI_PLACE_REPAIR=0
+ci-flow early check-floorplan``, with the ``-nofsm`` synthesis) passed:
+the CI checks of all three modes, ``signoff run --early`` (SIGNOFF
+PARTIAL, 4 passed) and the floorplan check (45.4% of the free area
+placed, 8 scan chains).
