@@ -396,9 +396,18 @@ module queue_manager
   // evaluation starts from flops. A request holds its data until its grant.
   always_ff @(posedge clk) begin
     if ((md_state == MD_IDLE) & (md_enq_req != '0)) begin
-      md_port         <= md_pick_port;
-      md_wanted       <= md_pick_wanted;
-      md_queue        <= md_clamped_queue;
+      md_port   <= md_pick_port;
+      md_wanted <= md_pick_wanted;
+      md_queue  <= md_clamped_queue;
+    end
+  end
+
+  // The select is reset, since with one message queue it holds a constant
+  // that synthesis would otherwise fold, leaving the register unpaired
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      md_queue_select <= '0;
+    end else if ((md_state == MD_IDLE) & (md_enq_req != '0)) begin
       md_queue_select <= MSG_QUEUES'(1) << md_clamped_queue;
     end
   end
