@@ -15,20 +15,13 @@ source $::env(CHACHANI_ROOT)/flow/regions.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set die   [$block getDieArea]
-
-set root_width  180.0
-set root_height 180.0
-
-set spine [dict get [chachani_regions] spine]
-set center_x [expr {([lindex $spine 0] + [lindex $spine 2]) / 2.0}]
-set center_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+lassign [clock_root_box] root_lx root_ly root_ux root_uy
 
 set region [odb::dbRegion_create $block clock_root]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
-  [expr {int(($center_x - $root_width / 2) * $dbu)}] [expr {int(($center_y - $root_height / 2) * $dbu)}] \
-  [expr {int(($center_x + $root_width / 2) * $dbu)}] [expr {int(($center_y + $root_height / 2) * $dbu)}]
+  [expr {int($root_lx * $dbu)}] [expr {int($root_ly * $dbu)}] \
+  [expr {int($root_ux * $dbu)}] [expr {int($root_uy * $dbu)}]
 
 set members {}
 foreach inst [$block getInsts] {
@@ -44,14 +37,16 @@ foreach inst [$block getInsts] {
 if {![llength $members]} { error "clock root: no u_clk instance found" }
 
 # Members on an even grid over the region
+set root_width  [expr {$root_ux - $root_lx}]
+set root_height [expr {$root_uy - $root_ly}]
 set columns [expr {int(ceil(sqrt([llength $members] * $root_width / $root_height)))}]
 set rows    [expr {int(ceil(double([llength $members]) / $columns))}]
 set index 0
 foreach inst $members {
-  set x [expr {$center_x - $root_width / 2 + ($index % $columns + 0.5) * $root_width / $columns}]
-  set y [expr {$center_y - $root_height / 2 + ($index / $columns + 0.5) * $root_height / $rows}]
+  set x [expr {$root_lx + ($index % $columns + 0.5) * $root_width / $columns}]
+  set y [expr {$root_ly + ($index / $columns + 0.5) * $root_height / $rows}]
   $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $inst setPlacementStatus PLACED
   incr index
 }
-puts "clock root: [llength $members] instances in a ${root_width} x ${root_height} um region at ($center_x, $center_y)"
+puts "clock root: [llength $members] instances in a ${root_width} x ${root_height} um region at ($root_lx, $root_ly)"

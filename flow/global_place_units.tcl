@@ -33,15 +33,29 @@ set region_arguments $arguments
 # cells gather beside the ends of the way SRAMs, where the ways' nets leave
 # the channel for the spine: they filled 79% of the area there in run 017,
 # against about 50% in the rest of the core region, and every violation
-# that the detailed route left lay in that spot.
+# that the detailed route left lay in that spot. A screen from 30 um inside
+# the channel to 60 um into the spine moved the crowd to both of its edges
+# (run 027), so it now reaches 90 um inside and 120 um into the spine.
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [dict get [chachani_regions] channel_T] mouth_lx mouth_ly mouth_ux mouth_uy
 set screen [odb::dbBlockage_create $block \
-  [expr {round(($mouth_ux - 30) * $dbu)}] [expr {round(($mouth_ly - 30) * $dbu)}] \
-  [expr {round(($mouth_ux + 60) * $dbu)}] [expr {round(($mouth_uy + 30) * $dbu)}]]
+  [expr {round(($mouth_ux - 90) * $dbu)}] [expr {round(($mouth_ly - 30) * $dbu)}] \
+  [expr {round(($mouth_ux + 120) * $dbu)}] [expr {round(($mouth_uy + 30) * $dbu)}]]
 $screen setMaxDensity 40
-puts "unit regions: density screen at x [expr {$mouth_ux - 30}] to [expr {$mouth_ux + 60}] um"
+puts "unit regions: density screen at x [expr {$mouth_ux - 90}] to [expr {$mouth_ux + 120}] um"
+
+# Density screen over the distribution point. The root gates are moved
+# into it after this step, and the tree's buffers and its repair follow.
+# Without the screen the placer filled it too. In run 027 the cells
+# covered the rows there, and 70 of the 357 violations left after pass 15
+# of the detailed route lay round it.
+lassign [clock_root_box] root_lx root_ly root_ux root_uy
+set root_screen [odb::dbBlockage_create $block \
+  [expr {round($root_lx * $dbu)}] [expr {round($root_ly * $dbu)}] \
+  [expr {round($root_ux * $dbu)}] [expr {round($root_uy * $dbu)}]]
+$root_screen setMaxDensity 25
+puts "unit regions: density screen over the distribution point at ($root_lx, $root_ly)"
 
 # Region of every cell, and a first wirelength-only placement of the whole
 # design whose positions are then moved into each cell's region

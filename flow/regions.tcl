@@ -47,3 +47,17 @@ proc chachani_regions {} {
                                  [lindex $sram(bank4) 2] [lindex $sram(bank5) 1]]
   return $regions
 }
+
+# Box (um) of the distribution point region at the die centre, where the
+# core clock trunk ends and the root gates sit
+proc clock_root_box {} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set size  180.0
+  set spine [dict get [chachani_regions] spine]
+  set center_x [expr {([lindex $spine 0] + [lindex $spine 2]) / 2.0}]
+  set center_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  return [list [expr {$center_x - $size / 2}] [expr {$center_y - $size / 2}] \
+               [expr {$center_x + $size / 2}] [expr {$center_y + $size / 2}]]
+}
