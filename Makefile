@@ -43,7 +43,8 @@ PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/set_rc.tcl flow/place.tcl flow/g
                    flow/global_place_units.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
 GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl \
-                   flow/global_route_rounds.tcl flow/hold_cells.tcl
+                   flow/global_route_rounds.tcl flow/hold_cells.tcl flow/shift_hold.tcl \
+                   constraints/shift.sdc
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk
 ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/hold_cells.tcl flow/detail_route.mk $(STAMPS)/eco.mode
 FINISH_INPUTS   := $(STAMPS)/eco.sum
@@ -102,14 +103,16 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Global route, then setup repair rounds and hold repair in a session of
-# their own
+# Global route, the shift mode's hold repair, then setup repair rounds
+# and hold repair, each in a session of its own
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS) clean_route
 	$(ORFS) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)" MAX_REPAIR_ANTENNAS_ITER_GRT=$(GRT_ANTENNA_ITERATIONS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	cp constraints/shift.sdc $(RESULTS)/5_1_grt_shift.sdc
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/global_route_rounds.tcl RUN_LOG_NAME_STEM=5_1_grt_rounds run
 	touch $@
 
