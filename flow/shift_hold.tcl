@@ -18,16 +18,18 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# rst_n shares its buffers with the functional reset paths, whose bound
-# of one core period left 0.12 ns in run 027. Its removal in shift took
-# 3.5 ns from that bound when the repair delayed it here, so rst_n is
-# left out of this repair only.
-set_false_path -hold -from [get_ports rst_n]
+# rst_n shares its first buffers with the functional reset paths, whose
+# bound of one core period left 0.12 ns in run 027, and the repair took
+# 3.5 ns of it there when it delayed rst_n freely. The same bound is
+# therefore set on rst_n for this session alone, from its pin, so that
+# the repair protects it as setup.
+set_input_delay -clock clk_core -max 0.0 [get_ports rst_n]
+set_max_delay 8.6957 -ignore_clock_latency -from [get_ports rst_n]
 
 estimate_parasitics -global_routing
 report_worst_slack -min
 report_tns -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000
 
 global_route -start_incremental
 detailed_placement
