@@ -29,33 +29,25 @@ set arguments [list -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
 # left to the repair of the later stages.
 set region_arguments $arguments
 
-# Density screen at the east end of channel T. The classifier's compare
-# cells gather beside the ends of the way SRAMs, where the ways' nets leave
-# the channel for the spine: they filled 79% of the area there in run 017,
-# against about 50% in the rest of the core region, and every violation
-# that the detailed route left lay in that spot. A screen from 30 um inside
-# the channel to 60 um into the spine moved the crowd to both of its edges
-# (run 027), so it now reaches 90 um inside and 120 um into the spine.
+# Density screens, at channel T's east end and over the distribution
+# point. The classifier's compare cells gather beside the ends of the way
+# SRAMs, where the ways' nets leave the channel for the spine: they filled
+# 79% of the area there in run 017, and every violation that its detailed
+# route left lay in that spot. The root gates are moved into the
+# distribution point after this step, and the tree's buffers and its
+# repair follow, so the placer keeps other cells out of it. Of the 357
+# violations that run 027's detailed route left after pass 15, 70 lay
+# round the distribution point and 285 at the channel's end and in the
+# spine beside it.
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-lassign [dict get [chachani_regions] channel_T] mouth_lx mouth_ly mouth_ux mouth_uy
-set screen [odb::dbBlockage_create $block \
-  [expr {round(($mouth_ux - 90) * $dbu)}] [expr {round(($mouth_ly - 30) * $dbu)}] \
-  [expr {round(($mouth_ux + 120) * $dbu)}] [expr {round(($mouth_uy + 30) * $dbu)}]]
-$screen setMaxDensity 40
-puts "unit regions: density screen at x [expr {$mouth_ux - 90}] to [expr {$mouth_ux + 120}] um"
-
-# Density screen over the distribution point. The root gates are moved
-# into it after this step, and the tree's buffers and its repair follow.
-# Without the screen the placer filled it too. In run 027 the cells
-# covered the rows there, and 70 of the 357 violations left after pass 15
-# of the detailed route lay round it.
-lassign [clock_root_box] root_lx root_ly root_ux root_uy
-set root_screen [odb::dbBlockage_create $block \
-  [expr {round($root_lx * $dbu)}] [expr {round($root_ly * $dbu)}] \
-  [expr {round($root_ux * $dbu)}] [expr {round($root_uy * $dbu)}]]
-$root_screen setMaxDensity 25
-puts "unit regions: density screen over the distribution point at ($root_lx, $root_ly)"
+set screens {}
+foreach {name box limit} [density_screens] {
+  set screen [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $screen setMaxDensity $limit
+  lappend screens $screen
+  puts "unit regions: density screen $name at $box, $limit%"
+}
 
 # Region of every cell, and a first wirelength-only placement of the whole
 # design whose positions are then moved into each cell's region
@@ -84,6 +76,11 @@ foreach region $order {
     $target $region_arguments
   puts "unit regions: $region in [expr {[clock seconds] - $start}] s"
 }
+
+# The screens go once the cells have their places. The legalizer reads a
+# screen as a full blockage: in run 028 it moved every cell out of both,
+# the root gates with them, and packed the rows beside them to over 100%.
+foreach screen $screens { odb::dbBlockage_destroy $screen }
 
 log_cmd estimate_parasitics -placement
 report_metrics 3 "global place" false false

@@ -61,3 +61,13 @@ proc clock_root_box {} {
   return [list [expr {$center_x - $size / 2}] [expr {$center_y - $size / 2}] \
                [expr {$center_x + $size / 2}] [expr {$center_y + $size / 2}]]
 }
+
+# Name, box (um) and target density (%) of each global placement screen.
+# The screen at channel T's east end reaches 90 um inside the channel and
+# 120 um into the spine.
+proc density_screens {} {
+  lassign [dict get [chachani_regions] channel_T] mouth_lx mouth_ly mouth_ux mouth_uy
+  return [list \
+    mouth [list [expr {$mouth_ux - 90}] [expr {$mouth_ly - 30}] [expr {$mouth_ux + 120}] [expr {$mouth_uy + 30}]] 40 \
+    root  [clock_root_box] 25]
+}

@@ -68,12 +68,8 @@ puts $out [format "%-12s %10s %10s %6s" region cell_um2 row_um2 pct]
 foreach {name box} [chachani_regions] {
   puts $out [region_density $name {*}$box]
 }
-foreach blockage [$block getBlockages] {
-  set limit [$blockage getMaxDensity]
-  if {$limit <= 0 || $limit >= 100} continue
-  set bbox [$blockage getBBox]
-  puts $out [region_density screen {*}[lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] \
-    {expr {$value / double($dbu)}}]]
+foreach {name box limit} [density_screens] {
+  puts $out [region_density $name {*}$box]
 }
 close $out
 
