@@ -493,16 +493,18 @@ set spi_end [buffer_path spi_branch $spi_net $spi_path [expr {int(ceil([path_len
 # Leaf cells
 # ============================================================================
 
-# Every sink below a root hangs on a leaf cell that drives at most four
-# sinks within 90 um directly, since sg13g2_slgcp_1 is too weak to drive a
-# buffer level of its own in time. With six, as before, the copy at the
-# latest register of port 0 took 0.34 ns, and the insertion on run 022's
-# placement stayed over its limit. A leaf gate whose sinks spread over its
-# unit is copied once for each group of them, with the same inputs, and
-# each copy stands at its group. Registers and macros that a root reaches
-# without a leaf gate get an sg13g2_buf_1 in the place of one.
-set leaf_limit 4
+# Every sink below a root hangs on a leaf buffer that drives at most six
+# sinks within 90 um. sg13g2_slgcp_1 is too weak to drive its sinks
+# directly: with four it gave up to 181 ps of clock-pin slew at typical,
+# and sg13g2_buf_1 leaves up to 192 ps, against 150 ps (run 027's global
+# route), so each leaf gate now drives one sg13g2_buf_4 at its group. A
+# leaf gate whose sinks spread over its unit is copied once for each
+# group of them, with the same inputs, and each copy stands at its group.
+# Registers and macros that a root reaches without a leaf gate get a leaf
+# buffer alone.
+set leaf_limit 6
 set leaf_reach 90.0
+set leaf_cell  sg13g2_buf_4
 set leaf_buffers 0
 set gate_copies 0
 set gate_count 0
@@ -522,6 +524,8 @@ foreach net [concat [lmap root $core_roots { lindex $root 1 }] $rmii_nets] {
     set groups [join_groups [split_pins [input_pins $output] $leaf_limit $leaf_reach] $leaf_limit $leaf_reach]
     lassign [centroid [lindex $groups 0]] x y
     $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    set prefix [expr {[lsearch -exact $rmii_nets $net] >= 0 ? "rmii_leaf" : "clock_leaf"}]
+    move_pins [lindex $groups 0] [add_buffer "${prefix}_[incr leaf_buffers]" $output $x $y $leaf_cell]
     foreach group [lrange $groups 1 end] {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_[incr gate_copies]"]
       foreach pin [$gate getITerms] {
@@ -535,13 +539,13 @@ foreach net [concat [lmap root $core_roots { lindex $root 1 }] $rmii_nets] {
       lassign [centroid $group] x y
       $copy setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
       $copy setPlacementStatus PLACED
-      move_pins $group $copy_net
+      move_pins $group [add_buffer "${prefix}_[incr leaf_buffers]" $copy_net $x $y $leaf_cell]
     }
   }
   if {![llength $direct]} continue
   set prefix [expr {[lsearch -exact $rmii_nets $net] >= 0 ? "rmii_leaf" : "clock_leaf"}]
   foreach group [join_groups [split_pins $direct $leaf_limit $leaf_reach] $leaf_limit $leaf_reach] {
-    set leaf [add_buffer "${prefix}_[incr leaf_buffers]" $net {*}[centroid $group] sg13g2_buf_1]
+    set leaf [add_buffer "${prefix}_[incr leaf_buffers]" $net {*}[centroid $group] $leaf_cell]
     move_pins $group $leaf
   }
 }
