@@ -780,17 +780,21 @@ puts every branch at the latest one, so the insertion is set by the
 slowest branch, and the margin to the limit must come from a faster trunk
 or root stage.
 
-Each leaf cell drives at most four sinks within 90 um directly, because
-``sg13g2_slgcp_1`` cannot drive a buffer level and its sinks in time. A
-leaf gate whose registers are spread over its unit is therefore copied
-once for each such group, with the same inputs, and the copy is placed at
-its group. The copies' enable nets are repaired for slew and fanout in the
+Each leaf gate drives one ``sg13g2_buf_4``, and that leaf buffer drives
+at most six sinks within 90 um, because ``sg13g2_slgcp_1``, the kit's
+only integrated clock gate, gave up to 181 ps of clock-pin slew at the
+typical corner with four sinks, against 150 ps. A leaf gate whose
+registers are spread over its unit is copied once for each such group,
+with the same inputs, and the copy and its buffer are placed at its
+group. The copies' enable nets are repaired for slew and fanout in the
 tree stage. Registers and macros without a leaf gate get an
-``sg13g2_buf_1`` in its place. In run 024 the 705 leaf gates take 3,411
-copies, and the tree has 890 leaf buffers, 1,088 tree buffers and 83
-branches for 42 roots, lengthened by 130 mm in all. Every clock buffer
-drives at most eight pins. The largest slew is 0.60 ns at a branch buffer
-input and 0.32 ns at a register clock pin.
+``sg13g2_buf_4`` leaf of their own. On run 028's first placement the
+705 leaf gates take 2,906 copies, and the tree has 4,275 leaf buffers
+and 905 tree buffers. No clock pin is over 150 ps at typical and 10 are
+at slow (worst 169 ps, placement estimate). The leaf buffer adds about
+0.08 ns to the latest sink against the table above, which was measured
+on run 024's tree with the gates driving their sinks directly. Every
+clock buffer drives at most eight pins.
 
 The RMII clock enters at the middle of the east edge. Its trunk of three
 ``sg13g2_buf_16`` runs 1,587 um to the RMII clock mux at the distribution

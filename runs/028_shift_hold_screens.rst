@@ -1,0 +1,133 @@
+==================================================
+028 Shift hold, placement screens and leaf buffers
+==================================================
+
+1. Select register of the MD queue
+==================================
+
+The rtl check of the sign-off command left 22 registers on the ``-nofsm``
+synthesis, all behind ``u_qm.md_queue_select``, which had no partner in
+the netlist (run 027, section 8). With one message queue the register
+loads a constant, and synthesis folds it away. The register now has an
+asynchronous reset to 0 in ``rtl/queue_manager.sv``. Its value before the
+first MD request is never read, since an evaluation always follows the
+load in ``MD_IDLE``.
+
+The check ran alone on the synthesized netlist of run 028 (variant
+``syn28``, ``signoff run --only rtl``). Every item passed, and the check
+failed only on its pending row, which was then taken out:
+
+::
+
+  FAIL  rtl          6 of 7 items passed, 205 s
+          fail pending/*: nothing fails under the pending row chachani:rtl: remove the row
+
+``make test`` (lock, design, bench, mutants and coverage) passed on the
+changed RTL.
+
+=========  ========  ===================================================
+Check      Result    Figure
+=========  ========  ===================================================
+bench      pass      17 of 17 runs, cut-through 21 cycles, line rate 100%
+coverage   pass      lines 97.39% (1,643 of 1,687), branches 96.90%
+                     (907 of 936)
+mutants    pass      26 of 30 (one proved equivalent), control 19 of 20
+=========  ========  ===================================================
+
+The survivors are 7, 9, 18, 26 and 105, the same as in run 025, whose
+record gives the reason for each.
+
+2. Shift-mode hold
+==================
+
+The flow repaired hold with the functional constraints only. Run 023b's
+sign-off found 931 shift hold misses at slow (-3.96 ns) and 283 removal
+misses from ``rst_n`` (-3.35 ns). The shift constraints, loaded alone on
+run 027's global-routed database (variant ``htc``), show why: the scan
+inputs arrive at 0.35 ns, and the registers' clock at 3.19 ns.
+
+::
+
+  0.13    0.35 ^ gen_rxd[10].u_pad/p2c (sg13g2_IOPadIn)
+  0.00    0.35 ^ u_core.u_port[5].u_slice.u_tx_fifo.storage[1][6]$_DFFE_PP_/SCD
+  ...
+  0.00    3.19 ^ u_core.u_port[5].u_slice.u_tx_fifo.storage[1][6]$_DFFE_PP_/CLK
+         -2.65   slack (VIOLATED)
+
+Of its 628 failing hold endpoints, 569 started at ports (``rst_n`` 521,
+``rmii_rxd`` 24, ``rmii_crs_dv`` 16, ``rmii_rx_er`` 8) and 59 at
+registers. ``flow/shift_hold.tcl`` is a session of its own in the ``grt``
+target, ahead of the functional repair rounds, with only the shift
+constraints loaded. Trials on copies of ``htc``'s database, with
+global-route parasitics (estimates):
+
+========  ===================================================  ===========  ==============  ===========
+Variant   Session                                              Shift hold   Func setup      Func bound
+                                                                                            from rst_n
+========  ===================================================  ===========  ==============  ===========
+htc       none                                                 -2.97        0.00            +0.12
+htcs      every endpoint (284 buffers)                         +0.03        n/a             -3.48
+htcs2     rst_n left out (277 buffers)                         +0.02        -0.99           +0.13
+htcs3     htcs2, then the repair rounds                        n/a          0.00            n/a
+htcs4     htcs3, then rst_n under the one-period bound         -0.69        0.00            +0.12
+========  ===================================================  ===========  ==============  ===========
+
+The functional bound on ``rst_n`` (one core period, ``set_max_delay
+8.6957``) covers its combinational reach into the root gates' enables
+and the datapath, and left 0.12 ns. Unguarded, the repair delayed the
+pin's first buffers and took 3.5 ns from it. In the committed session
+the same bound is set on ``rst_n`` from its pin, so that the repair keeps
+it as setup. On ``htcs4`` this resized 434 cells in 576 s and took the
+shift removal from -2.28 to -0.69 ns. The worst of what is left runs
+from ``rst_n`` into ``u_rmii_tx.state`` through logic that the bound
+covers. The functional rounds after the session took up the 0.99 ns that
+its legalization cost (``u_qm.read1_cell``). No variant was routed.
+
+3. Placement screens
+====================
+
+Run 027's detailed route left 357 violations after pass 15. Of them,
+173 lay in channel T between x = 1,349 and 1,384 um, 112 in the spine at
+x = 1,490 to 1,515 um, and 70 round the distribution point. The cell
+area per 50 um tile of ``htc``'s database put 60 to 80% in the first
+two spots and 85 to 107% at the distribution point, where 164 cells of
+u_clk, 145 tree buffers and the repair's buffers met the placed logic. The tile between them, at the channel's mouth, held nothing.
+
+Run 028 first widened the mouth screen and added one of 25% over the
+distribution point. Global placement kept both at 13 to 37%, but the
+legalizer moved every cell out of them, the root cells too, and the
+rows beside them reached 100 to 107%: the legalizer reads a screen as a
+full blockage. That is also why run 027's mouth tile was empty and its
+crowd sat at both edges. The screens now go at the end of global
+placement (``flow/global_place_units.tcl``), and their boxes stand in
+``flow/regions.tcl``, where the placement report reads them.
+
+4. Leaf buffers
+===============
+
+On run 028's first tree 186 clock pins were over 150 ps at typical and
+7,502 at slow (placement parasitics). ``sg13g2_slgcp_1``, the kit's only
+integrated clock gate, drove up to four sinks (up to 181 ps at typical
+on run 027's global route), and ``sg13g2_buf_1`` leaves drove four or
+five (up to 440 ps on run 028's first tree). Each leaf gate and each gate copy now drives one
+``sg13g2_buf_4`` at its group, and a leaf drives up to six sinks within
+90 um. A tree stage on run 028's first placement (variant ``r028L``):
+
+=============  ==================  ==================  ===================================
+Tree           Pins over 150 ps,   Pins over 150 ps,   Latest core-clock sinks of the
+               typical             slow                branches (placement estimate)
+=============  ==================  ==================  ===================================
+r028           186 (worst 440 ps)  7,502 (678 ps)      3.367 to 3.898 ns
+r028L          0 (worst 111 ps)    10 (169 ps)         3.392 to 3.981 ns
+=============  ==================  ==================  ===================================
+
+The leaf count rises from 882 buffers and 3,487 gate copies to 4,275
+buffers and 2,906 copies.
+
+5. Run 028
+==========
+
+Run 028 is the flow at HEAD from synthesis (``make grt VARIANT=r028`` in
+a clean checkout of the commit, build folder shared). Its first
+placement (commit 554a7ea, hard screens) was stopped in its global route
+once the legalized densities of section 3 were read.
