@@ -131,3 +131,36 @@ Run 028 is the flow at HEAD from synthesis (``make grt VARIANT=r028`` in
 a clean checkout of the commit, build folder shared). Its first
 placement (commit 554a7ea, hard screens) was stopped in its global route
 once the legalized densities of section 3 were read.
+
+The second placement (commit 7d218d8) kept both screens' areas near
+their targets through legalization: 26.7% at the mouth and 38.5% over
+the distribution point with the root cells in, and no 50 um tile of the
+spine round them over 64%. The stages, at the slow corner with the
+flow's constraints (estimates):
+
+=====================================  =======  ========  =======  ==========================================
+Stage                                  WNS ns   TNS ns    Hold ns  Other
+=====================================  =======  ========  =======  ==========================================
+placement, first (hard screens)        -0.625   -2.7      -0.225   rows beside the screens at 100 to 107%
+placement, second                      -0.382   -1.7      -0.220   mouth 26.7%, distribution point 38.5%
+tree                                   n/a      n/a       n/a      latest core branch sinks 3.251 to 3.646 ns,
+                                                                   RMII 3.049 to 3.455 ns; no clock pin over
+                                                                   150 ps at typical (103 ps) or slow (130 ps)
+global route, before repair            -1.41    -40.68    -0.31    no overflow, 12.26 m of wire
+global route, after the stage          -0.00    -0.00     -0.31    275 buffers for design rules, 33 for setup
+shift hold session                     n/a      n/a       n/a      shift hold -2.48 ns (548 endpoints) to
+                                                                   -0.06 ns
+repair rounds and hold                 +0.003   0.00      +0.03    one setup round, 3 hold buffers
+=====================================  =======  ========  =======  ==========================================
+
+Run 027's global route read -2.95 ns (TNS -243 ns) and hold -0.75 ns
+before repair on 12.67 m of wire. On run 028's global route the
+``clk_core`` registers see their clock between 1.371 and 3.816 ns
+(``arrival_max_rise`` at every register clock pin, slow), against 1.128
+to 4.236 ns on run 027's, and ``clk_rmii`` between 2.725 and 4.741 ns,
+the latest at port 7's ``rx_er_q``. Those are latencies on estimated
+parasitics, not the insertion measure of ``scripts/clock_tree.py``.
+
+The detailed route (``make route VARIANT=r028``, 20 passes on 14
+threads, two antenna rounds) started on this database. The ECO stage,
+finish, seal and sign-off run follow it.

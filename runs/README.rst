@@ -42,6 +42,8 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 026   026_incremental_eco.rst     ECO trial         -8.04     -1,362    -0.00     n/a       3606   2700 x 1910
 027   027_channel_branches.rst    global route      -0.42     -0.71     -0.75     0         n/a    2760 x 1940
 027c  027_channel_branches.rst    detailed route    0.00      0.00      -0.09     0         n/a    2760 x 1940
+028a  028_shift_hold_screens.rst  placement         -0.625    -2.7      -0.225    n/a       n/a    2760 x 1940
+028   028_shift_hold_screens.rst  global route      +0.003    0.00      +0.03     0         n/a    2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -101,3 +103,11 @@ is not given for run 008. From run 009 on, overflow is the global router's
 total from its congestion report (after the fifth extra iteration in run
 009 and the tenth in runs 010 to 012), and ``scripts/congestion_map.py``
 bins it over the die.
+
+Run 028a is run 028's first placement, whose screens the legalizer took
+for full blockages. Its figures are the placement report's (placement
+parasitics, ideal clocks). Run 028 is the flow from synthesis at commit
+7d218d8, and its row gives the ``grt`` target's figures after its shift
+hold session and its repair rounds (setup at slow, hold at the worse of
+slow and fast, global-route parasitics, propagated clocks, estimates). Its
+detailed route had not ended at this table's commit.

@@ -27,27 +27,29 @@ clocks and electrical open; DRC, LVS, power, IR, the bench on the final
 netlist, equivalence, crossings, coverage and mutants pass. Every miss
 stands in `signoff/pending`.
 
-The RTL at HEAD is run 021's (commit ce93f7c). Synthesis at HEAD keeps
-the state machines' encoding (`synth -nofsm`), which no layout has yet;
-runs 023b and 027 were synthesized before that change. The floorplan at HEAD
-joins the core supply pads to VDD and VSS (review row L12): the straps
-of both rails join the supply bus that runs through every pad cell, 7
-to 170 um from each supply pad, and `scripts/ir_drop.py` now feeds each
-pad at those joints. Every layout up to run 023b had its supply pads on
-the pad ring's own nets.
+The RTL at HEAD is run 021's with one change of run 028: the MD queue
+select register in `u_qm` is reset, so that synthesis keeps it. The
+sign-off command's rtl check passes on the `-nofsm` synthesized netlist
+of that RTL (run 028), and the bench, coverage and mutants pass on it.
+The floorplan at HEAD joins the core supply pads to VDD and VSS (review
+row L12): the straps of both rails join the supply bus that runs through
+every pad cell, 7 to 170 um from each supply pad, and `scripts/ir_drop.py`
+feeds each pad at those joints. Every layout up to run 023b had its
+supply pads on the pad ring's own nets.
 
-Run 027 (commits 321aea8 to cd2264d) took the placement of a build at
-commit 1d3ab1b (supply pads joined) through a new clock tree and global
-route. The clock branches now keep to the spine, the bands and the side
-channels, where run 024's crossed the SRAM columns and were routed at
-three to four times their length. Global route read -2.95 ns before
-repair (run 024's tree: -3.42 ns), no overflow, and after the stage's
-repair and two more rounds in a session of their own, setup was met
-(+0.002 ns) and hold repaired to -0.09 ns (estimates, global-route
-parasitics). Its detailed route (variant `htc`) was still in its passes
-at this commit: 358 violations after pass 14 (1,835 after pass 9), most of them at the east
-end of channel T and along the spine at the distribution point. It has
-no ECO stage, finish or sign-off run yet.
+Run 028 is the flow at commit 7d218d8 from synthesis. The global route
+stage now repairs shift-mode hold in a session of its own, and the
+placement's density screens are lifted once global placement ends,
+since the legalizer took them for full blockages. Every leaf gate of the
+clock tree drives an `sg13g2_buf_4`, which brings every clock pin within
+150 ps at typical and slow on the placement. Its global route has no
+overflow and read -1.41 ns before repair. After the stage, the shift
+session and one repair round it meets setup (+0.003 ns) and hold
+(+0.03 ns), with shift hold at -0.06 ns and the latest `clk_core`
+register at 3.816 ns (estimates, global-route parasitics). Its detailed
+route was in its passes at this commit, and the ECO stage, finish and
+sign-off run follow it. Run 027's route (variant `htc`) was not taken
+further, since run 028 replaces its placement.
 
 The targets are given against the measured results in the following table.
 Each row names its run. Run 023b is the RTL at HEAD through the flow of
@@ -60,18 +62,18 @@ measurement exists.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL at HEAD, run 025) |
+| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL at HEAD, run 028) |
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
-| Global route | no overflow | none (run 027, and run 023); one after 30 iterations (run 024) | global router's report, runs 023, 024 and 027 |
+| Global route | no overflow | none (runs 023, 027 and 028); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027 and 028 |
 | Routing | no violation | run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
 | DRC | no marker of the kit's main, wells and density decks | pass, run 023b: no marker (the kit's extra decks left out) | `signoff` drc |
 | LVS | the layout matches its netlist | pass, run 023b (its netlist carries the unjoined supply pads too) | `signoff` lvs |
-| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds (estimates) | `signoff` slack, open |
-| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair (estimates) | `signoff` slack, open |
+| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds; run 028: +0.003 ns at global route (estimates) | `signoff` slack, open |
+| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair; run 028: func +0.03 ns and shift -0.06 ns at global route after the shift session (estimates) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints); run 023b routed: recovery met, shift removal -3.35 ns from rst_n (283 endpoints, slow) | `signoff` slack, open |
 | Antenna | no violation | run 023b: 6 nets after the route stage's two antenna rounds (worst ratio 399.92, sign-off command); run 017: 467 nets | `signoff` antenna, open |
 | Design rules, func slow | none over | run 023b: 52 SRAM data inputs over the slew limit (worst 0.91 ns against 0.595 ns) and 16 SRAM data outputs over capacitance (72.4 fF against 64 fF); run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | run 023b routed: 5.449/2.502 ns slow, 4.162/2.107 typical, 3.367/1.852 fast (run 023's tree); run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate) | `scripts/clock_tree.py`, open |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | run 023b routed: 5.449/2.502 ns slow, 4.162/2.107 typical, 3.367/1.852 fast (run 023's tree); run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate); run 028 at global route: 1.371 to 3.816 ns (estimate) | `scripts/clock_tree.py`, open |
 | Core utilization of the free area | 52%, at most 53% | run 023b: 50.7%; run 017: 55.4% | `scripts/utilization.py` on the final layout |
 | Standard cells | at most 126,000 (twice the 62,785 planned) | run 023b: 92,868 without fillers (1,624 antenna diodes); run 017: 94,415 | `scripts/utilization.py` on the final layout |
 | Metal density | the kit's density rules | pass: no density marker (run 023b, with the project's fill) | `signoff` drc |
@@ -84,13 +86,13 @@ measurement exists.
 | BIST on the final netlist | pass | pass (run 023b's final netlist) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
 | Equivalence, gate-level bench | proved, 24 runs | pass (run 023b) | `signoff` equiv, gatesim |
-| Final netlist against the RTL | every output, register and reset | fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis); a synthesis with `-nofsm` leaves 22 registers behind `u_qm.md_queue_select` | `signoff` rtl, open |
+| Final netlist against the RTL | every output, register and reset | pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 023b) | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 025) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 97.39% of lines, 96.89% of branches (run 025) | `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 028) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 97.39% of lines, 96.90% of branches (RTL and bench at HEAD, run 028) | `signoff` coverage |
 | Buffer protocol | no error | pass (three Murphi models) | `make model` |
 
-The flow stages of runs 022 to 027 are given in the following table
+The flow stages of runs 022 to 028 are given in the following table
 (slow corner, the flow's constraints; placement figures with ideal
 clocks, all figures from placement or global-route parasitics and
 therefore estimates). Run 022 used commit ce93f7c, run 023 the flow of
@@ -98,7 +100,8 @@ commit 803d1db on the same synthesis and floorplan, run 023b two more
 repair rounds on run 023's global route, and run 024 run 023's placement
 with the tree of commit a51a1a7. Run 027 took the placement of a build
 at commit 1d3ab1b with the tree of commit 321aea8 and the global-route
-rounds and hold repair of commit cd2264d. Each run's record in `runs/` gives the
+rounds and hold repair of commit cd2264d. Run 028 is the flow of commit
+7d218d8 from synthesis. Each run's record in `runs/` gives the
 rest, and those of runs 019 and 020.
 
 | Run | Stage | WNS ns | TNS ns | Endpoints | Other |
@@ -115,6 +118,9 @@ rest, and those of runs 019 and 020.
 | 027 | global route, before repair | -2.95 | -243 | n/a | new branch paths, no overflow, hold -0.75 ns |
 | 027 | global route, after repair | -0.42 | -0.71 | n/a | stage's repair |
 | 027 | global route, rounds and hold | 0.00 | 0.00 | n/a | two setup rounds, then hold -0.09 ns |
+| 028 | placement, after repair | -0.382 | -1.7 | n/a | screens lifted after global placement |
+| 028 | global route, before repair | -1.41 | -40.7 | n/a | no overflow, hold -0.31 ns |
+| 028 | global route, shift session and rounds | +0.003 | 0.00 | n/a | one setup round, hold +0.03 ns, shift hold -0.06 ns |
 
 ## Closed and open
 
@@ -142,8 +148,14 @@ Closed:
   after the tree and after global route, and a global route without
   overflow (runs 023 and 027).
 - Global route meets setup and repairs hold before the detailed route:
-  up to three repair rounds in a session of their own, then hold repair
-  and delay cells where it stops (run 027, estimates at global route).
+  a shift-mode hold session, up to three repair rounds in a session of
+  their own, then hold repair and delay cells where it stops (runs 027
+  and 028, estimates at global route).
+- The final netlist can match the RTL: the rtl check passes on run 028's
+  synthesized netlist, with the state machines' encoding kept and the MD
+  queue select register reset.
+- Clock-pin slew within 150 ps at typical and slow on run 028's placed
+  tree, with a leaf buffer behind every leaf gate (estimate).
 - Clock branches that keep clear of the SRAM columns (run 027).
 - Power ratios, SRAM enables and IR drop from a gate-level simulation of
   the final netlist (scripts, each with a self-test that fails on a bad
@@ -156,18 +168,12 @@ Closed:
   recovery at every corner (run 023b's whole sign-off run).
 
 Open:
-- No sign-off run of a layout of the flow at HEAD. Run 027's detailed
+- No sign-off run of a layout of the flow at HEAD. Run 028's detailed
   route was in its passes at this commit, and the route stage's antenna
   rounds, the ECO stage, the finish and the sign-off run follow it. The
   whole run of run 023b (older tree, unjoined pads, no ECO stage) is the
-  newest.
-- The sign-off command's rtl check fails on run 023b: 14 outputs, 5,184
-  registers' next states and 347 resets differ from the RTL, while
-  equiv and the 24 bench runs on the final netlist pass. The cause is
-  synthesis recoding the state machines: with `synth -nofsm`, now in the
-  flow but not yet laid out, the check on the synthesized netlist leaves
-  only 22 registers, all behind `u_qm.md_queue_select`, a one-bit
-  register without reset that synthesis holds at 1 (run 027's record).
+  newest, and its rtl check fails on the state machines that its
+  synthesis recoded.
 - Run 023b's timing, with no hold repair and an older tree: setup
   -0.93 ns at slow into the link SRAM's address, hold -1.36 to -1.65 ns,
   and in shift mode removal -3.35 ns from `rst_n` and hold -3.96 ns into
@@ -175,12 +181,18 @@ Open:
 - The core supply pads (row L12) are joined at HEAD through the pad
   ring's bus, with no strap on a VDD pad itself; no layout with them has
   been measured by `scripts/ir_drop.py` or the sign-off command.
-- Run 027 met setup and came within 0.09 ns of hold at global route
-  (estimates), not yet confirmed on a route.
+- Run 028 met setup and hold in func at global route (estimates), not
+  yet confirmed on a route. Shift hold is at -0.06 ns there, the rest
+  of it from `rst_n` through logic that the functional bound of one core
+  period also covers.
 - Clock tree: the branches' balance still rests on the placement
-  estimate. On run 027's global route the latest clk_core register sits
-  at 4.24 ns (estimate), over the 3.5 ns limit, behind a branch whose
-  balance detour runs along a 60 um band that the router leaves.
+  estimate. On run 028's global route the latest clk_core register sits
+  at 3.816 ns (estimate), over the 3.5 ns limit, and the tree has not been
+  measured on a routed layout.
+- Design rules at the SRAM data pins: the global-route stage's report of
+  run 027 lists no SRAM pin over the kit's 0.595 ns input slew limit on
+  its estimates, while run 023b's extracted route put 52 over, so their
+  repair rests on the ECO stage, which times the extracted wires.
 - The ECO stage's incremental route of run 023b's 3,925 changed nets
   stood at 1,328 violations after pass 9 when it was stopped (run 027),
   and no run of the stage has yet ended with a clean route.
@@ -219,8 +231,9 @@ floorplan check and `signoff run --early` on the placed database.
 
 The flow stages are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `eco` and `finish`, all in the flow variant `main` unless
-`VARIANT` names another. The `grt` stage ends with a second session of
-setup repair rounds and hold repair on the global route. Every stage
+`VARIANT` names another. The `grt` stage ends with two sessions on the
+global route: hold repair with the shift-mode constraints, then setup
+repair rounds and hold repair with the functional ones. Every stage
 reruns when the content of its inputs changes, and `build/` holds every
 result and is not committed. `make ECO=0 ...` passes the routed database on
 without the ECO stage's repair, as for the sign-off run of run 016b. The
