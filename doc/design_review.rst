@@ -144,10 +144,11 @@ R3    Serious   An MD descriptor for an idle egress port is   Every enqueue is a
 
 L1    Serious   Run 017's port budgets counted from the mean  Every mode sets its port delays with a plain  signoff run --early on the placed database
                 register clock arrival, while the limits      -clock against the clock at its pin, so the   (sdc, constrained and exceptions pass); on
-                time rmii_*, spi_* and every shift port       tree's insertion is part of each port path.   run 023b's routed database sdc,
-                against the pin, so the sdc check failed                                                    constrained and exceptions pass, clocks
-                with rmii inputs at [6.67, 14.67] ns.                                                       open (clk_rmii port registers 0.611 ns
-                                                                                                            from their mean, run 027's record)
+                time rmii_*, spi_* and every shift port       tree's insertion is part of each port path.   run 023b's routed database sdc, constrained
+                against the pin, so the sdc check failed      The global route stage repairs hold with the  and exceptions pass, clocks open (clk_rmii
+                with rmii inputs at [6.67, 14.67] ns.         shift constraints in a session of its own.    port registers 0.611 ns from their mean, run
+                                                                                                            027's record); shift hold -0.06 ns on run
+                                                                                                            028's global route (estimate)
 
 L2    Serious   The chain heads' scan inputs fed by rmii_rxd  In func and bist the pads' paths to exactly   flow/ci_checks.tcl in CI: 8 heads found and
                 are timed in func and bist, where scan_en is  those SCD pins keep only a bound of 18.6957   each scan enable held at 0 by case analysis;
@@ -166,11 +167,13 @@ L3    Serious   No stage before the ECO repaired setup in     Wire RC fitted to 
                 strips, which no vertical track crosses.      congestion iterations.
 
 L4    Serious   The core tree missed its budget: 6.15 ns      A stage-by-stage budget in section 6.1, a     scripts/clock_tree.py on the tree stage:
-                insertion and 2.14 ns skew at slow, nine      four-stage trunk on a wide rule, a branch     3.64 ns and 0.857 ns (run 022), 3.483 ns
-                trunk buffers, 2 ns of delay cells ahead of   for each group of leaf cells lengthened by    and 0.365 ns (run 022's placement) and
-                early gates, no wide rule and four buffers    its measured lack and kept clear of the       3.522 ns and 0.378 ns (run 024) at slow
-                at fanout 16.                                 SRAM columns, no delay cells, and buffers     (estimates); run 027's global route: latest
-                                                              split to fanout 8.                            register at 4.24 ns (estimate), open
+                insertion and 2.14 ns skew at slow, nine      four-stage trunk on a wide rule, a branch     3.64 ns and 0.857 ns (run 022), 3.483 ns and
+                trunk buffers, 2 ns of delay cells ahead of   for each group of leaf cells lengthened by    0.365 ns (run 022's placement) and 3.522 ns
+                early gates, no wide rule and four buffers    its measured lack and kept clear of the SRAM  and 0.378 ns (run 024) at slow (estimates);
+                at fanout 16.                                 columns, no delay cells, and buffers split    latest register at 4.24 ns on run 027's
+                                                              to fanout 8. Every leaf gate drives an        global route and 3.816 ns on run 028's, and
+                                                              sg13g2_buf_4 at its group, to keep clock-pin  no clock pin over 150 ps on run 028's placed
+                                                              slew within 150 ps.                           tree (estimates), open
 
 L5    Serious   796 endpoints missed recovery by up to 1.57   A one-flop reset_stage per far unit on its    the resets and reset_crossing bench runs;
                 ns, because rst_datapath_n left u_clk at the  own clock, copies in u_clk on the free        recovery slack at least +2.54 ns on the
@@ -205,11 +208,15 @@ L9    Serious   The ECO stage removed every wire and routed   A small repair on 
                                                               after its route. Hold is repaired at global   stage's changes are small; open
                                                               route, ahead of the detailed route.
 
-L10   Serious   14 route violations and 4 LVS shorts at the   A density screen of 40% at the mouth of       run 023b's whole sign-off run: the
-                east end of channel T, where cells filled     channel T, left empty in runs 020 and 022.    router's rules, DRC and LVS pass, with no
-                79% of the area; one M2.a and one M2.b        The ECO stage writes its database ahead of    ECO stage; run 027's detailed route meets
-                marker at (1,262.6, 1,912.0) um; 19,032       its extraction. The M2 marker is a 5 nm step  its densest violations there again, open
-                wires under the minimum area.                 at pin A_BIST_BM[53] of bank 0's SRAM.
+L10   Serious   14 route violations and 4 LVS shorts at the   A density screen of 40% over the east end of  run 023b's whole sign-off run: the router's
+                east end of channel T, where cells filled     channel T and the spine beside it, and one    rules, DRC and LVS pass, with no ECO stage;
+                79% of the area; one M2.a and one M2.b        of 25% over the distribution point, for       run 027's detailed route met its densest
+                marker at (1,262.6, 1,912.0) um; 19,032       global placement only, since the legalizer    violations there again, at the edges of a
+                wires under the minimum area.                 takes a screen for a full blockage (run       screen that the legalizer had left empty;
+                                                              028). The ECO stage writes its database       run 028's placement holds 26.7% there, its
+                                                              ahead of its extraction. The M2 marker is a   route open
+                                                              5 nm step at pin A_BIST_BM[53] of bank 0's
+                                                              SRAM.
 
 L11   Minor     The checks allowed 55% utilization, which is  A tolerance of one point above 52% in         scripts/check_floorplan.py in CI;
                 not the specification's 52%, and run 017      section 5.4, both checks at 53%, and a core   scripts/utilization.py gives 51.1% after run
