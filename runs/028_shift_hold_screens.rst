@@ -161,6 +161,42 @@ to 4.236 ns on run 027's, and ``clk_rmii`` between 2.725 and 4.741 ns,
 the latest at port 7's ``rx_er_q``. Those are latencies on estimated
 parasitics, not the insertion measure of ``scripts/clock_tree.py``.
 
-The detailed route (``make route VARIANT=r028``, 20 passes on 14
-threads, two antenna rounds) started on this database. The ECO stage,
-finish, seal and sign-off run follow it.
+6. Detailed route of run 028
+============================
+
+The route stage (``make route VARIANT=r028``, 20 passes on 14 threads,
+two antenna rounds) took 2 h 16 min. Its passes read 67,440, 30,682,
+29,022, 3,621, 783, 411, 272, 183, 166, 121, 114, 80, 21 and 20, and 5
+from pass 18 to pass 20, against 358 after pass 14 for run 027's
+``htc``. After pass 5 the violations lay beside the link SRAM (85 in the
+50 um square at (2,300, 1,150) um) and none at the channel's end or the
+distribution point. The five left are four shorts with VSS at
+y = 1,190.7 um (Metal2 and Metal4, x = 2,025 and 2,328 to 2,331 um) and
+one Metal4 spacing to VDD:
+
+::
+
+  violation type: Short
+          srcs: net:clock_tree_870_net net:VSS
+          bbox = (2330.7800, 1190.5550) - (2330.9800, 1190.8450) on Layer Metal4
+
+The first antenna round found 712 nets and inserted 1,480 diodes, and
+the second 66 and 133. Each reroute came back to the same five
+violations. The route is 10.22 m of wire with 768,168 vias.
+
+The route stage's database, given as the final database of a variant
+of its own (``r028r``), was judged by ``signoff run --only routing,
+antenna,placement,macros,grid``:
+
+* routing: 5 of 6 items pass, the router's rules, opens and shorts
+  among them; top_layer fails on the 66 bond pads of the ``tool:`` row.
+* antenna: 2 nets, ``net23638`` (ratio 202.55) and
+  ``u_core.u_cls.tbl_word[30]`` (301.19), both on Metal3.
+* placement and macros pass.
+* grid fails on 964,454 supply pins of filler and late cells that no
+  net ties. The route stage's database has not been through the finish
+  stage's global connection, so this says nothing of the final layout.
+
+The ECO stage, finish, seal, the whole sign-off run and the own checks
+were not run on run 028. The layout picture of the README is drawn from
+this database with ``flow/picture.tcl``.

@@ -43,7 +43,7 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 027   027_channel_branches.rst    global route      -0.42     -0.71     -0.75     0         n/a    2760 x 1940
 027c  027_channel_branches.rst    detailed route    0.00      0.00      -0.09     0         n/a    2760 x 1940
 028a  028_shift_hold_screens.rst  placement         -0.625    -2.7      -0.225    n/a       n/a    2760 x 1940
-028   028_shift_hold_screens.rst  global route      +0.003    0.00      +0.03     0         n/a    2760 x 1940
+028   028_shift_hold_screens.rst  detailed route    +0.003    0.00      +0.03     0         5      2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -109,5 +109,6 @@ for full blockages. Its figures are the placement report's (placement
 parasitics, ideal clocks). Run 028 is the flow from synthesis at commit
 7d218d8, and its row gives the ``grt`` target's figures after its shift
 hold session and its repair rounds (setup at slow, hold at the worse of
-slow and fast, global-route parasitics, propagated clocks, estimates). Its
-detailed route had not ended at this table's commit.
+slow and fast, global-route parasitics, propagated clocks, estimates),
+and its DRC count is the detailed router's after pass 20 and both
+antenna rounds.

@@ -10,7 +10,7 @@ buffer of eight 512x64 SRAM banks chained through a 512x16 link SRAM. An SPI
 register port loads the table and reads the counters. The chip is one flat
 level, `chachani`, with 86 pads and eleven SRAMs.
 
-![Routed layout of run 023b, the RTL at HEAD (make picture on its final database)](doc/images/layout.png)
+![Routed layout of run 028, the flow and RTL at HEAD, drawn by flow/picture.tcl from its route stage's database, before the ECO stage and finish](doc/images/layout.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`specification.rst`), the interface seen at the pins and registers
@@ -47,8 +47,11 @@ overflow and read -1.41 ns before repair. After the stage, the shift
 session and one repair round it meets setup (+0.003 ns) and hold
 (+0.03 ns), with shift hold at -0.06 ns and the latest `clk_core`
 register at 3.816 ns (estimates, global-route parasitics). Its detailed
-route was in its passes at this commit, and the ECO stage, finish and
-sign-off run follow it. Run 027's route (variant `htc`) was not taken
+route ended with 5 violations after 20 passes and two antenna rounds
+(run 027's stood at 358 after 14), and the sign-off command's routing
+check passes on it but for the bond pads of the `tool:` row, with 2
+antenna nets left. The ECO stage, finish, seal and a whole sign-off run
+of run 028 are still to come. Run 027's route (variant `htc`) was not taken
 further, since run 028 replaces its placement.
 
 The targets are given against the measured results in the following table.
@@ -65,13 +68,13 @@ measurement exists.
 | Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL at HEAD, run 028) |
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
 | Global route | no overflow | none (runs 023, 027 and 028); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027 and 028 |
-| Routing | no violation | run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
+| Routing | no violation | run 028 (route stage, no ECO stage): 5 violations left by the router (4 shorts with VSS at y = 1,190.7 um), the sign-off command's rules, opens and shorts pass; run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
 | DRC | no marker of the kit's main, wells and density decks | pass, run 023b: no marker (the kit's extra decks left out) | `signoff` drc |
 | LVS | the layout matches its netlist | pass, run 023b (its netlist carries the unjoined supply pads too) | `signoff` lvs |
 | Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds; run 028: +0.003 ns at global route (estimates) | `signoff` slack, open |
 | Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair; run 028: func +0.03 ns and shift -0.06 ns at global route after the shift session (estimates) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints); run 023b routed: recovery met, shift removal -3.35 ns from rst_n (283 endpoints, slow) | `signoff` slack, open |
-| Antenna | no violation | run 023b: 6 nets after the route stage's two antenna rounds (worst ratio 399.92, sign-off command); run 017: 467 nets | `signoff` antenna, open |
+| Antenna | no violation | run 028: 2 nets after the route stage's two antenna rounds (worst ratio 301.19, sign-off command); run 023b: 6 nets after the route stage's two antenna rounds (worst ratio 399.92, sign-off command); run 017: 467 nets | `signoff` antenna, open |
 | Design rules, func slow | none over | run 023b: 52 SRAM data inputs over the slew limit (worst 0.91 ns against 0.595 ns) and 16 SRAM data outputs over capacitance (72.4 fF against 64 fF); run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | run 023b routed: 5.449/2.502 ns slow, 4.162/2.107 typical, 3.367/1.852 fast (run 023's tree); run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate); run 028 at global route: 1.371 to 3.816 ns (estimate) | `scripts/clock_tree.py`, open |
 | Core utilization of the free area | 52%, at most 53% | run 023b: 50.7%; run 017: 55.4% | `scripts/utilization.py` on the final layout |
@@ -168,9 +171,9 @@ Closed:
   recovery at every corner (run 023b's whole sign-off run).
 
 Open:
-- No sign-off run of a layout of the flow at HEAD. Run 028's detailed
-  route was in its passes at this commit, and the route stage's antenna
-  rounds, the ECO stage, the finish and the sign-off run follow it. The
+- No whole sign-off run of a layout of the flow at HEAD. Run 028's route
+  stage has ended (5 router violations, 2 antenna nets), and the ECO
+  stage, the finish, the seal and the sign-off run follow it. The
   whole run of run 023b (older tree, unjoined pads, no ECO stage) is the
   newest, and its rtl check fails on the state machines that its
   synthesis recoded.
@@ -196,7 +199,7 @@ Open:
 - The ECO stage's incremental route of run 023b's 3,925 changed nets
   stood at 1,328 violations after pass 9 when it was stopped (run 027),
   and no run of the stage has yet ended with a clean route.
-- Antennas (6 nets on run 023b after the route stage's two rounds) and
+- Antennas (2 nets on run 028 after the route stage's two rounds) and
   design rules at the SRAM data pins (52 inputs over the slew limit, 16
   outputs over capacitance, run 023b).
 - The routing check of the sign-off command counts the 66 signal pads'
