@@ -115,8 +115,8 @@ set_false_path -hold -to [get_ports irq_n]
 
 # Each chain starts at an rmii_rxd pad, which also drives the scan data input
 # (SCD) of the chain's first flop. The heads are stitched after placement,
-# so they are found from the pads, and the flow reads this file before they
-# exist.
+# so they are found from the pads, through buffers and the shift hold
+# repair's delay cells, and the flow reads this file before they exist.
 set chain_heads {}
 set rxd_pads [get_cells -of_objects [get_pins -of_objects [get_nets {rmii_rxd[*]}]]]
 set drivers  [get_pins -of_objects $rxd_pads -filter "direction == output"]
@@ -127,7 +127,8 @@ while {[llength $drivers]} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $pin lib_pin_name] eq "SCD"} {
       lappend chain_heads $pin
-    } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+    } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]] ||
+              [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
       lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
     }
   }
