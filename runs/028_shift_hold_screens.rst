@@ -200,3 +200,51 @@ antenna,placement,macros,grid``:
 The ECO stage, finish, seal, the whole sign-off run and the own checks
 were not run on run 028. The layout picture of the README is drawn from
 this database with ``flow/picture.tcl``.
+
+7. Timing of the route stage's database
+=======================================
+
+``signoff run --only corners,parasitics,slack,clocks,electrical`` on the
+same database (variant ``r028r``, the command's own extraction) found
+func setup at -7.854 ns at slow on the scan input of chain 7's head:
+
+::
+
+  10.0000   10.0000 v input external delay
+   0.8146   11.0609 v gen_rxd[14].u_pad/p2c (sg13g2_IOPadIn)
+   0.8648   11.9257 v hold29513/X (sg13g2_dlygate4sd3_1)
+   ...
+   8.6957    8.6957   max_delay
+
+The constraints find the chain heads by following buffers from the
+``rmii_rxd`` pads to an SCD pin, and give those paths the bound of the
+board's input delay plus one core period. The shift hold session's delay
+cells on the scan inputs stopped that search, so the heads fell back to
+the bound of one core period. ``constraints/func.sdc`` and ``bist.sdc``
+now follow delay cells too. With them (``--only slack,sdc,constrained,
+exceptions``, variant ``r028r`` at this commit):
+
+==========================  =========================================================  ==========
+Item                        Worst                                                      Endpoints
+==========================  =========================================================  ==========
+setup, func, slow           -0.917 ns, ``u_qm.enq_class`` to port 6's core root gate   210
+setup, func, typical, fast  met
+hold, func, fast            -0.039 ns, ``u_cls.held_key[139]`` to a scan input         2
+hold, shift, slow           -1.014 ns, ``rmii_crs_dv[6]`` to ``crs_dv_captured``        4
+hold, shift, fast           -0.599 ns, the same path                                   10
+removal, shift, fast        -0.020 ns, ``rst_n`` to ``u_rx_asm[5]``                    6
+recovery, every mode        met
+==========================  =========================================================  ==========
+
+The first run also gave, on the same database and extraction:
+
+* clocks: clock-pin slew met at every corner; clk_rmii port registers
+  0.637 ns from their mean at slow (3 of 57, limit 0.6 ns).
+* electrical: 63 pins over the slew limit at slow, all SRAM inputs
+  (worst ``A_BIST_ADDR[3]`` of bank 0, 1.036 ns against 0.595 ns), and 10
+  SRAM data outputs over capacitance (77.5 fF against 64 fF).
+* corners and parasitics pass.
+
+The sdc, constrained and exceptions checks pass with the changed
+constraints. These are the route stage's figures, ahead of the ECO stage, whose
+repair on the extracted wires is meant for exactly these endpoints.

@@ -50,8 +50,12 @@ register at 3.816 ns (estimates, global-route parasitics). Its detailed
 route ended with 5 violations after 20 passes and two antenna rounds
 (run 027's stood at 358 after 14), and the sign-off command's routing
 check passes on it but for the bond pads of the `tool:` row, with 2
-antenna nets left. The ECO stage, finish, seal and a whole sign-off run
-of run 028 are still to come. Run 027's route (variant `htc`) was not taken
+antenna nets left. On its extracted wires the sign-off command's timing
+reads func setup -0.917 ns at slow only (210 endpoints), func hold
+-0.039 ns (2), shift hold -1.014 ns (4) and shift removal -0.020 ns (6),
+with recovery and clock-pin slew met, 63 SRAM inputs over the slew
+limit and 10 SRAM outputs over capacitance. The ECO stage, finish, seal
+and a whole sign-off run of run 028 are still to come. Run 027's route (variant `htc`) was not taken
 further, since run 028 replaces its placement.
 
 The targets are given against the measured results in the following table.
@@ -71,11 +75,11 @@ measurement exists.
 | Routing | no violation | run 028 (route stage, no ECO stage): 5 violations left by the router (4 shorts with VSS at y = 1,190.7 um), the sign-off command's rules, opens and shorts pass; run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
 | DRC | no marker of the kit's main, wells and density decks | pass, run 023b: no marker (the kit's extra decks left out) | `signoff` drc |
 | LVS | the layout matches its netlist | pass, run 023b (its netlist carries the unjoined supply pads too) | `signoff` lvs |
-| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds; run 028: +0.003 ns at global route (estimates) | `signoff` slack, open |
-| Hold, every corner | at least 0 | run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair; run 028: func +0.03 ns and shift -0.06 ns at global route after the shift session (estimates) | `signoff` slack, open |
-| Recovery and removal | at least 0 | run 017, func slow: recovery -1.57 ns (796 endpoints); run 023b routed: recovery met, shift removal -3.35 ns from rst_n (283 endpoints, slow) | `signoff` slack, open |
+| Setup at 115 MHz, every corner | WNS at least 0 | run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 028 routed: -0.917 ns slow (210 endpoints), typical and fast met (sign-off command, route stage, no ECO stage); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds; run 028: +0.003 ns at global route (estimates) | `signoff` slack, open |
+| Hold, every corner | at least 0 | run 028 routed, no ECO stage: func -0.039 ns fast (2 endpoints), shift -1.014 ns slow (4) (sign-off command); run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair; run 028: func +0.03 ns and shift -0.06 ns at global route after the shift session (estimates) | `signoff` slack, open |
+| Recovery and removal | at least 0 | run 028 routed: recovery met, shift removal -0.020 ns from rst_n (6 endpoints, fast); run 017, func slow: recovery -1.57 ns (796 endpoints); run 023b routed: recovery met, shift removal -3.35 ns from rst_n (283 endpoints, slow) | `signoff` slack, open |
 | Antenna | no violation | run 028: 2 nets after the route stage's two antenna rounds (worst ratio 301.19, sign-off command); run 023b: 6 nets after the route stage's two antenna rounds (worst ratio 399.92, sign-off command); run 017: 467 nets | `signoff` antenna, open |
-| Design rules, func slow | none over | run 023b: 52 SRAM data inputs over the slew limit (worst 0.91 ns against 0.595 ns) and 16 SRAM data outputs over capacitance (72.4 fF against 64 fF); run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
+| Design rules, func slow | none over | run 028 routed, no ECO stage: 63 SRAM inputs over the slew limit (worst 1.036 ns against 0.595 ns), 10 SRAM outputs over capacitance (77.5 fF); run 023b: 52 SRAM data inputs over the slew limit (worst 0.91 ns against 0.595 ns) and 16 SRAM data outputs over capacitance (72.4 fF against 64 fF); run 017: 1,521 pins over the slew limit, 270 over capacitance, 4 clock buffers over fanout | `signoff` electrical, open |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | run 023b routed: 5.449/2.502 ns slow, 4.162/2.107 typical, 3.367/1.852 fast (run 023's tree); run 017 routed: 6.15/2.14 ns slow, 4.03/1.44 typical, 2.77/1.01 fast; run 024: 3.52/0.378 ns slow, 2.49/0.288 typical, 1.89/0.267 fast (placement estimate); run 027 at global route: clk_core latency 1.13 to 4.24 ns at slow over every register, gated ones included (`report_clock_latency`, estimate); run 028 at global route: 1.371 to 3.816 ns (estimate) | `scripts/clock_tree.py`, open |
 | Core utilization of the free area | 52%, at most 53% | run 023b: 50.7%; run 017: 55.4% | `scripts/utilization.py` on the final layout |
 | Standard cells | at most 126,000 (twice the 62,785 planned) | run 023b: 92,868 without fillers (1,624 antenna diodes); run 017: 94,415 | `scripts/utilization.py` on the final layout |
