@@ -3,17 +3,28 @@
 # Timing repair and incremental route on the routed database
 # ============================================================================
 
+# The session starts in shift mode, with the constraints that the global
+# route stage copied beside its database, and repairs shift hold first; it
+# then takes the functional constraints for the design-rule, setup and
+# hold repair. On run 028's routed database the sign-off command read
+# shift hold at -1.014 ns (rmii_crs_dv[6] into its capture register,
+# which test mode clocks from clk_core) where the global route stage's
+# shift session had left -0.06 ns on estimates.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_fillcell.odb 5_1_grt_shift.sdc
 
 # The kit setup asks for eight threads, and the stage runs on NUM_CORES
 set_thread_count $::env(NUM_CORES)
 set stage_start [clock seconds]
 
 set ::clock_tree_built 1
-read_sdc $::env(CHACHANI_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# rst_n keeps the functional bound of one core period while shift hold is
+# repaired, as in the global route stage's shift session
+set_input_delay -clock clk_core -max 0.0 [get_ports rst_n]
+set_max_delay 8.6957 -ignore_clock_latency -from [get_ports rst_n]
 
 # ============================================================================
 # Parasitics and figures
@@ -46,9 +57,34 @@ proc annotate_routed {stem {odb ""}} {
   }
   if {![file exists $spef]} { error "eco: no parasitics extracted" }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set copy [scaled_spef $spef $corner]
+    read_spef -corner $corner $copy
+    file delete $copy
   }
   file delete $spef
+}
+
+# The kit's extraction rules are nominal. Sign-off times the slow corner
+# with 12% more wire capacitance and the fast corner with 12% less, the
+# spread of the kit's other rule sets, by the SPEF's capacitance unit; so
+# does this stage. Read with the nominal unit at both corners, run 028's
+# routed database showed -0.33 ns here where sign-off found -0.917 ns on
+# the same wires.
+set ::cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
+proc scaled_spef {spef corner} {
+  if {![dict exists $::cap_scale $corner]} { error "eco: no capacitance scale for corner $corner" }
+  set channel [open $spef r]
+  set text [read $channel]
+  close $channel
+  set unit "*C_UNIT [dict get $::cap_scale $corner] PF"
+  if {[string first "*C_UNIT 1 PF" $text] < 0} { error "eco: $spef has no capacitance unit of 1 pF" }
+  regsub {\*C_UNIT 1 PF} $text $unit text
+  set copy [file rootname $spef]_$corner.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
 }
 
 # Violators are counted from the checks' reports, since the count of
@@ -73,7 +109,7 @@ proc report_figures {stem} {
 }
 
 annotate_routed 5_4_eco_before $::env(RESULTS_DIR)/5_3_fillcell.odb
-report_figures before
+report_figures shift_before
 
 # ============================================================================
 # Repair
@@ -123,13 +159,33 @@ if {![grt::have_routes]} { error "eco: no global route in the database" }
 # (RSZ-0074).
 est::set_parasitics_src placement
 
+# Shift hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000
+report_figures shift_after
+
+# The shift constraints are taken off (the tester's port delays on
+# clk_core, the rst_n guard) and the functional ones read on top: their
+# clocks replace clk_core's shift period, and their case analysis and the
+# flow's release of scan_en and test_mode replace shift's
+unset_input_delay -clock [get_clocks clk_core] [all_inputs]
+unset_output_delay -clock [get_clocks clk_core] [all_outputs]
+unset_path_exceptions -from [get_ports rst_n]
+read_sdc $::env(CHACHANI_SDC)
+set_propagated_clock [all_clocks]
+report_figures func_before
+
+# The hold repair's incremental route leaves the global-route source
+# behind it, on which the design-rule repair stopped at a net whose guide
+# missed a pin (RSZ-0074, run 028's ECO): the placement source is set again
+est::set_parasitics_src placement
+
 # Design rules first, then the worst fifth of the failing setup
 # endpoints, as the earlier stages do, and every hold endpoint. Buffers
 # stay: removing one merges two routed nets, and the global router's
 # callback then crashed on the merged net (signal 11 in removeNet).
 repair_design_helper
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffer_removal \
-  -repair_tns 20
+  -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Delay cells ahead of the endpoints that the hold repair leaves

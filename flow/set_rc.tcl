@@ -6,13 +6,31 @@
 # Layer values are fitted to the slow-corner SPEF of run 017 against the
 # routed length on each layer, and serve the global-route estimate.
 # Signals never route on Metal1, so it takes the Metal2 values.
+#
+# The fitted capacitance is the nominal rules' (0.195 fF/um over 553
+# sampled signal nets of run 028's routed database). Sign-off times the
+# slow corner with 12% more wire capacitance and the fast corner with 12%
+# less, the spread of the kit's other rule sets, so each corner takes its
+# own scale here; the flow's stages had timed both corners at nominal.
+set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+set rc_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list slow]}]
+
+proc corner_rc {command corners scale args} {
+  set options [lrange $args 0 end-1]
+  set capacitance [lindex $args end]
+  foreach corner $corners {
+    if {![dict exists $scale $corner]} { error "set_rc: no capacitance scale for corner $corner" }
+    set value [expr {$capacitance * [dict get $scale $corner]}]
+    $command -corner $corner {*}$options -capacitance $value
+  }
+}
 
 # Routing layers
-set_layer_rc -layer Metal1 -resistance 4.36E-04 -capacitance 1.59E-04
-set_layer_rc -layer Metal2 -resistance 4.36E-04 -capacitance 1.59E-04
-set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.98E-04
-set_layer_rc -layer Metal4 -resistance 4.38E-04 -capacitance 1.90E-04
-set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 2.03E-04
+corner_rc set_layer_rc $rc_corners $cap_scale -layer Metal1 -resistance 4.36E-04 1.59E-04
+corner_rc set_layer_rc $rc_corners $cap_scale -layer Metal2 -resistance 4.36E-04 1.59E-04
+corner_rc set_layer_rc $rc_corners $cap_scale -layer Metal3 -resistance 4.40E-04 1.98E-04
+corner_rc set_layer_rc $rc_corners $cap_scale -layer Metal4 -resistance 4.38E-04 1.90E-04
+corner_rc set_layer_rc $rc_corners $cap_scale -layer Metal5 -resistance 4.40E-04 2.03E-04
 
 # Vias
 set_layer_rc -via Via1    -resistance 2.01E-02
@@ -31,5 +49,5 @@ set_layer_rc -via TopVia2 -resistance 2.20E-04
 # factor overstated shorter nets by about 25%, and each overstated net
 # costs repair area. The global-route estimate follows each net's own
 # route and takes the layer values above.
-set_wire_rc -signal -resistance 0.95E-03 -capacitance 2.26E-04
-set_wire_rc -clock  -resistance 1.18E-03 -capacitance 2.12E-04
+corner_rc set_wire_rc $rc_corners $cap_scale -signal -resistance 0.95E-03 2.26E-04
+corner_rc set_wire_rc $rc_corners $cap_scale -clock -resistance 1.18E-03 2.12E-04
