@@ -46,7 +46,7 @@ GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/globa
                    flow/global_route_rounds.tcl flow/hold_cells.tcl flow/shift_hold.tcl \
                    constraints/shift.sdc
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk
-ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/hold_cells.tcl flow/detail_route.mk $(STAMPS)/eco.mode
+ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/hold_cells.tcl flow/detail_route.mk $(STAMPS)/eco.mode
 FINISH_INPUTS   := $(STAMPS)/eco.sum
 
 $(STAMPS)/%.sum: FORCE
@@ -139,7 +139,7 @@ $(STAMPS)/eco.mode: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_routed.odb
 	if [ "$(ECO)" = 0 ]; then \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb; \
 	else \

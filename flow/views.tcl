@@ -62,6 +62,31 @@ if {$view eq "sdc"} {
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# The kit's extraction rules are nominal. Sign-off times the slow corner
+# with 12% more wire capacitance and the fast corner with 12% less (the
+# spread of the kit's other rule sets), by the SPEF's capacitance unit, so
+# the view's SPEF carries the same unit and the timing model is written
+# from it. The extractor only warns on a database without routing and
+# writes nothing.
+set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+set spef $out_dir/${design}_$corner.spef
+set nominal $out_dir/${design}_${corner}_nominal.spef
+file delete $spef $nominal
+write_spef $nominal
+if {![file exists $nominal]} { error "no parasitics extracted from $::env(VIEWS_ODB): is it routed?" }
+set source [open $nominal]
+set text [read $source]
+close $source
+file delete $nominal
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $cap_scale $corner] PF" text]} {
+  error "the extracted SPEF has no capacitance unit of 1 pF"
+}
+set target [open $spef w]
+puts -nonewline $target $text
+close $target
+unset text
+read_spef $spef
+
 # write_timing_model adds the driving cell of the clock port to every arc,
 # so the model is written from the functional constraints without it.
 set source [open $sdc_dir/func.sdc]
@@ -79,8 +104,3 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 
-# The extractor only warns on a database without routing and writes nothing
-set spef $out_dir/${design}_$corner.spef
-file delete $spef
-write_spef $spef
-if {![file exists $spef]} { error "no parasitics extracted from $::env(VIEWS_ODB): is it routed?" }
