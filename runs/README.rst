@@ -44,6 +44,8 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 027c  027_channel_branches.rst    detailed route    0.00      0.00      -0.09     0         n/a    2760 x 1940
 028a  028_shift_hold_screens.rst  placement         -0.625    -2.7      -0.225    n/a       n/a    2760 x 1940
 028   028_shift_hold_screens.rst  detailed route    +0.003    0.00      +0.03     0         5      2760 x 1940
+029   029_eco_stage.rst           sealed GDS, ECO   -2.342    -75.14    met       n/a       0      2760 x 1940
+030   029_eco_stage.rst           global route      0.00      0.00      +0.02     0         n/a    2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -112,3 +114,14 @@ hold session and its repair rounds (setup at slow, hold at the worse of
 slow and fast, global-route parasitics, propagated clocks, estimates),
 and its DRC count is the detailed router's after pass 20 and both
 antenna rounds.
+
+Run 029 takes run 028's routed database through the ECO stage (variant
+``r028e``). Its WNS and TNS come from the whole sign-off run on its sealed
+GDS (functional mode, slow corner, the sign-off command's total of the
+missing endpoints), where hold, removal and recovery are met in every
+mode and corner; its DRC count is the detailed router's after the ECO's
+route and both antenna rounds, and the sign-off run found 9 trunk nets
+open (record, section 4). Run 030 is run 028's tree through the ``grt``
+stage at commit 5a5f9ce, with each corner's wire capacitance as sign-off
+takes it (variant ``r029``), and its row gives the same figures as run
+028's; its detailed route had not ended at this table's commit.
