@@ -182,7 +182,15 @@ The worst paths after the stage:
 
 The finish stage (``do-finish do-gds``), ``flow/seal_fill.py`` and a whole
 ``signoff run`` (``-D variant=r028e``, commit 5a5f9ce's configuration,
-``-j 6``) followed. The verdict and each failing check's first items:
+``-j 6``) followed. The verdict was:
+
+::
+
+  SIGNOFF FAIL chachani (not signed off): 22 passed; failed: antenna, lvs,
+  parasitics, clocks; open: routing, slack, electrical, record; not
+  applicable: frozen, rebuilt, levels, faults
+
+Each check's result and its first items:
 
 =============  ======  ==================================================================
 Check          Result  Figure
@@ -195,6 +203,12 @@ routing        open    9 signal nets open, all trunk nets with the tree's non-de
                        rule (clock, RMII and SPI trunks); 14 Min_Area markers on
                        Metal2 to Metal4 on the same nets; top_layer (the ``tool:`` row)
 lvs            fail    the same 9 trunk nets in 2 or 3 pieces (24 of 25 items)
+parasitics     fail    the same 9 trunk nets partly extracted, at every corner
+record         open    the recorded figures are run 017's and are renewed only on
+                       the layout that is signed off
+drc            pass    main, wells and density decks; 1,016 recommended-rule
+                       markers (Pad.fR) where each bond pad meets its I/O cell are
+                       not counted
 electrical     open    65 SRAM inputs over the slew limit at slow (worst
                        ``A_BIST_ADDR[3]`` of bank 0, 1.031 ns against 0.595 ns), 33 at
                        typical, 31 at fast; 5 SRAM outputs over capacitance (70.2 fF)
@@ -208,6 +222,7 @@ power, macros
 equiv, rtl,    pass
 gatesim,
 bench,
+mutants,
 crossings,
 structure,
 coverage
@@ -217,8 +232,8 @@ exceptions,
 corners
 =============  ======  ==================================================================
 
-The antenna and clocks rows were taken out of ``signoff/pending``, and an
-lvs row was added.
+The worst hold slack is +0.017 ns. The antenna and clocks rows were
+taken out of ``signoff/pending``, and lvs and parasitics rows were added.
 
 The trunk nets were broken by the ECO's router. The route stage's
 database passed the routing check's opens item (run 028, section 6), and

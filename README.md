@@ -24,18 +24,22 @@ The design is not signed off. The last whole sign-off run is of run 029,
 run 028's routed layout (RTL at HEAD, the flow from synthesis at commit
 7d218d8) taken through the ECO stage of commit 5a5f9ce, finished and
 sealed: SIGNOFF FAIL. Hold, removal and recovery are met in every mode
-and corner, shift included, and antenna, clocks (clock-pin slew, port
-skew), DRC-free routing by the router, placement, grid, IR, power,
-equivalence, rtl, the gate-level bench and crossings pass. What fails:
+and corner, shift included (worst hold +0.017 ns), and antenna, clocks
+(clock-pin slew, port skew), DRC (main, wells and density decks),
+placement, grid, IR, power, equivalence, rtl, the gate-level bench,
+mutants, coverage and crossings pass. What fails:
 
 - setup -2.342 ns at slow (112 endpoints), since the ECO's incremental
   route gave 33 of the nets that its repair had changed detours of 50%
   and more (the repair had left +0.005 ns on estimates);
-- 9 trunk nets of the clock tree open (routing and lvs), broken by the
-  ECO's detailed route, which reported no violation;
+- 9 trunk nets of the clock tree open (routing, lvs, and parasitics,
+  which finds them partly extracted), broken by the ECO's detailed
+  route, which reported no violation;
 - 65 SRAM inputs over the slew limit and 5 SRAM outputs over
   capacitance (electrical);
-- the routing check's `tool:` row for the bond pads.
+- the routing check's `tool:` row for the bond pads, and the record
+  check, whose figures are renewed only on the layout that is signed
+  off.
 
 Every miss stands in `signoff/pending`. Run 029's record
 (`runs/029_eco_stage.rst`) gives each cause and what the ECO stage needs.
@@ -77,7 +81,7 @@ measurement exists.
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
 | Global route | no overflow | none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
 | Routing | no violation | run 029 (ECO stage): the router's rules and shorts pass, 9 trunk nets open and 14 Min_Area markers on them, left by the ECO's detailed route (sign-off command); run 028 (route stage, no ECO stage): 5 violations left by the router (4 shorts with VSS at y = 1,190.7 um), the sign-off command's rules, opens and shorts pass; run 023b (route stage, no ECO stage): the router's rules, opens and shorts pass in the sign-off command; run 017: 14 Metal2 spacing, 6 Metal2 shorts and 4 net shorts at the east end of channel T, and 19,032 wires under the minimum area (sign-off) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
-| DRC | no marker of the kit's main, wells and density decks | pass, run 023b: no marker (the kit's extra decks left out) | `signoff` drc |
+| DRC | no marker of the kit's main, wells and density decks | pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted); run 023b: no marker | `signoff` drc |
 | LVS | the layout matches its netlist | fail, run 029: the 9 open trunk nets of the routing row, 24 of 25 items pass; pass, run 023b (its netlist carries the unjoined supply pads too) | `signoff` lvs |
 | Setup at 115 MHz, every corner | WNS at least 0 | run 029 (ECO stage): -2.342 ns slow (112 endpoints, TNS -75.14 ns), typical and fast met, after the ECO's route lengthened the nets its repair had changed (sign-off command); run 030: -2.49 ns before repair and 0.00 ns after the global route stage's rounds, with each corner's wire capacitance as sign-off takes it (estimates); run 017, func: -8.36 ns slow (2,057 endpoints), -5.74 ns typical (21), -4.22 ns fast (6); run 028 routed: -0.917 ns slow (210 endpoints), typical and fast met (sign-off command, route stage, no ECO stage); run 023b routed: -0.93 ns slow (201 endpoints, sign-off command, no ECO stage); run 023b: -0.03 ns at global route; run 027: +0.002 ns at global route after its repair rounds; run 028: +0.003 ns at global route (estimates) | `signoff` slack, open |
 | Hold, every corner | at least 0 | run 029 (ECO stage): met in func, shift and bist at every corner (sign-off command); run 028 routed, no ECO stage: func -0.039 ns fast (2 endpoints), shift -1.014 ns slow (4) (sign-off command); run 017, func: -0.37 ns slow, -0.24 ns typical, -0.17 ns fast (12 to 16 endpoints); shift: -1.18 ns slow; run 023b routed, no hold repair: func -1.65 / -1.53 / -1.36 ns, shift -3.96 ns slow (sign-off command); run 023: -1.48 ns at global route; run 027: -0.09 ns at global route after its hold repair; run 028: func +0.03 ns and shift -0.06 ns at global route after the shift session (estimates) | `signoff` slack, open |
