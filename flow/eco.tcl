@@ -100,9 +100,25 @@ est::set_parasitics_src placement
 # given diodes, and setup went from -0.92 to -2.14 ns before its own
 # repair. A net whose loads other than diodes are within the limit is
 # held from that repair.
+# A net with a pin over the slew or capacitance limit is repaired all
+# the same: run 029 held the SRAMs' BIST address nets, and 65 SRAM inputs
+# stayed over the slew limit.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set rule_report [sta::redirect_string_end]
+set rule_nets [dict create]
+foreach line [split $rule_report "\n"] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $pin_name]]
+  if {![llength $pin]} continue
+  dict set rule_nets [string map {\\ ""} [get_full_name [get_nets -of_objects $pin]]] 1
+}
+puts "eco: [dict size $rule_nets] nets with a pin over the slew or capacitance limit"
+
 set diode_held {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[dict exists $rule_nets [string map {\\ ""} [$net getName]]]} continue
   set loads 0
   set diodes 0
   foreach iterm [$net getITerms] {

@@ -241,7 +241,12 @@ the ECO changed no trunk cell. On the fifth attempt's checkpoint, written
 right after its first detailed route, the router's own connectivity
 check named eight of these nets (DRT-0206, section 2), so the breaks
 come from the ECO's first detailed route, whose own run reported no
-violation. In the stage's own extraction of the final database the
+violation. On ``spi_trunk_5_net`` the route stage's database holds a Metal4 path
+from (1,789.92, 1,493.10) to (1,789.92, 1,622.46) um that joins its
+Metal3 run from the driver to the rest of the net; the ECO's checkpoint
+and its final database lack that path, and the sign-off command's two
+Min_Area markers on the net sit at its two ends. The net has 11 guides,
+one of them a Metal4 guide over that path. In the stage's own extraction of the final database the
 trunk stages read faster, ``clock_trunk_2`` 0.122 ns against 0.187 ns in
 the sign-off command's timing of the route stage, as part of their wire
 no longer hangs on the driver.
@@ -299,7 +304,13 @@ were taken out of ``signoff/pending``.
   for opens before the database is written, and the cause in the
   router's handling of the non-default rule found.
 * A design-rule repair that leaves out only the diodes' excess fanout,
-  and that meets the SRAMs' limit at typical too.
+  and that meets the SRAMs' limit at typical too. The commit after this
+  run takes every net with a pin over the slew or capacitance limit out
+  of the diode hold. Tried on the stage's repair steps alone (the same
+  database, the stage's parasitics, no route), it took 306 such nets
+  out and held 72, and after the design-rule repair 208 pins were still
+  over the slew limit, 41 of them SRAM inputs (estimates). Why the
+  repair leaves them was not found.
 
 7. Run 030
 ==========
