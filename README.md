@@ -41,8 +41,12 @@ mutants, coverage and crossings pass. What fails:
   check, whose figures are renewed only on the layout that is signed
   off.
 
-Every miss stands in `signoff/pending`. Run 029's record
-(`runs/029_eco_stage.rst`) gives each cause and what the ECO stage needs.
+Of the project's own checks of run 029's final layout only
+`scripts/clock_tree.py` fails: clk_core skew 1.113 / 0.847 / 0.663 ns at
+slow / typical / fast against 0.6 ns, and insertion 3.508 ns at slow
+against 3.5 ns, timed on the broken trunk. Every miss stands in
+`signoff/pending`. Run 029's record (`runs/029_eco_stage.rst`) gives each
+cause and what the ECO stage needs.
 
 The sign-off command times the slow corner with 12% more wire
 capacitance than the kit's nominal rules and the fast corner with 12%
