@@ -310,7 +310,15 @@ were taken out of ``signoff/pending``.
   database, the stage's parasitics, no route), it took 306 such nets
   out and held 72, and after the design-rule repair 208 pins were still
   over the slew limit, 41 of them SRAM inputs (estimates). Why the
-  repair leaves them was not found.
+  repair leaves them was not found. The worst of them, bank 0's
+  ``A_BIST_ADDR[3]``, hangs on ``net21022``: ``wire21023``
+  (``sg13g2_buf_8``) at (1,368, 1,850) um drives 0.563 pF, to banks 0 and
+  1 at x = 1,026 um and to another wire buffer at (1,027, 1,404) um, and
+  the slew is 0.173 ns at the driver and 0.98 ns at bank 0's pin (slow,
+  the sign-off command's SPEF of run 028's route stage). The slew is
+  lost on the wire, which the repair's estimate of a rebuffered net does
+  not see the same way; a bound on wire length ahead of the route, or
+  buffers placed at the SRAM pins, are the ways to try.
 
 7. Run 030
 ==========
