@@ -316,8 +316,8 @@ were taken out of ``signoff/pending``.
   1 at x = 1,026 um and to another wire buffer at (1,027, 1,404) um, and
   the slew is 0.173 ns at the driver and 0.98 ns at bank 0's pin (slow,
   the sign-off command's SPEF of run 028's route stage). The slew is
-  lost on the wire, which the repair's estimate of a rebuffered net does
-  not see the same way; a bound on wire length ahead of the route, or
+  lost on the wire; whether the repair's own estimate of the net sees
+  that was not checked. A bound on wire length ahead of the route, or
   buffers placed at the SRAM pins, are the ways to try.
 
 7. Run 030
