@@ -143,12 +143,11 @@ R3    Serious   An MD descriptor for an idle egress port is   Every enqueue is a
                 the lookup opened it.
 
 L1    Serious   Run 017's port budgets counted from the mean  Every mode sets its port delays with a plain  signoff run --early on the placed database
-                register clock arrival, while the limits      -clock against the clock at its pin, so the   (sdc, constrained and exceptions pass); on
-                time rmii_*, spi_* and every shift port       tree's insertion is part of each port path.   run 023b's routed database sdc, constrained
-                against the pin, so the sdc check failed      The global route stage repairs hold with the  and exceptions pass, clocks open (clk_rmii
-                with rmii inputs at [6.67, 14.67] ns.         shift constraints in a session of its own.    port registers 0.611 ns from their mean, run
-                                                                                                            027's record); shift hold -0.06 ns on run
-                                                                                                            028's global route (estimate)
+                register clock arrival, while the limits      -clock against the clock at its pin, so the   (sdc, constrained and exceptions pass); run
+                time rmii_*, spi_* and every shift port       tree's insertion is part of each port path.   029's whole sign-off run: sdc, constrained
+                against the pin, so the sdc check failed      The global route stage repairs hold with the  and exceptions pass, clocks pass (clk_rmii
+                with rmii inputs at [6.67, 14.67] ns.         shift constraints in a session of its own.    port registers within 0.6 ns after the ECO
+                                                                                                            stage's port skew step), shift hold met
 
 L2    Serious   The chain heads' scan inputs fed by rmii_rxd  In func and bist the pads' paths to exactly   flow/ci_checks.tcl in CI: 8 heads found and
                 are timed in func and bist, where scan_en is  those SCD pins keep only a bound of 18.6957   each scan enable held at 0 by case analysis;
@@ -167,22 +166,19 @@ L3    Serious   No stage before the ECO repaired setup in     Wire RC fitted to 
                 strips, which no vertical track crosses.      congestion iterations.
 
 L4    Serious   The core tree missed its budget: 6.15 ns      A stage-by-stage budget in section 6.1, a     scripts/clock_tree.py on the tree stage:
-                insertion and 2.14 ns skew at slow, nine      four-stage trunk on a wide rule, a branch     3.64 ns and 0.857 ns (run 022), 3.483 ns and
-                trunk buffers, 2 ns of delay cells ahead of   for each group of leaf cells lengthened by    0.365 ns (run 022's placement) and 3.522 ns
-                early gates, no wide rule and four buffers    its measured lack and kept clear of the SRAM  and 0.378 ns (run 024) at slow (estimates);
-                at fanout 16.                                 columns, no delay cells, and buffers split    latest register at 4.24 ns on run 027's
-                                                              to fanout 8. Every leaf gate drives an        global route and 3.816 ns on run 028's, and
-                                                              sg13g2_buf_4 at its group, to keep clock-pin  no clock pin over 150 ps on run 028's placed
-                                                              slew within 150 ps.                           tree (estimates), open
+                insertion and 2.14 ns skew at slow, nine      four-stage trunk on a wide rule, a branch     3.64 ns and 0.857 ns (run 022), 3.522 ns and
+                trunk buffers, 2 ns of delay cells ahead of   for each group of leaf cells lengthened by    0.378 ns (run 024) at slow (estimates); run
+                early gates, no wide rule and four buffers    its measured lack and kept clear of the SRAM  029's routed layout: 3.508 ns and 1.113 ns
+                at fanout 16.                                 columns, no delay cells, and buffers split    at slow, 0.847 ns skew at typical, 0.663 ns
+                                                              to fanout 8. Every leaf gate drives an        at fast, on a trunk that its ECO route
+                                                              sg13g2_buf_4 at its group, to keep clock-pin  broke; clock-pin slew met at every corner
+                                                              slew within 150 ps.                           (sign-off command, run 029); open
 
 L5    Serious   796 endpoints missed recovery by up to 1.57   A one-flop reset_stage per far unit on its    the resets and reset_crossing bench runs;
-                ns, because rst_datapath_n left u_clk at the  own clock, copies in u_clk on the free        recovery slack at least +2.54 ns on the
-                die centre for about 3,000 flops across the   clocks, root gates held open for the release  databases of runs 020 and 022 (placement
-                die in one cycle.                             edge.                                         parasitics, estimate); recovery met at
-                                                                                                            every corner on run 023b's routed
-                                                                                                            database (+2.229 ns at slow, sign-off
-                                                                                                            command, run 027's record); shift removal
-                                                                                                            from rst_n open
+                ns, because rst_datapath_n left u_clk at the  own clock, copies in u_clk on the free        recovery met at every corner on run 023b's
+                die centre for about 3,000 flops across the   clocks, root gates held open for the release  routed database; recovery and removal met in
+                die in one cycle.                             edge.                                         every mode and corner, shift included, on
+                                                                                                            run 029's whole sign-off run
 
 L6    Serious   Long data paths: the register bus to the      The register bus is registered at u_regs and  runs 018 and 021 (bench, coverage, mutants,
                 slices (951 endpoints, -3.84 ns), bus_addr    in each slice, and u_cls registers the init   models; cut-through 21 cycles, line rate
@@ -197,40 +193,39 @@ L7    Serious   1,521 pins over the slew limit, the worst at  test_mode is left 
                 sinks), and the rst_n bypass took 31 ns in    are cut in the flow alone.
                 shift (recovery -4.31 ns).
 
-L8    Serious   467 antenna nets after the ECO stage's        Antenna repair after the last detailed        open
-                route, and its 3,971 diodes, placed before    route, by layer changes first.
-                that route, took utilization over its limit.
+L8    Serious   467 antenna nets after the ECO stage's        Antenna repair after the last detailed        run 029's whole sign-off run: no antenna net
+                route, and its 3,971 diodes, placed before    route, by layer changes first.                after the ECO stage's two antenna rounds,
+                that route, took utilization over its limit.                                                utilization 52.9%
 
 L9    Serious   The ECO stage removed every wire and routed   A small repair on the routed database with    run 026 on run 017's database (3,606
-                the design anew, because kept wires stopped   an incremental route of the changed nets,     violations left); run 027 on run 023b's
-                the router (DRT-1010).                        kept wires that the router misreads written   (stopped at 1,328 after pass 9); hold is
-                                                              again as segments, and an antenna round       now repaired at global route, so the
-                                                              after its route. Hold is repaired at global   stage's changes are small; open
-                                                              route, ahead of the detailed route.
+                the design anew, because kept wires stopped   an incremental route of the changed nets,     violations left); run 029 on run 028's
+                the router (DRT-1010).                        kept wires that the router misreads written   routed database: the router ended clean, but
+                                                              again as segments, and an antenna round       the sign-off run found 9 trunk nets open and
+                                                              after its route. Hold is repaired at global   33 changed nets routed with detours (setup
+                                                              route, ahead of the detailed route.           -2.342 ns); open
 
 L10   Serious   14 route violations and 4 LVS shorts at the   A density screen of 40% over the east end of  run 023b's whole sign-off run: the router's
                 east end of channel T, where cells filled     channel T and the spine beside it, and one    rules, DRC and LVS pass, with no ECO stage;
-                79% of the area; one M2.a and one M2.b        of 25% over the distribution point, for       run 027's detailed route met its densest
-                marker at (1,262.6, 1,912.0) um; 19,032       global placement only, since the legalizer    violations there again, at the edges of a
-                wires under the minimum area.                 takes a screen for a full blockage (run       screen that the legalizer had left empty;
-                                                              028). The ECO stage writes its database       run 028's placement holds 26.7% there, its
-                                                              ahead of its extraction. The M2 marker is a   route open
+                79% of the area; one M2.a and one M2.b        of 25% over the distribution point, for       run 028's route stage ended with 5
+                marker at (1,262.6, 1,912.0) um; 19,032       global placement only, since the legalizer    violations, none at channel T; run 029's
+                wires under the minimum area.                 takes a screen for a full blockage (run       whole sign-off run: DRC passes, LVS fails on
+                                                              028). The ECO stage writes its database       9 trunk nets that its ECO route broke; open
+                                                              ahead of its extraction. The M2 marker is a
                                                               5 nm step at pin A_BIST_BM[53] of bank 0's
                                                               SRAM.
 
 L11   Minor     The checks allowed 55% utilization, which is  A tolerance of one point above 52% in         scripts/check_floorplan.py in CI;
-                not the specification's 52%, and run 017      section 5.4, both checks at 53%, and a core   scripts/utilization.py gives 51.1% after run
-                held 55.4%.                                   of 2,760 x 1,940 um inside the die-area       020's global route, and 50.7% on run
-                                                              goal.                                         023b's final layout
+                not the specification's 52%, and run 017      section 5.4, both checks at 53%, and a core   scripts/utilization.py gives 50.7% on run
+                held 55.4%.                                   of 2,760 x 1,940 um inside the die-area       023b's final layout and 52.9% on run 029's
+                                                              goal.
 
 L12   Serious   No core supply pad reached the core grid:     The pad supply rules stand ahead of           scripts/ir_drop.py on run 017 (fails on the
-                the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the pad ring takes    pads); on a floorplan of run 023's netlist
-                ring's own nets (vdd_RING), which no core     VDD, VSS, IOVDD and IOVSS and the core ring   every supply pad pin is on its net, and 98
-                wire joins, in every layout since run 013.    is joined to the pads. scripts/ir_drop.py     VDD and 129 VSS TopMetal2 straps reach the
-                LVS matched because the netlist carried the   feeds each rail at its six pads, at the       pad rows (none before). The straps join
-                same split, and the sign-off IR check fed     straps that join the pad ring's bus beside    the pad ring's supply bus 7 to 170 um from
-                the grid at its TopMetal2 pins.               each, not at every strap.                     each supply pad (run 027's floorplan); no
-                                                                                                            layout measured yet, open
+                the pads' vdd and vss pins sat on the pad     connect_by_abutment, so the pad ring takes    pads); on run 029's routed layout, the first
+                ring's own nets (vdd_RING), which no core     VDD, VSS, IOVDD and IOVSS and the core ring   with the pads joined, 0.381% on VDD and
+                wire joins, in every layout since run 013.    is joined to the pads. scripts/ir_drop.py     0.355% on VSS at 1.25 times full load
+                LVS matched because the netlist carried the   feeds each rail at its six pads, at the       (estimates), pass
+                same split, and the sign-off IR check fed     straps that join the pad ring's bus beside
+                the grid at its TopMetal2 pins.               each, not at every strap.
 
 R4    Serious   Read as written, section 3.2 let the          The handshake is held by the stage copy of    +test=bist and +test=resets (BIST cut short
                 handshake refuse every request during BIST,   rst_core_n, which bist_hold does not reach.   by a core soft reset, an RMII soft reset
