@@ -340,4 +340,7 @@ Run      Before repair         After stage   After shift session and
 =======  ====================  ============  ==========================
 
 Both had no overflow (12.26 m and 12.31 m of wire). Its detailed route
-was still running when this record was written.
+(14 threads) left 1 violation after pass 20, against run 028's 5, and
+its first antenna round inserted 1,302 diodes; that round's reroute was
+still running when this record was written, and no timing of the route
+has been read.
