@@ -258,9 +258,9 @@ R6    Minor     As written, a shifted bist_hold could reset   The test-mode term
                 the datapath in test mode.                    synchronizer, so rst_datapath_n follows       a pattern with bist_hold set is not written
                                                               rst_n in test mode. Section 3.2 says so.
 
-R7    Minor     A TABLE_CTRL write while BIST waits for a     None yet.                                     open
-                port to go idle could wait for a table
-                answer that u_cls, held in reset, never
+R7    Minor     A TABLE_CTRL write while BIST waits for a     TABLE_CTRL writes are refused from the start  +test=bist (a TABLE_CTRL write while the
+                port to go idle could wait for a table        of BIST (interface specification, section     datapath is held); a write while BIST waits
+                answer that u_cls, held in reset, never       9.4).                                         for a busy port is not written
                 gives.
 
 R8    Minor     Section 1.4 gave the SPI read window as 8     Corrected to 6 clocks (600 ns, 69 core        none needed

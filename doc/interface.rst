@@ -102,7 +102,7 @@ Clock pin      Frequency  Period      Notes
 =============  =========  ==========  =====================================
 ``clk_core``   115 MHz    8.6957 ns   core logic and every SRAM
 ``clk_rmii``   50 MHz     20 ns       shared with the eight PHYs
-``spi_sclk``   10 MHz     100 ns      runs only while ``spi_cs_n`` is low
+``spi_sclk``   10 MHz     100 ns      at most 10 MHz, and it may run slower
 =============  =========  ==========  =====================================
 
 The operating modes are set as given in the following table.
@@ -128,9 +128,12 @@ k entering on ``rmii_rxd[2k]`` and leaving on ``rmii_txd[2k]``.
 
 One dibit is sampled per port on every rising ``clk_rmii`` edge, and the
 low dibit of each byte comes first. A frame starts when ``rmii_crs_dv``
-rises. The receiver searches for the start frame delimiter (the dibit
-sequence 01, 01, ..., 01, 11 of the preamble bytes 0x55 and the SFD 0xD5),
-then assembles data bytes until ``rmii_crs_dv`` falls. ``rmii_crs_dv`` must
+rises. The preamble bytes 0x55 and the SFD 0xD5 give the dibits 01, 01,
+..., 01, 11. The receiver skips every dibit before the delimiter and takes
+the first 11 that follows a 01 after ``rmii_crs_dv`` rises, so leading 00
+dibits and a short preamble are accepted. It then assembles data bytes
+until ``rmii_crs_dv`` falls. Dibits after the last whole byte are dropped,
+and the frame is judged by its FCS. ``rmii_crs_dv`` must
 be held high for the whole frame and dropped after its last dibit, because
 the CRS/DV toggling of the RMII standard at the end of a frame is not
 decoded. ``rmii_rx_er`` high in any dibit of a frame marks the frame bad.
@@ -146,8 +149,9 @@ taken from its middle.
 * Initialization after reset or BIST is complete (``STATUS[0]`` = 1).
 * BIST is not running or being entered.
 
-A frame that starts while the port is disabled (``PORT_CONTROL[0]`` = 0)
-is dropped at its start and counted in ``DROPS`` of that port.
+A frame whose start frame delimiter arrives while the port is disabled
+(``PORT_CONTROL[0]`` = 0) is dropped and counted in ``DROPS`` of that port
+alone, whatever its errors.
 
 3.2 Transmit
 ------------
@@ -300,7 +304,8 @@ with its parity is 0x8000138803203080.
 ----------
 
 A lookup reads set0 of way 0 and set1 of way 1 together. An entry matches
-if it is valid and holds the key. If both ways match, way 0 is used. A
+if it is valid and holds the key. If both ways match, way 0 is used and
+only its parity is checked. A
 matching entry with bad parity makes the lookup a miss, increments
 ``PARITY_ERRORS`` and sets ``IRQ_STATUS[1]``. A frame that is not a TRDP
 frame is a miss without reading the table.
@@ -330,8 +335,12 @@ The SPI port works in mode 0. ``spi_cs_n`` low frames a transfer, and
 ``spi_sclk``, most significant bit first. MISO is launched by the device on
 the rising edge and sampled by the host on the next rising edge. Counting
 clocks from 0 within a frame, the bit of clock n is driven just after
-rising edge n-1 and sampled by the host at rising edge n. MISO is 0 while
-``spi_cs_n`` is high and in every clock not listed in section 6.2.
+rising edge n-1 and sampled by the host at rising edge n. MISO also
+carries the most significant bit first. MISO is 0 while ``spi_cs_n`` is
+high and in every clock not listed in section 6.2. ``spi_cs_n`` falls at
+least 55 ns before the first rising ``spi_sclk`` edge of a frame, rises
+after its last one, and stays high for at least one ``spi_sclk`` period
+between frames.
 
 6.2 Frames
 ----------
@@ -344,9 +353,9 @@ Frame    Clocks  MOSI                                     MISO
 =======  ======  =======================================  ========================================
 Write    56      0x02, addr[15:0], data[31:0]             0
                  (request after clock 55)
-Read     72      0x03, addr[15:0]                         wait in clocks 24 to 31, status byte in
-                 (request after clock 23)                 clocks 32 to 39, data[31:0] in clocks
-                                                          40 to 71
+Read     72      0x03, addr[15:0]                         0 in the wait clocks 24 to 31, status
+                 (request after clock 23)                 byte in clocks 32 to 39, data[31:0] in
+                                                          clocks 40 to 71
 Status   16      0x05                                     status byte of the last request in
                                                           clocks 8 to 15
 =======  ======  =======================================  ========================================
@@ -373,7 +382,8 @@ is still pending.
 --------------------
 
 Registers are 32 bits wide at byte addresses. An unlisted address reads 0
-and ignores writes, and a write-only register reads 0. The global
+and ignores writes, and a write-only register reads 0. Bits outside the
+listed fields read 0 and ignore writes. The global
 registers are given in the following table.
 
 =========  ===================  ================  ==========  ==============================================
@@ -434,12 +444,13 @@ Counter           Events
 ``RX_ERRORS``     a frame received on the port with an error of section 4.2
 ``DROPS``         a frame received on the port and forwarded nowhere (section 8.3), or
                   a copy for this port refused because its descriptor FIFO was full
-``TX_FRAMES``     a frame started on the port, including a frame discarded by an RMII reset
+``TX_FRAMES``     a frame sent on the port, counted at its end, including a frame discarded
+                  by an RMII reset
 ================  ==========================================================================
 
 A write to a counter sets it to the written value, and events of the
-same cycle are counted on top of it. A bad frame counts only in
-``RX_ERRORS`` and never in ``DROPS``.
+same cycle are counted on top of it. A bad frame taken by the port
+counts only in ``RX_ERRORS`` and never in ``DROPS``.
 
 7.4 Shapers
 -----------
@@ -449,8 +460,8 @@ every 1,024 core cycles and adds ``SHAPER_RATE`` to the bucket, which is
 limited to ``SHAPER_BURST``. The queue may start a frame while its bucket
 is at or above 0, and the start subtracts the frame length (FCS included),
 which can take the bucket below 0. The tick counter runs only while some
-bucket of the port is below its burst, so a queue that has been idle long
-enough finds a full bucket. Writing ``SHAPER_BURST`` also sets the bucket
+bucket of the port is below its burst, and it starts again from zero.
+A queue that has been idle long enough therefore finds a full bucket. Writing ``SHAPER_BURST`` also sets the bucket
 to the new burst. At the reset values a queue is not shaped. One tick
 period is 8.904 us, so a rate of R bytes per tick is about 0.898 R Mb/s.
 
@@ -476,7 +487,8 @@ to 512 once all traffic has gone.
 
 The rules in the following list decide whether a frame is stored and to
 which ports it is queued. ``FREE_CELLS`` and ``PD_RESERVE`` are the
-register values at the moment of each decision.
+register values at the moment of each decision. At its decision a frame
+holds its first cell, which ``FREE_CELLS`` no longer counts.
 
 #. The first cell of a frame is granted whenever a cell is free, reserve
    included, because the class is not known before the lookup.
@@ -512,6 +524,9 @@ Each egress port in the mask whose FIFO was full adds one count to its own
 freed after the accepted ports have sent it. A frame refused by every port
 in its mask therefore counts once at each of those ports and once at its
 ingress port.
+
+A PD frame dropped after its copies were queued keeps its cells until
+every queued copy has been sent with a stomped FCS.
 
 9. Resets
 =========
@@ -564,7 +579,9 @@ The core behaves as follows.
 * A frame being received is ended with an error. It counts in
   ``RX_ERRORS``, and its cells are freed. Copies of it already started
   end with a stomped FCS, but no dibit leaves the pins while the RMII side
-  is in reset.
+  is in reset. A frame whose start frame delimiter came less than 8
+  ``clk_rmii`` cycles before the RMII side entered reset may instead be
+  ignored and counted nowhere.
 * A frame being sent is read to its end and released by the core. It
   counts in ``TX_FRAMES`` and nothing more of it leaves the pins.
 * Queued descriptors stay, and their frames are sent after the reset.
@@ -587,12 +604,12 @@ An SPI request is refused (status 0x02) in the following cases. A refused
 write has no effect.
 
 * The core is in reset, unless the request writes ``SOFT_RESET``.
-* The request is a ``TABLE_CTRL`` access and initialization is not
-  complete.
-* The request is a port register access while BIST is running.
+* The request writes ``TABLE_CTRL`` and initialization is not complete.
+* The request writes ``TABLE_CTRL`` or accesses a port register while
+  BIST is running.
 
 A request issued in the first core cycle after a reset ends is served,
-except a table access, which is refused until ``STATUS[0]`` is set.
+except a ``TABLE_CTRL`` write, which is refused until ``STATUS[0]`` is set.
 
 10. BIST
 ========
@@ -636,7 +653,7 @@ Two readers read one buffer bank in one cycle       Both are served, one per cyc
 A lookup and a table write on one set               The order is free. A lookup served before the write
                                                     sees the old entry, one served after it the new one.
 Two lookups in one cycle                            Both are served in a free order, one every two cycles.
-A table access before initialization is complete    Refused (section 9.4).
+``TABLE_CTRL`` written before initialization ends   Refused (section 9.4).
 A counter write and a counted event in one cycle    The counter holds the written value plus the events.
 A ``PARITY_ERRORS`` write and a parity error in     The register holds the number of that cycle's errors.
 one cycle

@@ -78,10 +78,10 @@ name   = ["*"]
 driver = "sg13g2_buf_4"
 
 # The output pads drive the 10 pF board load of the specification. Their
-# Liberty limits lie below it while their delay tables reach 30 pF.
+# Liberty limits lie below it while their delay tables reach 15 pF.
 [[timing.macro_pin]]
 name   = ["gen_txd*.u_pad/pad", "gen_port_pads*.u_tx_en/pad", "u_pad_spi_miso/pad", "u_pad_irq_n/pad"]
-reason = "sg13g2_IOPadOut16mA drives the 10 pF board load; its Liberty capacitance and slew limits lie below that load while its delay tables reach 30 pF"
+reason = "sg13g2_IOPadOut16mA drives the 10 pF board load; its Liberty capacitance and slew limits lie below that load while its delay tables reach 15 pF"
 
 # ============================================================================
 # Scan
