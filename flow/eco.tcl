@@ -140,38 +140,14 @@ legalize_and_route $cells_before $nets_before $skew_resized $route_args
 # routed database is extracted again and the design rules, the SRAM pins,
 # setup and hold are repaired once more on the new wires, which changes
 # far fewer nets, up to ECO_ROUNDS rounds in all, until nothing is left.
-# In run 031 (r029e) the second round repaired setup to 0 on its
-# estimates and its route read -0.16 ns: these rounds repair setup with a
-# margin of 0.1 ns, and the SRAM pins again, since bank 5's A_DOUT[59]
-# went over its capacitance limit in that round.
+# The SRAM pins are repaired in every round, since bank 5's A_DOUT[59]
+# went over its capacitance limit in run 031's second round.
 set round 1
 while {$round < $::env(ECO_ROUNDS)} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
   annotate_routed 5_4_eco_round $::env(RESULTS_DIR)/5_4_eco_routed.odb
   incr round
-  report_figures round${round}_before
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set sram_misses [llength [concat {*}[sram_pin_misses 0.52]]]
-  if {$setup >= 0 && $hold >= 0 && $sram_misses == 0} {
-    puts "eco: round $round not needed: setup and hold met, no SRAM pin over its limits"
-    break
-  }
-  set nets_before [net_signatures]
-  set cells_before [cell_places]
-  global_route -start_incremental -allow_congestion -congestion_iterations 15
-  est::set_parasitics_src placement
-  set diode_held [hold_diode_fanout]
-  repair_design_helper
-  foreach net $diode_held {
-    $net setDoNotTouch 0
-  }
-  sram_pin_buffers 0.52 eco_round${round}_sram
-  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  hold_delay_cells $::env(HOLD_SLACK_MARGIN) eco_round${round}_hold
-  puts "eco: round $round repair done at [expr {[clock seconds] - $stage_start}] s"
-  legalize_and_route $cells_before $nets_before $skew_resized $route_args
+  if {![repair_round round${round} eco_round${round} $skew_resized $route_args]} break
 }
 
 # The routed database is the stage's output. Antennas, fillers and the

@@ -69,6 +69,22 @@ while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   if {![antenna_round "round $rounds"]} break
 }
 
+# ============================================================================
+# Repair after the diodes
+# ============================================================================
+
+# The diodes load their nets and the route moves wires: after one round on
+# run 033's database (r033d) the sign-off command read setup -0.261 ns at
+# slow and five SRAM data inputs over slew. One repair round of the ECO
+# stage follows on the extraction of the antenna route, and a net that its
+# route breaks gets one more diode round.
+source $::env(CHACHANI_ROOT)/flow/hold_cells.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_5_antenna_routed.odb
+annotate_routed 5_5_antenna_round $::env(RESULTS_DIR)/5_5_antenna_routed.odb
+if {[repair_round repair antenna_repair {} $route_args]} {
+  antenna_round "after the repair"
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_antenna.log
 
 # The router's new wires are written again too, for the next ECO and the

@@ -968,6 +968,43 @@ proc legalize_and_route {cells_before nets_before fixed route_args} {
 }
 
 # ============================================================================
+# Repair round on a routed database
+# ============================================================================
+
+# One round of design-rule, SRAM pin, setup and hold repair on the
+# extraction that the caller has read, and the incremental route of the
+# nets that changed. Setup is repaired with a margin of 0.1 ns, since in
+# run 031 (r029e) a round that repaired setup to 0 on its estimates read
+# -0.16 ns once routed. Returns 0 where nothing is left to repair.
+proc repair_round {label prefix fixed route_args} {
+  report_figures ${label}_before
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set sram_misses [llength [concat {*}[sram_pin_misses 0.52]]]
+  if {$setup >= 0 && $hold >= 0 && $sram_misses == 0} {
+    puts "eco: $label not needed: setup and hold met, no SRAM pin over its limits"
+    return 0
+  }
+
+  set nets_before [net_signatures]
+  set cells_before [cell_places]
+  global_route -start_incremental -allow_congestion -congestion_iterations 15
+  est::set_parasitics_src placement
+  set diode_held [hold_diode_fanout]
+  repair_design_helper
+  foreach net $diode_held {
+    $net setDoNotTouch 0
+  }
+  sram_pin_buffers 0.52 ${prefix}_sram
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  hold_delay_cells $::env(HOLD_SLACK_MARGIN) ${prefix}_hold
+  puts "eco: $label repair done at [expr {[clock seconds] - $::stage_start}] s"
+  legalize_and_route $cells_before $nets_before $fixed $route_args
+  return 1
+}
+
+# ============================================================================
 # Nets over the fanout limit by their diodes
 # ============================================================================
 
