@@ -41,8 +41,6 @@ module egress_queues #(
   localparam int POINTER_BITS = 3;
   localparam int COUNT_BITS   = POINTER_BITS + 1;
 
-  localparam logic [COUNT_BITS-1:0] SPACE_LIMIT = COUNT_BITS'(QUEUE_DEPTH - 2);
-
   logic [QUEUES-1:0]        write;
   logic [QUEUES-1:0]        pop;
   logic [QUEUES-1:0]        space;
@@ -115,12 +113,14 @@ module egress_queues #(
       end
     end
 
-    // Space is registered and leaves room for a write in this cycle and the next
+    // Space is registered from the next count, so it holds exactly while an
+    // entry is free. The queue manager samples it only after every write it
+    // has already accepted for this FIFO is counted.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         space[queue] <= 1'b1;
       end else if (write[queue] || pop[queue]) begin
-        space[queue] <= count_next <= SPACE_LIMIT;
+        space[queue] <= count_next != COUNT_BITS'(QUEUE_DEPTH);
       end
     end
 

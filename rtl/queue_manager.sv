@@ -263,33 +263,52 @@ module queue_manager
   // PD admission
   // ==========================================================================
 
+  // The FIFO space is checked in the cycle after the decision, once the
+  // enqueue of a decision two cycles earlier is counted in the FIFO. The
+  // wanted ports wait in enq_wake, which wakes every one of them.
   logic             pd_hit;
   logic             pd_admit;
   logic [PORTS-1:0] pd_wanted;
+  logic             pd_check;
+  logic             pd_check_admit;
+  logic [PORTS-1:0] pd_open;
   logic [PORTS-1:0] pd_accepted;
   logic [PORTS-1:0] pd_refused;
-  logic [2:0]       pd_room;
 
-  assign pd_hit      = dec_valid & dec_hit & (dec_class == CLASS_PD);
-  assign pd_admit    = holding[dec_port] & ~decided[dec_port];
-  assign pd_wanted   = dec_mask & ~(PORTS'(1) << dec_port);
-  assign pd_accepted = pd_wanted & pd_space & {PORTS{pd_admit}};
-  assign pd_refused  = pd_wanted & ~pd_space;
-
-  // Counted apart from the admission check, which only selects the count
-  assign pd_room = count_ports(pd_wanted & pd_space);
+  assign pd_hit    = dec_valid & dec_hit & (dec_class == CLASS_PD);
+  assign pd_admit  = holding[dec_port] & ~decided[dec_port];
+  assign pd_wanted = dec_mask & ~(PORTS'(1) << dec_port);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pd_admit_valid <= '0;
+      pd_check <= 1'b0;
     end else begin
-      pd_admit_valid <= pd_hit ? (PORTS'(1) << dec_port) : '0;
+      pd_check <= pd_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pd_hit) begin
-      pd_admit_readers <= pd_admit ? pd_room : 3'd0;
+      pd_check_admit <= pd_admit;
+    end
+  end
+
+  assign pd_open     = enq_wake & pd_space;
+  assign pd_accepted = pd_open & {PORTS{pd_check_admit}};
+  assign pd_refused  = enq_wake & ~pd_space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pd_admit_valid <= '0;
+    end else begin
+      pd_admit_valid <= pd_check ? (PORTS'(1) << wake_port) : '0;
+    end
+  end
+
+  // Counted apart from the admission check, which only selects the count
+  always_ff @(posedge clk) begin
+    if (pd_check) begin
+      pd_admit_readers <= pd_check_admit ? count_ports(pd_open) : 3'd0;
     end
   end
 
@@ -329,9 +348,10 @@ module queue_manager
   assign md_refused  = md_wanted & ~md_space_selected;
   assign md_none     = (md_accepted == '0);
 
-  // A PD decision owns the enqueue stage in its cycle. A head write needs
-  // the port in the next cycle, which a pending write-back would take.
-  assign md_evaluate = (md_state == MD_EVALUATE) & ~pd_hit & (md_none | ~read1_release);
+  // A PD decision owns the enqueue stage in its cycle and the next. A head
+  // write needs the port in the next cycle, which a pending write-back would
+  // take.
+  assign md_evaluate = (md_state == MD_EVALUATE) & ~pd_hit & ~pd_check & (md_none | ~read1_release);
   assign md_commit   = md_evaluate & ~md_none;
   assign md_to_free  = md_evaluate & md_none;
 
@@ -425,17 +445,22 @@ module queue_manager
   // Enqueue bus
   // ==========================================================================
 
-  // Space is sampled at the decision, so the enqueue must follow exactly
-  // two cycles later, with enq_wake between
+  // MD space is sampled at the evaluation and PD space one cycle later, so
+  // the enqueue follows exactly two cycles after the evaluation or the
+  // decision, with enq_wake between
+  logic [PORTS-1:0] enq_next;
+
+  assign enq_next = pd_check ? pd_accepted : enq_wake;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enq_wake     <= '0;
       enq_valid    <= 1'b0;
       refuse_event <= '0;
     end else begin
-      enq_wake     <= pd_hit ? pd_accepted : md_commit ? md_accepted : '0;
-      enq_valid    <= enq_wake != '0;
-      refuse_event <= pd_hit ? pd_refused : md_evaluate ? md_refused : '0;
+      enq_wake     <= pd_hit ? pd_wanted : md_commit ? md_accepted : '0;
+      enq_valid    <= enq_next != '0;
+      refuse_event <= pd_check ? pd_refused : md_evaluate ? md_refused : '0;
     end
   end
 
@@ -453,7 +478,7 @@ module queue_manager
 
   always_ff @(posedge clk) begin
     if (enq_wake != '0) begin
-      enq_ports <= enq_wake;
+      enq_ports <= enq_next;
       enq_class <= wake_class;
       if (wake_class == CLASS_PD) begin
         enq_queue        <= 2'd0;
@@ -977,6 +1002,7 @@ module queue_manager
                        | read2_walk
                        | read2_refill
                        | (next_valid != '0)
+                       | pd_check
                        | (pd_admit_valid != '0)
                        | (refuse_event != '0)
                        | (enq_wake != '0)
