@@ -68,6 +68,9 @@ module port_slice
   input  logic                        drop_event,
   input  logic                        refuse_event,
 
+  // PORT_CONTROL[0] for the admission rules
+  output logic                        port_enable,
+
   // Register bus
   input  logic                        reg_req,
   input  logic                        reg_write,
@@ -132,7 +135,6 @@ module port_slice
     .rd_peer_reset (rx_rmii_down)
   );
 
-  logic port_enable;
   logic parser_busy;
   logic rx_frame_event;
   logic rx_error_event;
