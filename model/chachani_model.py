@@ -426,10 +426,20 @@ class Switch:
         self.free_cells -= needed
         return True
 
-    def admit_pd(self, length):
+    def pd_copy_open(self, egress):
+        """A disabled port takes a PD copy only above the PD reserve."""
+        return bool(self.port_enable[egress]) or self.free_cells > self.pd_reserve
+
+    def admit_pd(self, length, bound=False):
+        """Cut-through admission. A frame with a copy for a disabled port is
+        bound to take further cells only above the PD reserve."""
         needed = self.cells(length)
         if needed > self.free_cells:
             return False
+        if bound:
+            for taken in range(1, needed):
+                if self.free_cells - taken <= self.pd_reserve:
+                    return False
         self.free_cells -= needed
         return True
 
@@ -718,6 +728,17 @@ def self_test():
     for _ in range(4):
         switch.release(1000)
     assert switch.free_cells == CELLS
+
+    # Frames held for a disabled port stay out of the PD reserve
+    switch = Switch()
+    switch.port_enable[5] = 0
+    switch.pd_reserve = 448
+    assert switch.pd_copy_open(5)
+    admitted = [switch.admit_pd(1000, bound=True) for _ in range(5)]
+    assert admitted == [True, True, True, True, False]
+    assert switch.free_cells == 448
+    assert not switch.pd_copy_open(5) and switch.pd_copy_open(1)
+    assert switch.admit_pd(1000) and switch.free_cells == 432
 
     # Egress order and shaping
     port = EgressPort()

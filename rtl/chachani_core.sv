@@ -209,6 +209,7 @@ module chachani_core
 
   logic [PORTS-1:0]      drop_event;
   logic [PORTS-1:0]      refuse_event;
+  logic [PORTS-1:0]      port_enable;
 
   // Narrow register bus to the slices
   logic [PORTS-1:0]       reg_req;
@@ -283,6 +284,7 @@ module chachani_core
       .tx_ready        (tx_ready[port]),
       .drop_event      (drop_event[port]),
       .refuse_event    (refuse_event[port]),
+      .port_enable     (port_enable[port]),
       .reg_req         (reg_req[port]),
       .reg_write       (reg_write),
       .reg_addr        (reg_addr),
@@ -612,6 +614,7 @@ module chachani_core
     .pd_space         (pd_space),
     .md_space         (md_space),
     .refuse_event     (refuse_event),
+    .port_enable      (port_enable),
     .free_cells       (free_cells),
     .pd_reserve       (pd_reserve),
     .init_req         (init_req),

@@ -79,6 +79,7 @@ type
     outcome  : outcome_t;
     mask     : 0..MASKS-1;
     readers  : readers_t;
+    bound    : boolean;       -- PD with a copy for a disabled port
     aborted  : boolean;       -- refused, dropped or ended bad
   end;
 
@@ -277,6 +278,7 @@ ruleset port : ingress_t do
         a.written := 0;
         a.outcome := UNDECIDED;
         a.readers := 0;
+        a.bound := false;
         a.aborted := false;
         a.busy := false;
         a.state := ASM_FIRST;
@@ -330,14 +332,14 @@ ruleset port : ingress_t do
     end;
   end;
 
-  -- Next cell: PD while any cell is free, MD only above the reserve
+  -- Next cell: PD while any cell is free, MD and bound PD only above the reserve
   ruleset cell : cell_t do
     rule "next cell granted"
       assembler[port].state = ASM_NEXT
       & !assembler[port].aborted
       & assembler[port].outcome != UNDECIDED
       & free_list[cell]
-      & (assembler[port].outcome != MD | free_cells > RESERVE)
+      & ((assembler[port].outcome != MD & !assembler[port].bound) | free_cells > RESERVE)
     ==>
     begin
       alias a : assembler[port] do
@@ -353,7 +355,7 @@ ruleset port : ingress_t do
     & !assembler[port].aborted
     & (assembler[port].outcome = UNDECIDED
        | free_cells = 0
-       | (assembler[port].outcome = MD & free_cells <= RESERVE))
+       | ((assembler[port].outcome = MD | assembler[port].bound) & free_cells <= RESERVE))
   ==>
   begin
     alias a : assembler[port] do
@@ -447,31 +449,37 @@ ruleset port : ingress_t do
 
   ruleset mask : 0..MASKS-1 do
 
-    rule "decision PD"
-      assembler[port].state != ASM_IDLE
-      & assembler[port].outcome = UNDECIDED
-    ==>
-    var readers : readers_t;
-    begin
-      alias a : assembler[port] do
-        readers := 0;
-        -- A frame without a cell must not enqueue the stale wr_head
-        if holding[port] then
-          assert same_tag(owner[a.head], a.tag) "PD enqueue of a cell that the frame does not own";
-          for egress : reader_t do
-            if mask_bit(mask, egress) & egress + FIRST_EGRESS != port & !fifo[egress].valid then
-              fifo[egress].valid := true;
-              fifo[egress].head := a.head;
-              fifo[egress].tag := a.tag;
-              fifo[egress].length := a.length;
-              readers := readers + 1;
+    -- Any accepted PD frame may have a copy for a disabled port, which binds
+    -- its further cells to the MD rule
+    ruleset bound : boolean do
+      rule "decision PD"
+        assembler[port].state != ASM_IDLE
+        & assembler[port].outcome = UNDECIDED
+      ==>
+      var readers : readers_t;
+      begin
+        alias a : assembler[port] do
+          readers := 0;
+          -- A frame without a cell must not enqueue the stale wr_head
+          if holding[port] then
+            assert same_tag(owner[a.head], a.tag) "PD enqueue of a cell that the frame does not own";
+            for egress : reader_t do
+              if mask_bit(mask, egress) & egress + FIRST_EGRESS != port & !fifo[egress].valid then
+                fifo[egress].valid := true;
+                fifo[egress].head := a.head;
+                fifo[egress].tag := a.tag;
+                fifo[egress].length := a.length;
+                readers := readers + 1;
+              end;
             end;
           end;
-        end;
-        a.outcome := PD;
-        a.readers := readers;
-        if readers = 0 then
-          a.aborted := true;
+          a.outcome := PD;
+          a.readers := readers;
+          if readers = 0 then
+            a.aborted := true;
+          else
+            a.bound := bound;
+          end;
         end;
       end;
     end;
