@@ -200,6 +200,7 @@ module chachani_core
   // Transmit streams from the readers
   logic [PORTS-1:0]      tx_start;
   descriptor_t [PORTS-1:0] tx_desc;
+  logic [PORTS-1:0]      tx_resend;
   logic [PORTS-1:0]      tx_idle;
   logic [PORTS-1:0]      tx_valid;
   logic [PORTS-1:0][7:0] tx_data;
@@ -276,6 +277,7 @@ module chachani_core
       .md_space        (md_space[port]),
       .tx_start        (tx_start[port]),
       .tx_desc         (tx_desc[port]),
+      .tx_resend       (tx_resend[port]),
       .tx_idle         (tx_idle[port]),
       .tx_valid        (tx_valid[port]),
       .tx_data         (tx_data[port]),
@@ -449,6 +451,7 @@ module chachani_core
       .clock_request (tx_rd_request[port]),
       .tx_start      (tx_start[port]),
       .tx_desc       (tx_desc[port]),
+      .tx_resend     (tx_resend[port]),
       .tx_idle       (tx_idle[port]),
       .tx_valid      (tx_valid[port]),
       .tx_data       (tx_data[port]),

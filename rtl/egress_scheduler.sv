@@ -31,6 +31,7 @@ module egress_scheduler #(
   // Transmit reader
   output logic                                       tx_start,
   output chachani_pkg::descriptor_t                  tx_desc,
+  output logic                                       tx_resend,
   input  logic                                       tx_idle,
 
   // RMII transmitter (tx_start_seen is in the clk_rmii domain)
@@ -118,10 +119,10 @@ module egress_scheduler #(
 
   assign md_any = |md_ready;
 
-  assign pd_pop         = ready & ~pd_empty;
-  assign pd_bypass_take = ready & pd_empty & pd_bypass_valid;
-  assign md_pop         = md_start & {MSG_QUEUES{ready & pd_empty & ~pd_bypass_valid}};
-  assign start          = ready & (~pd_empty | pd_bypass_valid | md_any);
+  assign pd_pop         = ready & ~tx_resend & ~pd_empty;
+  assign pd_bypass_take = ready & ~tx_resend & pd_empty & pd_bypass_valid;
+  assign md_pop         = md_start & {MSG_QUEUES{ready & ~tx_resend & pd_empty & ~pd_bypass_valid}};
+  assign start          = ready & (tx_resend | ~pd_empty | pd_bypass_valid | md_any);
 
   always_comb begin
     selected = pd_bypass_desc;
@@ -146,7 +147,7 @@ module egress_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) tx_desc <= selected;
+    if (start && !tx_resend) tx_desc <= selected;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,15 +173,49 @@ module egress_scheduler #(
   end
 
   // ==========================================================================
+  // Resend after an RMII reset
+  // ==========================================================================
+
+  // A frame is started in the core ahead of the transmitter, while the one
+  // before it is still on the wire. The RMII reset clears the seen flag, so
+  // whether the transmitter took the start is held here through the reset.
+  logic start_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (start) begin
+      start_pending <= 1'b1;
+    end else if (!rmii_reset && tx_start_toggle == seen_sync) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  // A start still pending at the reset has put no frame on the pins. The
+  // reader drops that copy without releasing it, and the descriptor is
+  // started again from its head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_resend <= 1'b0;
+    end else if (rmii_reset && start_pending) begin
+      tx_resend <= 1'b1;
+    end else if (start) begin
+      tx_resend <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Clock request
   // ==========================================================================
 
   logic waiting;
 
-  assign waiting = port_enable & (~pd_empty | pd_bypass_valid | ~&md_empty);
+  assign waiting = port_enable & (tx_resend | ~pd_empty | pd_bypass_valid | ~&md_empty);
 
+  // The pending flag clears on the edge after the seen flag returns, so it
+  // holds the clock for that edge
   assign clock_request = waiting
-                       | (tx_start_toggle != seen_sync)
+                       | start_pending
                        | (rmii_reset & tx_start_toggle)
                        | counting
                        | (tick_count != '0)

@@ -57,6 +57,7 @@ module port_slice
   // Transmit reader
   output logic                        tx_start,
   output descriptor_t                 tx_desc,
+  output logic                        tx_resend,
   input  logic                        tx_idle,
   input  logic                        tx_valid,
   input  logic [7:0]                  tx_data,
@@ -257,6 +258,7 @@ module port_slice
     .charge_length   (charge_length),
     .tx_start        (tx_start),
     .tx_desc         (tx_desc),
+    .tx_resend       (tx_resend),
     .tx_idle         (transmit_free),
     .tx_start_toggle (tx_start_toggle),
     .tx_start_seen   (tx_start_seen),
@@ -284,6 +286,7 @@ module port_slice
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .rmii_down      (tx_rmii_down),
+    .resend         (tx_resend),
     .tx_valid       (tx_valid),
     .tx_data        (tx_data),
     .tx_last        (tx_last),

@@ -64,13 +64,15 @@ module rmii_tx (
   // Transmit state
   // ==========================================================================
 
+  // Either reset leaves the transmitter in the gap, so a frame cut by it is
+  // followed by a whole interframe gap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= STATE_IDLE;
+      state         <= STATE_GAP;
       count         <= '0;
       tx_start_seen <= 1'b0;
     end else if (core_down) begin
-      state         <= STATE_IDLE;
+      state         <= STATE_GAP;
       count         <= '0;
       tx_start_seen <= 1'b0;
     end else begin

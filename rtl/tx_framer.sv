@@ -9,6 +9,7 @@ module tx_framer
   input  logic       clk,
   input  logic       rst_n,
   input  logic       rmii_down,
+  input  logic       resend,
 
   // Stream from the reader
   input  logic       tx_valid,
@@ -53,6 +54,11 @@ module tx_framer
   logic [31:0]            crc;
   logic [1:0]             append_index;
   logic                   stomp;
+  logic                   drop;
+
+  // A copy to be resent is dropped whole and not counted, since the frame
+  // is started again after the RMII reset
+  assign drop = rmii_down | resend;
 
   // ==========================================================================
   // Byte intake
@@ -69,7 +75,7 @@ module tx_framer
   assign forwarding = (state == STATE_IDLE) | (state == STATE_DATA);
   assign tx_ready   = (forwarding & (~hold_full | ~fifo_full)) | (state == STATE_DISCARD);
   assign take       = tx_valid & tx_ready;
-  assign push_data  = take & forwarding & hold_full & ~rmii_down;
+  assign push_data  = take & forwarding & hold_full & ~drop;
   assign length_bad = (state == STATE_IDLE)
                     | (byte_count < LENGTH_BITS'(MIN_FRAME_BYTES - 1))
                     | (byte_count > LENGTH_BITS'(MAX_FRAME_BYTES - 1));
@@ -101,7 +107,7 @@ module tx_framer
   logic append_write;
   logic append_done;
 
-  assign append_write = (state == STATE_APPEND) & ~fifo_full & ~rmii_down;
+  assign append_write = (state == STATE_APPEND) & ~fifo_full & ~drop;
   assign append_done  = append_write & (append_index == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,17 +118,17 @@ module tx_framer
       tx_frame_event <= 1'b0;
       case (state)
         STATE_IDLE: begin
-          if (take && rmii_down && tx_last) tx_frame_event <= 1'b1;
-          else if (take && rmii_down) state <= STATE_DISCARD;
+          if (take && drop && tx_last) tx_frame_event <= ~resend;
+          else if (take && drop) state <= STATE_DISCARD;
           else if (take && tx_last) state <= STATE_APPEND;
           else if (take) state <= STATE_DATA;
         end
 
         STATE_DATA: begin
-          if (take && rmii_down && tx_last) begin
+          if (take && drop && tx_last) begin
             state          <= STATE_IDLE;
-            tx_frame_event <= 1'b1;
-          end else if (rmii_down) begin
+            tx_frame_event <= ~resend;
+          end else if (drop) begin
             state <= STATE_DISCARD;
           end else if (take && tx_last) begin
             state <= STATE_APPEND;
@@ -130,16 +136,16 @@ module tx_framer
         end
 
         STATE_APPEND: begin
-          if (rmii_down || append_done) begin
+          if (drop || append_done) begin
             state          <= STATE_IDLE;
-            tx_frame_event <= 1'b1;
+            tx_frame_event <= ~resend;
           end
         end
 
         STATE_DISCARD: begin
           if (take && tx_last) begin
             state          <= STATE_IDLE;
-            tx_frame_event <= 1'b1;
+            tx_frame_event <= ~resend;
           end
         end
 

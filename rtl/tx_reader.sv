@@ -18,6 +18,7 @@ module tx_reader
   /* verilator lint_off UNUSEDSIGNAL */
   input  descriptor_t                       tx_desc,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                              tx_resend,
   output logic                              tx_idle,
   output logic                              tx_valid,
   output logic [7:0]                        tx_data,
@@ -87,12 +88,14 @@ module tx_reader
 
   assign frame_sent = tx_valid & tx_ready & tx_last;
 
+  // A frame to be resent ends without a release, because its descriptor is
+  // still held for the next start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (tx_start) begin
       busy <= 1'b1;
-    end else if (release_grant) begin
+    end else if (release_grant || (frame_sent && tx_resend)) begin
       busy <= 1'b0;
     end
   end
@@ -107,7 +110,7 @@ module tx_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_req <= 1'b0;
-    end else if (frame_sent) begin
+    end else if (frame_sent && !tx_resend) begin
       release_req <= 1'b1;
     end else if (release_grant) begin
       release_req <= 1'b0;
