@@ -316,7 +316,7 @@ module chachani_tb;
     // Asynchronous resets may move the RMII outputs off the clock edge
     output_timing_on = !(test_name inside {"resets", "reset_crossing", "bist", "capture_mode", "reset_edges",
                                            "reset_spi", "bist_edges",
-                                           "capture_reset", "bist_jabber"});
+                                           "capture_reset", "bist_jabber", "rmii_reset_queue"});
   endtask
 
   // ==========================================================================
@@ -490,12 +490,12 @@ module chachani_tb;
     $finish;
   endtask
 
-  // The reset runs sweep many resets and need longer
+  // The reset runs sweep many resets, and admission drains full-size frames
   initial begin
     realtime limit = 4000000.0;
     string   name  = "";
     void'($value$plusargs("test=%s", name));
-    if (name inside {"resets", "reset_crossing"}) limit = 8000000.0;
+    if (name inside {"resets", "reset_crossing", "admission"}) limit = 8000000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     board.account(test_name);
@@ -2400,6 +2400,298 @@ module chachani_tb;
   endtask
 
   // ==========================================================================
+  // Test: RMII soft reset with a frame queued
+  // ==========================================================================
+
+  localparam logic [31:0] QUEUED_COMID   = 32'h000B_0000;
+  localparam int          QUEUED_INGRESS = 3;
+  localparam int          QUEUED_EGRESS  = 6;
+  localparam int          LONG_BYTES     = 300;
+  localparam int          LONG_DIBITS    = 4 * (8 + LONG_BYTES);
+  localparam int          MIN_GAP_CYCLES = 48;
+
+  // rmii_tx_en pulses of every port, sampled where the PHYs sample them
+  realtime tx_rises [PORTS][$];
+  realtime tx_falls [PORTS][$];
+  int      tx_gaps  [PORTS][$];
+  int      tx_low   [PORTS] = '{default: 1000};
+
+  always @(negedge phy_clock) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (rmii_tx_en[port] === 1'b1) begin
+        if (tx_low[port] != 0) begin
+          tx_rises[port].push_back($realtime + RMII_PERIOD / 2.0);
+          tx_gaps[port].push_back(tx_low[port]);
+        end
+        tx_low[port] = 0;
+      end else begin
+        if (tx_low[port] == 0) tx_falls[port].push_back($realtime + RMII_PERIOD / 2.0);
+        tx_low[port]++;
+      end
+    end
+  end
+
+  // Time from the SOFT_RESET request clock to the fall of rmii_tx_en in a frame
+  realtime rmii_reset_delay = 0.0;
+  bit      rmii_reset_timed = 1'b0;
+
+  function automatic frame queued_frame(int length);
+    frame item = plain_frame(QUEUED_INGRESS, KIND_MD, QUEUED_COMID, 0, length);
+    item.good_mask     = 8'h01 << QUEUED_EGRESS;
+    item.traffic_class = 1;
+    item.queue         = 0;
+    return item;
+  endfunction
+
+  // The RMII side is reset so that rmii_tx_en would fall `lead` dibits before the
+  // natural end of a 300-byte frame, or -lead cycles into the gap after it, while a
+  // 64-byte frame waits behind it. The long frame may be cut. The queued one must
+  // leave whole after the reset, after a full gap, and count once.
+  task automatic rmii_reset_queued(int lead, ref int tx_frames);
+    logic [31:0] data;
+    frame        long_frame = queued_frame(LONG_BYTES);
+    frame        short_frame = queued_frame(64);
+    int          pulse = tx_rises[QUEUED_EGRESS].size();
+    realtime     sent_time;
+    realtime     natural_end;
+    realtime     request;
+    realtime     fall;
+    string       what;
+
+    long_frame.optional_mask = long_frame.good_mask;
+    long_frame.stomp_mask    = long_frame.good_mask;
+    send(long_frame);
+    send(short_frame);
+    sent_time = $realtime;
+    while (tx_rises[QUEUED_EGRESS].size() <= pulse) begin
+      @(negedge clk_rmii);
+      if ($realtime - sent_time > 80000.0) begin
+        board.error($sformatf("RMII soft reset check: the %0d-byte frame never started on port %0d",
+                              LONG_BYTES, QUEUED_EGRESS));
+        return;
+      end
+    end
+
+    // The write's request clock comes a fixed time after chip select falls
+    natural_end = tx_rises[QUEUED_EGRESS][pulse] + LONG_DIBITS * RMII_PERIOD;
+    request     = natural_end - lead * RMII_PERIOD - rmii_reset_delay;
+    if (request - SPI_WRITE_REQUEST < $realtime) begin
+      board.error($sformatf("RMII soft reset %0d dibits before the end set too late", lead));
+    end else begin
+      #(request - SPI_WRITE_REQUEST - $realtime);
+    end
+    write_register(REG_SOFT_RESET, 32'h2);
+    wait_received(short_frame, QUEUED_EGRESS, 40000.0);
+    wait_quiet(1500.0);
+
+    if (tx_falls[QUEUED_EGRESS].size() <= pulse) begin
+      board.error("RMII soft reset check: the long frame never ended");
+      return;
+    end
+    fall = tx_falls[QUEUED_EGRESS][pulse];
+    if (lead > 0 && fall < natural_end && !rmii_reset_timed) begin
+      rmii_reset_delay = fall - u_host.request_time;
+      rmii_reset_timed = 1'b1;
+      $display("RMII soft reset: rmii_tx_en falls %0.1f ns after the SOFT_RESET request clock",
+               rmii_reset_delay);
+    end
+    if (lead > 0) begin
+      what = $sformatf("RMII soft reset %0d dibits before the end of a %0d-byte frame on port %0d (cut %0d dibits short)",
+                       lead, LONG_BYTES, QUEUED_EGRESS, int'((natural_end - fall) / RMII_PERIOD));
+    end else begin
+      what = $sformatf("RMII soft reset %0d cycles into the gap after a %0d-byte frame on port %0d",
+                       -lead, LONG_BYTES, QUEUED_EGRESS);
+    end
+
+    // The queued frame, its gap and the count of both
+    if (!short_frame.received_mask[QUEUED_EGRESS]) begin
+      board.error($sformatf("%s: the queued 64-byte frame (ident %0d) never left whole, %0d rmii_tx_en pulses after the long frame",
+                            what, short_frame.ident, tx_rises[QUEUED_EGRESS].size() - pulse - 1));
+      short_frame.optional_mask = short_frame.good_mask;
+    end else if (tx_gaps[QUEUED_EGRESS].size() > pulse + 1
+                 && tx_gaps[QUEUED_EGRESS][pulse+1] < MIN_GAP_CYCLES) begin
+      board.error($sformatf("%s: the queued frame started after %0d clk_rmii cycles with rmii_tx_en low, at least %0d required",
+                            what, tx_gaps[QUEUED_EGRESS][pulse+1], MIN_GAP_CYCLES));
+    end
+    read_register(port_register(QUEUED_EGRESS, TX_FRAMES), data);
+    if (int'(data) - tx_frames != 2) begin
+      board.error($sformatf("%s: TX_FRAMES %0d counted %0d frames, expected 2", what, QUEUED_EGRESS,
+                            int'(data) - tx_frames));
+    end
+    tx_frames = int'(data);
+  endtask
+
+  task automatic check_rmii_reset_queue();
+    logic [31:0] data;
+    int          tx_frames;
+    int          cut_leads[2]   = '{150, 40};
+    int          end_leads[7]   = '{3, 7, 11, 14, 17, -10, -30};
+
+    load_entry(QUEUED_COMID, 12'h000, 8'h01 << QUEUED_EGRESS, 1, 0);
+    read_register(port_register(QUEUED_EGRESS, TX_FRAMES), data);
+    tx_frames = int'(data);
+    board.allow_truncated = 1'b1;
+
+    // Cuts well inside the frame also time the reset at the pins
+    foreach (cut_leads[index]) rmii_reset_queued(cut_leads[index], tx_frames);
+    if (!rmii_reset_timed) board.error("RMII soft reset check: no frame was cut, so the reset was never timed");
+
+    // Resets landing at the end of the frame and in the gap after it
+    foreach (end_leads[index]) rmii_reset_queued(end_leads[index], tx_frames);
+
+    board.allow_truncated = 1'b0;
+    board.account("RMII soft reset with a frame queued");
+    expect_free_cells("after RMII soft resets with a frame queued");
+  endtask
+
+  // ==========================================================================
+  // Test: descriptor FIFO depth
+  // ==========================================================================
+
+  localparam logic [31:0] DEPTH_COMID   = 32'h000C_0000;
+  localparam int          DEPTH_EGRESS  = 4;
+  localparam int          DEPTH_FRAMES  = 10;
+  localparam int          FIFO_DEPTH    = 8;
+  localparam int          FIFOS         = MSG_QUEUES + 1;
+
+  function automatic string fifo_name(int fifo);
+    return (fifo == 0) ? "PD" : $sformatf("MD queue %0d", fifo - 1);
+  endfunction
+
+  // A disabled port keeps what is queued to it, so frames from port 0 fill every
+  // one of its FIFOs and the rest are refused. FIFO 0 is PD, FIFO 1 + q is MD queue q.
+  task automatic check_fifo_depth();
+    logic [31:0] data;
+    frame        items[FIFOS][$];
+    int          drops_egress;
+    int          drops_ingress;
+    int          tx_frames;
+    int          refused = FIFOS * (DEPTH_FRAMES - FIFO_DEPTH);
+
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
+      load_entry(DEPTH_COMID + fifo, 12'h000, 8'h01 << DEPTH_EGRESS, fifo != 0, (fifo == 0) ? 0 : fifo - 1);
+    end
+    read_register(port_register(DEPTH_EGRESS, DROPS), data);
+    drops_egress = int'(data);
+    read_register(port_register(0, DROPS), data);
+    drops_ingress = int'(data);
+    read_register(port_register(DEPTH_EGRESS, TX_FRAMES), data);
+    tx_frames = int'(data);
+    write_register(port_register(DEPTH_EGRESS, PORT_CONTROL), 0);
+
+    for (int number = 0; number < DEPTH_FRAMES; number++) begin
+      for (int fifo = 0; fifo < FIFOS; fifo++) begin
+        frame item = plain_frame(0, (fifo == 0) ? KIND_PD : KIND_MD, DEPTH_COMID + fifo, 0, 64);
+        item.good_mask     = 8'h01 << DEPTH_EGRESS;
+        item.optional_mask = item.good_mask;
+        item.traffic_class = (fifo == 0) ? 0 : 1;
+        item.queue         = (fifo == 0) ? 0 : fifo - 1;
+        items[fifo].push_back(item);
+        send(item);
+      end
+    end
+    wait_quiet(2000.0);
+
+    // Eight of each held, two of each refused
+    read_register(REG_FREE_CELLS, data);
+    if (int'(data) != CELLS - FIFOS * FIFO_DEPTH) begin
+      board.error($sformatf("%0d frames for each of %0d FIFOs of disabled port %0d: FREE_CELLS %0d, expected %0d",
+                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, data, CELLS - FIFOS * FIFO_DEPTH));
+    end
+    read_register(port_register(DEPTH_EGRESS, DROPS), data);
+    if (int'(data) - drops_egress != refused) begin
+      board.error($sformatf("%0d frames for each of %0d FIFOs of disabled port %0d: DROPS %0d counted %0d, expected %0d",
+                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, DEPTH_EGRESS, int'(data) - drops_egress, refused));
+    end
+    read_register(port_register(0, DROPS), data);
+    if (int'(data) - drops_ingress != refused) begin
+      board.error($sformatf("%0d frames for each of %0d FIFOs of disabled port %0d: DROPS 0 counted %0d, expected %0d",
+                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, int'(data) - drops_ingress, refused));
+    end
+
+    // The first eight of each leave once the port is enabled
+    write_register(port_register(DEPTH_EGRESS, PORT_CONTROL), 1);
+    wait_quiet(3000.0);
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
+      int          sent = 0;
+      logic [15:0] which = '0;
+      foreach (items[fifo][index]) begin
+        if (items[fifo][index].received_mask[DEPTH_EGRESS]) begin
+          sent++;
+          which[index] = 1'b1;
+        end
+      end
+      if (which != 16'((1 << FIFO_DEPTH) - 1)) begin
+        board.error($sformatf("%s FIFO of port %0d: %0d of %0d frames sent once the port was enabled (frames %03h), expected the first %0d",
+                              fifo_name(fifo), DEPTH_EGRESS, sent, DEPTH_FRAMES, which, FIFO_DEPTH));
+      end
+    end
+    read_register(port_register(DEPTH_EGRESS, TX_FRAMES), data);
+    if (int'(data) - tx_frames != FIFOS * FIFO_DEPTH) begin
+      board.error($sformatf("port %0d enabled with full FIFOs: TX_FRAMES counted %0d, expected %0d", DEPTH_EGRESS,
+                            int'(data) - tx_frames, FIFOS * FIFO_DEPTH));
+    end
+    board.account("descriptor FIFO depth");
+    expect_free_cells("after the descriptor FIFO depth");
+  endtask
+
+  // ==========================================================================
+  // Test: frames held for disabled ports
+  // ==========================================================================
+
+  localparam logic [31:0] HELD_COMID         = 32'h000D_0000;
+  localparam int          HELD_FIRST_PORT    = 5;
+  localparam int          HELD_PORTS         = 3;
+  localparam int          HELD_INGRESS_PORTS = 4;
+  localparam int          HELD_FRAMES        = 8 * HELD_PORTS;
+  localparam int          HELD_BYTES         = 1522;
+  localparam int          OPEN_EGRESS        = 1;
+  localparam int          OPEN_BYTES         = 1000;
+
+  // ComId HELD_COMID + p goes to port p alone
+  task automatic check_disabled_hold();
+    logic [31:0] data;
+    frame        open_frame;
+
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    load_entry(HELD_COMID + OPEN_EGRESS, 12'h000, 8'h01 << OPEN_EGRESS, 0, 0);
+    for (int port = HELD_FIRST_PORT; port < HELD_FIRST_PORT + HELD_PORTS; port++) begin
+      load_entry(HELD_COMID + port, 12'h000, 8'h01 << port, 0, 0);
+      write_register(port_register(port, PORT_CONTROL), 0);
+    end
+
+    // Full-size PD frames that can only wait. One that runs out of cells leaves stomped.
+    for (int number = 0; number < HELD_FRAMES; number++) begin
+      int   egress = HELD_FIRST_PORT + number % HELD_PORTS;
+      frame item   = plain_frame(number % HELD_INGRESS_PORTS, KIND_PD, HELD_COMID + egress, 0, HELD_BYTES);
+      item.good_mask     = 8'h01 << egress;
+      item.optional_mask = item.good_mask;
+      item.stomp_mask    = item.good_mask;
+      send(item);
+    end
+    wait_quiet(2000.0);
+
+    // PD between enabled ports still finds cells
+    open_frame = plain_frame(0, KIND_PD, HELD_COMID + OPEN_EGRESS, 0, OPEN_BYTES);
+    open_frame.good_mask = 8'h01 << OPEN_EGRESS;
+    send(open_frame);
+    wait_quiet(2000.0);
+    if (!open_frame.received_mask[OPEN_EGRESS]) begin
+      read_register(REG_FREE_CELLS, data);
+      board.error($sformatf("%0d-byte PD frame from port 0 to idle port %0d not forwarded with %0d frames held for disabled ports (FREE_CELLS %0d after it)",
+                            OPEN_BYTES, OPEN_EGRESS, HELD_FRAMES, data));
+    end
+
+    for (int port = HELD_FIRST_PORT; port < HELD_FIRST_PORT + HELD_PORTS; port++) begin
+      write_register(port_register(port, PORT_CONTROL), 1);
+    end
+    wait_quiet(3000.0);
+    board.account("frames held for disabled ports");
+    expect_free_cells("after frames held for disabled ports");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2416,7 +2708,11 @@ module chachani_tb;
         test_multicast();
         check_bank_contention();
       end
-      "admission":      test_admission();
+      "admission": begin
+        test_admission();
+        check_fifo_depth();
+        check_disabled_hold();
+      end
       "errors":         test_errors();
 
       // The bench allows twelve runs, so the newer checks close the runs of their topic
@@ -2431,6 +2727,7 @@ module chachani_tb;
         test_resets();
         check_capture_mode();
         check_capture_resets();
+        check_rmii_reset_queue();
       end
       "reset_crossing": begin
         test_reset_crossing();
@@ -2456,6 +2753,18 @@ module chachani_tb;
       "capture_reset": begin
         start_chip();
         check_capture_resets();
+      end
+      "rmii_reset_queue": begin
+        start_chip();
+        check_rmii_reset_queue();
+      end
+      "fifo_depth": begin
+        start_chip();
+        check_fifo_depth();
+      end
+      "disabled_hold": begin
+        start_chip();
+        check_disabled_hold();
       end
       "bank_contention": begin
         start_chip();
