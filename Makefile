@@ -293,6 +293,7 @@ test:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/test
 
 # Murphi models of the buffer protocol, outside CI
+.PHONY: test model early ci signoff
 model:
 	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/murphi
 

@@ -40,8 +40,9 @@ Allocation is granted from a prefetch FIFO of two free cells, so a grant
 needs no SRAM read. The FIFO is refilled from the head of the free list, which
 is linked through the link SRAM, with one read per cell. One cell is granted
 per cycle. A frame's first cell is granted whenever a cell is free. A PD frame
-takes further cells while any cell is free. An MD frame takes a further cell
-only while ``FREE_CELLS`` is above ``PD_RESERVE``. ``md_admit`` is registered
+takes further cells while any cell is free, unless it keeps a copy for a
+disabled port. Such a PD frame, and an MD frame, take a further cell only
+while ``FREE_CELLS`` is above ``PD_RESERVE``. ``md_admit`` is registered
 from the next value of the count, so it is exact in every cycle.
 ``FREE_CELLS`` counts the free list and the prefetch FIFO.
 
@@ -202,7 +203,7 @@ The sizes and run times are given in the following table (one run of
 ==================  ===========================================================  ==========  =======
 Model               Size                                                         States      Time
 ==================  ===========================================================  ==========  =======
-buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     714,450     17 s
+buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     776,763     21 s
                     1 or 2 cells, 1 descriptor per egress port, reserve 1
 qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,129,378   12 s
                     frames of 1 or 2 cells

@@ -161,7 +161,8 @@ frame without its received FCS, and an FCS computed over the bytes sent.
 ``rmii_tx_en`` is high from the first preamble dibit to the last FCS dibit
 and low otherwise. ``rmii_txd`` carries the low dibit of each byte first.
 At least 48 ``clk_rmii`` cycles with ``rmii_tx_en`` low separate two
-frames.
+frames. The same gap follows a frame cut by a reset, counted from the
+end of the reset.
 
 A frame that must not leave with a good FCS (section 4.3) is sent with a
 stomped FCS, which is the correct CRC-32 of the bytes sent with all 32 bits
@@ -443,7 +444,7 @@ Counter           Events
 ``RX_FRAMES``     a frame received on the port with none of the errors of section 4.2
 ``RX_ERRORS``     a frame received on the port with an error of section 4.2
 ``DROPS``         a frame received on the port and forwarded nowhere (section 8.3), or
-                  a copy for this port refused because its descriptor FIFO was full
+                  a copy for this port refused at its decision (section 8.3)
 ``TX_FRAMES``     a frame sent on the port, counted at its end, including a frame discarded
                   by an RMII reset
 ================  ==========================================================================
@@ -497,11 +498,16 @@ holds its first cell, which ``FREE_CELLS`` no longer counts.
    are the mask without the ingress port, further limited to the ports
    whose descriptor FIFO can take the copy. PD is checked against the PD
    FIFO at the decision and MD against the FIFO of its queue when its last
-   byte is stored. Each FIFO holds 8 descriptors.
+   byte is stored. Each FIFO holds 8 descriptors. While ``FREE_CELLS``
+   is at or below ``PD_RESERVE``, a PD copy for a disabled egress port
+   (``PORT_CONTROL[0]`` = 0) is refused as if its FIFO were full.
 #. An MD frame is dropped at its decision if ``FREE_CELLS`` is at or below
    ``PD_RESERVE``. After its decision it takes a further cell only while
    ``FREE_CELLS`` is above ``PD_RESERVE``.
-#. A PD frame takes cells while any cell is free.
+#. A PD frame takes cells while any cell is free. A PD frame that has a
+   disabled port among its accepted ports takes a further cell after its
+   decision only while ``FREE_CELLS`` is above ``PD_RESERVE``, so frames
+   held for disabled ports never take the PD reserve.
 #. A frame is read once by every accepted port, and its cells are freed
    when the last of them has sent it.
 
@@ -519,8 +525,9 @@ added to ``DROPS`` of its ingress port in each of the following cases.
   ``PD_RESERVE``.
 * The ingress port is disabled.
 
-Each egress port in the mask whose FIFO was full adds one count to its own
-``DROPS``. That copy is not counted as a reader, so the frame is still
+Each egress port in the mask whose FIFO was full, or which was disabled
+at a PD decision with ``FREE_CELLS`` at or below ``PD_RESERVE``, adds one
+count to its own ``DROPS``. That copy is not counted as a reader, so the frame is still
 freed after the accepted ports have sent it. A frame refused by every port
 in its mask therefore counts once at each of those ports and once at its
 ingress port.
@@ -584,8 +591,14 @@ The core behaves as follows.
   ignored and counted nowhere.
 * A frame being sent is read to its end and released by the core. It
   counts in ``TX_FRAMES`` and nothing more of it leaves the pins.
-* Queued descriptors stay, and their frames are sent after the reset.
-  The table, the counters and the configuration are kept.
+* Queued descriptors stay, and their frames are sent whole after the
+  reset. This includes a frame that the core had begun to read while the
+  previous frame was still on the wire: it is read again from its first
+  byte and counts in ``TX_FRAMES`` once, when it is sent. A reset in the
+  first ``clk_rmii`` cycles of a preamble can leave up to two preamble
+  dibits on the pins before ``rmii_tx_en`` falls, and the frame is then
+  sent whole after the reset.
+* The table, the counters and the configuration are kept.
 
 ``rst_n`` resets all three domains at once, asynchronously.
 
@@ -664,8 +677,12 @@ queue in one cycle                                  at the new burst less the fr
 A ``PD_RESERVE`` write during traffic               Applies from the next admission decision. Cells already
                                                     granted are kept.
 ``PORT_CONTROL[0]`` cleared during traffic          Frames in progress in both directions finish. Queued
-                                                    frames stay until the port is enabled again, and copies
-                                                    refused by its full FIFOs count in its ``DROPS``.
+                                                    frames stay until the port is enabled again. A copy for
+                                                    the port is refused and counted in its ``DROPS`` when
+                                                    its FIFO is full, or at a PD decision with
+                                                    ``FREE_CELLS`` at or below ``PD_RESERVE``. The bit is
+                                                    read at each decision, and frames decided before the
+                                                    write keep their copies and their admission.
 Register reads during traffic                       Each read returns the value of one core cycle.
 A reset during a transfer between clocks            As in section 9.2. No frame leaves with a good FCS over
                                                     wrong data, and forwarding resumes after the reset.

@@ -356,7 +356,9 @@ and both pointer synchronizers, so a pointer is never compared against a
 stale copy of the other. The side that stays up sees a peer reset and
 marks its frame aborted. On the receive side the parser ends the frame
 with ``rx_bad``, and on the transmit side the reader reads the frame to
-its end and releases it. The core soft reset leaves ``u_clk`` running, so
+its end and releases it. A frame whose start the transmitter has not
+taken is read out and dropped without a release, and the scheduler starts
+it again from its head (``tx_resend``). The core soft reset leaves ``u_clk`` running, so
 the root gates, the wake synchronizers and the SPI handshake keep working.
 The outcome seen at the pins is given in the interface specification,
 section 9.2.
@@ -465,8 +467,17 @@ frees its cell, and an unclassified frame that needs a second cell is
 aborted.
 
 Each slice reports registered ``pd_space`` and ``md_space`` flags, which
-mean that the FIFO can take a descriptor in this cycle and one more in the
-next, so the queue manager needs no look-ahead. The reader count of a
+mean that the FIFO can take one more descriptor. The queue manager checks
+PD space in the cycle after the decision, when the enqueue of any earlier
+decision is counted, and lookups start two cycles apart, so no other PD
+write to the FIFO falls between the check and the enqueue. MD evaluations
+are at least three cycles apart.
+
+A frame that keeps a PD copy for a disabled port sets the registered
+``reserve_bound`` flag of its ingress port, which clears when the frame
+stops holding cells. Its further cells are then granted only while
+``md_admit`` is high, as for MD, and a copy for a disabled port is refused
+at the check while ``md_admit`` is low. The reader count of a
 frame is the number of accepted ports only. A copy refused by a full FIFO
 is not counted, because a reader that never comes would keep the frame
 stored for good. A frame with no accepted port is freed at once.
