@@ -18,7 +18,9 @@ L1 to L11 come from the review of run 017's layout and sign-off run, row
 L12 from the project's IR-drop check of that layout, rows
 R4 to R9 from the review of the reset and register-bus change of run 018,
 row B1 from the reset tests of that run, and rows R10 to R13 from the
-review of the bank reservation and lookup copy of run 021. A
+review of the bank reservation and lookup copy of run 021, and rows R14
+to R21 from the review of the admission rule for disabled ports of run
+034, which worked cases through the requirements and the plan alone. A
 serious finding loses frames, cells or power budget in normal operation,
 and a minor one is a wrong figure or a rare case. Each finding, its fix
 and the run that covers it are given in the following table.
@@ -302,6 +304,50 @@ R13   Minor     No rule stated when a parser drops lk_req.    Section 1.3 states
                 the classifier's copy would still be set      Masking the granted port's copy for a cycle   twice); no directed test
                 when the two-cycle spacing ended, and the     would remove the dependence and is not done.
                 same frame would be looked up twice.
+
+R14   Serious   A port with full PD and MD FIFOs (16 frames,  None. Queued frames must be sent once the     not covered; open
+                up to 384 cells) is disabled during traffic.  port is enabled again (interface
+                Its queued frames stay, so the PD reserve     specification, section 11), so they are not
+                can be held by frames for a port that does    flushed. Copies decided after the disable
+                not transmit.                                 follow rules 3 and 5 of section 8.2.
+
+R15   Serious   A multicast PD frame with an enabled and a    None in this RTL. The loss is one frame per   not covered; open
+                disabled port decided a few cells above the   ingress port each time the free count nears
+                reserve keeps the disabled copy, is bound,    the reserve from above, since the cut
+                is refused a cell at the reserve and reaches  frame's cells stay held. Admitting the copy
+                the enabled port with a stomped FCS, where    only when the whole frame fits above the
+                at the reserve it would have been sent        reserve (IPv4 total length) would remove it.
+                whole.
+
+R16   Serious   MD frames for disabled ports can hold every   None. The reserve protects PD, which the      not covered; open
+                cell above the reserve (320 cells), after     requirements forward cut-through, and MD
+                which MD between enabled ports is dropped at  admission stays best effort.
+                its decision.
+
+R17   Minor     The specification cleared reserve_bound when  The flag clears with the held-frame bit, at   +test=admission (frames for disabled ports, then a PD frame
+                the frame stopped holding cells, which read   the frame's last link write or its free       between enabled ports from the same ingress port)
+                as the frame's cells in the buffer, so one    (specification, section 4.1).
+                frame held for a disabled port would bind
+                the later frames of its ingress port.
+
+R18   Minor     FREE_CELLS was to return to 512 once traffic  Section 8.1 excepts frames that wait for a    +test=admission (FREE_CELLS after the disabled ports are
+                had gone, and DROPS counted frames forwarded  disabled port, and the DROPS row counts       enabled)
+                nowhere, which a frame held for a disabled    dropped frames (section 8.3).
+                port and a bound frame cut at the reserve
+                contradict.
+
+R19   Minor     Section 8.2 took FREE_CELLS at the decision,  The check's cycle is the moment of a PD       none needed
+                while the queue manager checks PD space, the  decision (specification, section 4.1). No
+                enables and md_admit one cycle after it.      register read can tell the two cycles apart.
+
+R20   Minor     A PD_RESERVE write while an MD or bound       Section 11 gives the first, which md_admit    not covered by a directed test
+                frame takes cells had two readings: the new   carries out.
+                value for every further cell, or the value
+                of its decision.
+
+R21   Minor     A port enabled again while a frame bound by   The frame stays bound to its end (rule 5 of   not covered by a directed test
+                its disabled copy is still taking cells had   section 8.2).
+                no stated outcome.
 ====  ========  ============================================  ============================================  ============================================
 
 2. Coverage

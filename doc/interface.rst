@@ -443,8 +443,8 @@ Counter           Events
 ================  ==========================================================================
 ``RX_FRAMES``     a frame received on the port with none of the errors of section 4.2
 ``RX_ERRORS``     a frame received on the port with an error of section 4.2
-``DROPS``         a frame received on the port and forwarded nowhere (section 8.3), or
-                  a copy for this port refused at its decision (section 8.3)
+``DROPS``         a frame received on the port and dropped (section 8.3), or a copy for
+                  this port refused at its decision (section 8.3)
 ``TX_FRAMES``     a frame sent on the port, counted at its end, including a frame discarded
                   by an RMII reset
 ================  ==========================================================================
@@ -481,7 +481,7 @@ and ``IRQ_STATUS[1]`` on every lookup that finds bad parity.
 
 Frames are stored whole, FCS included, in 512 cells of 64 bytes.
 ``FREE_CELLS`` reads 512 whenever no frame is stored, and it must return
-to 512 once all traffic has gone.
+to 512 once all traffic has gone and no frame waits for a disabled port.
 
 8.2 Admission rules
 -------------------
@@ -507,7 +507,8 @@ holds its first cell, which ``FREE_CELLS`` no longer counts.
 #. A PD frame takes cells while any cell is free. A PD frame that has a
    disabled port among its accepted ports takes a further cell after its
    decision only while ``FREE_CELLS`` is above ``PD_RESERVE``, so frames
-   held for disabled ports never take the PD reserve.
+   decided for disabled ports never take the PD reserve in force. The
+   frame stays so bound to its end, also if the port is enabled again.
 #. A frame is read once by every accepted port, and its cells are freed
    when the last of them has sent it.
 
@@ -674,8 +675,9 @@ An ``IRQ_STATUS`` clear and a new event on the      The bit stays set.
 same bit in one cycle
 A ``SHAPER_BURST`` write and a frame start on that  The order is free. The bucket ends at the new burst, or
 queue in one cycle                                  at the new burst less the frame length.
-A ``PD_RESERVE`` write during traffic               Applies from the next admission decision. Cells already
-                                                    granted are kept.
+A ``PD_RESERVE`` write during traffic               Applies from the next admission decision and to every
+                                                    further cell of a frame that rule 4 or 5 of section 8.2
+                                                    binds to the reserve. Cells already granted are kept.
 ``PORT_CONTROL[0]`` cleared during traffic          Frames in progress in both directions finish. Queued
                                                     frames stay until the port is enabled again. A copy for
                                                     the port is refused and counted in its ``DROPS`` when

@@ -468,14 +468,17 @@ aborted.
 
 Each slice reports registered ``pd_space`` and ``md_space`` flags, which
 mean that the FIFO can take one more descriptor. The queue manager checks
-PD space in the cycle after the decision, when the enqueue of any earlier
-decision is counted, and lookups start two cycles apart, so no other PD
+PD space, the port enables and ``md_admit`` in the cycle after the
+decision, which is the moment of a PD decision in the interface
+specification, section 8.2. The enqueue of any earlier decision is then
+counted, and lookups start two cycles apart, so no other PD
 write to the FIFO falls between the check and the enqueue. MD evaluations
 are at least three cycles apart.
 
 A frame that keeps a PD copy for a disabled port sets the registered
-``reserve_bound`` flag of its ingress port, which clears when the frame
-stops holding cells. Its further cells are then granted only while
+``reserve_bound`` flag of its ingress port at the check, and the flag
+clears with the port's held-frame bit, at the frame's last link write or
+its free. Its further cells are then granted only while
 ``md_admit`` is high, as for MD, and a copy for a disabled port is refused
 at the check while ``md_admit`` is low. The reader count of a
 frame is the number of accepted ports only. A copy refused by a full FIFO
