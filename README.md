@@ -56,7 +56,7 @@ layout yet, so LVS, DRC, power and the checks of the final netlist
 keep the figures of runs 029 to 031.
 
 The last whole sign-off run is of run 029,
-run 028's routed layout (RTL at HEAD, the flow from synthesis at commit
+run 028's routed layout (the RTL of run 028, the flow from synthesis at commit
 7d218d8) taken through the ECO stage of commit 5a5f9ce, finished and
 sealed: SIGNOFF FAIL, on setup (-2.342 ns), 9 open trunk nets (routing,
 lvs, parasitics) and SRAM pin slew (electrical). Hold, removal and
@@ -146,8 +146,8 @@ figures stand where no newer measurement exists.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL at HEAD, run 028) |
-| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through`, all phases tried (RTL at HEAD, run 021) |
+| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench at HEAD, run 034) |
+| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench at HEAD, run 034; all phases tried in run 021) |
 | Global route | no overflow | none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
 | Routing | no violation | run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
 | DRC | no marker of the kit's main, wells and density decks | run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
@@ -172,8 +172,8 @@ figures stand where no newer measurement exists.
 | Equivalence, gate-level bench | proved, 24 runs | pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
 | Final netlist against the RTL | every output, register and reset | pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 029); pass (run 023b) | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 028) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 97.39% of lines, 96.90% of branches (RTL and bench at HEAD, run 028) | `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 034) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench at HEAD, run 034) | `signoff` coverage |
 | Buffer protocol | no error | pass (three Murphi models) | `make model` |
 
 The flow stages of runs 022 to 033 are given in the following table
@@ -231,13 +231,19 @@ Closed:
   (rows L1 to L12) and the reviews of the RTL changes of runs 018 and
   021.
 - RTL of every unit in the plan. Runs 018 and 021 changed it for timing,
-  each change with its reason in its record.
+  and run 034 mended three faults seen at the pins (a frame lost to an
+  RMII soft reset and the gap after a cut frame, descriptor FIFOs of
+  seven, frames for disabled ports taking the PD reserve), each change
+  with its reason in its record.
 - The self-checking testbench, the Python reference model and three
-  Murphi models. All 17 bench runs pass on the RTL at HEAD, with the
-  reset tests of the specification, section 10.1 (cut-through 21 cycles,
-  line rate 100%, mutants 26 of 30 and 19 of 20, coverage 97.39% of
-  lines). The surviving mutants 7, 9, 18, 26 and 105 are listed with
-  their reasons in run 025's record.
+  Murphi models. All twelve bench runs pass on the RTL at HEAD, with the
+  reset tests of the specification, section 10.1, and with
+  `MSG_QUEUES` = 3 in a copy of the sources (cut-through 21 cycles,
+  line rate 100%, mutants 26 of 30 and 19 of 20, coverage 98.19% of
+  lines, run 034). The surviving mutants 7, 9, 18, 26 and 104 (run
+  025's 105, renumbered by the draw) are listed with their reasons in
+  run 025's record. The bench's runs take 75 to 85 s in all on a loaded
+  machine, over the command's guide of 40 s.
 - Constraints: every port is timed against its clock at the pin in every
   mode, and the chain heads' scan inputs keep only a bound outside shift,
   with a CI check that their scan enables are held at 0.
@@ -278,7 +284,7 @@ Closed:
   033's routed database after the ECO stage's three repair rounds
   (`r033c`, sign-off command), with the placement's scan-enable tree
   built ahead of its design-rule repair (181 s for that step).
-- The route stage's output of the RTL at HEAD is clean in DRC (main,
+- The route stage's output of run 023b is clean in DRC (main,
   wells and density decks), LVS and the router's rules, and meets
   recovery at every corner (run 023b's whole sign-off run).
 
