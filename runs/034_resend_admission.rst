@@ -98,9 +98,52 @@ states (714,450 before).
 3. Layout
 =========
 
-RESULTS_LAYOUT
+``make gds`` ran from synthesis on an empty build, at the thread counts
+of the flow's settings. Figures at the slow corner with the flow's
+functional constraints; all are estimates (placement, global-route or
+the stages' own extraction).
 
-4. Not checked
+=====================================  =======  ========  =======  ==========================================
+Stage                                  WNS ns   TNS ns    Hold ns  Other
+=====================================  =======  ========  =======  ==========================================
+placement, after repair                -0.31    -2.16     n/a      run 033: -0.53 ns
+tree, after its repair                 -0.186   -0.6      n/a      3 endpoints, 247 hold buffers; core
+                                                                   branches 3.622 to 3.791 ns
+global route, before repair            -2.72    -67.43    -0.04    no overflow, 12.07 m of wire
+global route, after the stage          -0.20    -1.67     -0.06
+shift hold session                     n/a      n/a       +0.03    from -2.88 ns, 165 hold buffers
+repair rounds and hold                 +0.001   0.00      +0.03    rounds from -0.199 and -0.008 ns
+ECO stage, before repair               -0.14    -0.81     +0.03    shift hold -0.46 ns repaired to +0.03
+ECO stage, rounds 2 and 3, before      -0.03    -0.04     +0.03    then -0.02 ns before round 3
+antenna stage, before its repair       -0.08    -0.61     +0.02    after three diode rounds
+antenna stage, after                   -0.04    -0.46     +0.03    3 nets over the antenna ratio
+=====================================  =======  ========  =======  ==========================================
+
+The route stage took 58 minutes (3,476 s on 14 threads); its passes
+read 60,289, 26,501, 25,054, 1,574, 145, 68, 39, 38, 38, 2 and 0
+violations, on 9.98 m of wire and 765,245 vias. The ECO stage's first
+repair buffered 103 SRAM inputs and 2 SRAM outputs and rerouted 230
+nets; its two further rounds changed 26 and 18 nets (3,862 s in all).
+
+The antenna stage (commit 53f221a) found 729 nets over the ratio and
+left 27, then 3, after its three diode rounds (1,834 s). Its repair
+round then buffered 18 SRAM inputs and 2 SRAM outputs, changed 130 nets
+and rerouted 91; the route left 4 nets over the ratio, and one more
+diode round 3. Every detailed route of both stages ended with no
+violation. ``scripts/utilization.py`` reads 53.4% of the free area on
+the final database, over its limit of 53%, as in run 033.
+
+The sign-off command's whole run on the sealed GDS is given in
+section 4.
+
+4. Sign-off run
+===============
+
+``signoff run signoff/chachani.toml -j 12`` on the final database and
+sealed GDS was started once the flow had ended. Its results had not come
+in when this record was committed.
+
+5. Not checked
 ==============
 
 * An RMII soft reset within about three core cycles after the

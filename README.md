@@ -10,7 +10,7 @@ buffer of eight 512x64 SRAM banks chained through a 512x16 link SRAM. An SPI
 register port loads the table and reads the counters. The chip is one flat
 level, `chachani`, with 86 pads and eleven SRAMs.
 
-![Layout of run 033 after one round of the antenna stage (variant r033d: the flow of commit bd1f63a, the ECO stage of commit dfa6078, the antenna stage of commit 3d18483 with one round, and the finish stage), drawn by flow/picture.tcl from its finish database; not a signed-off layout](doc/images/layout.png)
+![Layout of run 034 (the RTL at HEAD through the flow of commit 53f221a, `make gds`), drawn by flow/picture.tcl from its final database; not a signed-off layout](doc/images/layout.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`specification.rst`), the interface seen at the pins and registers
@@ -20,8 +20,25 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Run 033 is the first build from synthesis
-that carries run 032's core clock tree: the flow of commit bd1f63a, with
+The design is not signed off. The RTL at HEAD is run 034's, which mends
+three faults seen at the pins: an RMII soft reset lost a frame that the
+core had begun to read behind the one on the wire and shortened the gap
+after a cut frame, the descriptor FIFOs held seven descriptors, and
+frames held for disabled ports could take the PD reserve (review rows
+R14 to R21 give the new rule's open cases). Run 034 is `make gds` from
+synthesis on that RTL with the flow of commit 53f221a, whose antenna
+stage now ends with an ECO repair round. Its global route has no
+overflow, its route stage ends with no violation in 58 minutes, and
+after the ECO and antenna stages the stages' own extraction reads setup
+-0.04 ns at slow (TNS -0.46 ns), hold +0.03 ns and 3 nets over the
+antenna ratio, with no router violation (estimates, run 034's record).
+`scripts/utilization.py` reads 53.4% of the free area, over its limit.
+The sign-off command's whole run on run 034's sealed GDS is in run
+034's record once it has ended; until then the figures below are those
+of the earlier layouts, of the RTL before run 034's mends.
+
+Run 033 was the first build from synthesis
+that carried run 032's core clock tree: the flow of commit bd1f63a, with
 the ECO stage of commit dfa6078 (`make gds`, variant `main`). Its global
 route has no overflow and meets setup (+0.01 ns) and hold (+0.03 ns) at
 slow after its rounds; its route stage ends with no violation; and the
