@@ -139,9 +139,33 @@ section 4.
 4. Sign-off run
 ===============
 
-``signoff run signoff/chachani.toml -j 12`` on the final database and
-sealed GDS was started once the flow had ended. Its results had not come
-in when this record was committed.
+``signoff run signoff/chachani.toml -j 12`` (signoff 1.6d, the
+configuration of this record's commit) on the final database and sealed
+GDS gave these results before the rest of the run had ended:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 919 s
+  PASS  crossings    16 of 16 items passed, 934 s
+  OPEN  antenna      0 of 1 items passed, 970 s
+  PASS  placement    3 of 3 items passed, 1808 s
+  PASS  bench        17 of 17 items passed, 1939 s
+  PASS  parasitics   3 of 3 items passed, 1973 s
+  OPEN  electrical   16 of 28 items passed, 1974 s
+  OPEN  slack        61 of 63 items passed, 1979 s
+  PASS  corners      15 of 15 items passed, 1979 s
+  PASS  coverage     3 of 3 items passed, 2281 s
+  FAIL  drc          3 of 4 items passed, 2378 s
+          fail pending/*: nothing fails under the pending row chachani:drc
+
+Setup is met in every mode and corner. The one hold miss is in shift,
+-0.139 ns at fast, from ``rmii_rxd[4]`` through its pad to the scan
+input of ``u_core.u_clk.u_free_reset.stage1``, a chain head. Banks 4
+and 5's ``A_DIN[25]`` are over the slew limit (0.634 ns against 0.595 ns
+at slow) and bank 1's ``A_DOUT[7]`` is at 65.34 fF against 64 fF, after
+the antenna stage's last diode round. Three nets are over the antenna
+ratio (worst 369.20 on Metal3). The main, wells and density decks find
+no marker, so the DRC row of the pending list is removed.
 
 5. Not checked
 ==============
