@@ -33,9 +33,13 @@ after the ECO and antenna stages the stages' own extraction reads setup
 -0.04 ns at slow (TNS -0.46 ns), hold +0.03 ns and 3 nets over the
 antenna ratio, with no router violation (estimates, run 034's record).
 `scripts/utilization.py` reads 53.4% of the free area, over its limit.
-The sign-off command's whole run on run 034's sealed GDS is in run
-034's record once it has ended; until then the figures below are those
-of the earlier layouts, of the RTL before run 034's mends.
+The sign-off command's whole run on run 034's sealed GDS meets setup
+in every mode and corner and finds no DRC marker, and misses shift hold
+by 0.139 ns at one chain head, the slew limit at two SRAM inputs, the
+capacitance limit at one SRAM output and the antenna ratio on 3 nets
+(run 034's record gives the checks that had ended at its commit). Rows
+of the table below without a run 034 figure are those of earlier
+layouts, of the RTL before run 034's mends.
 
 Run 033 was the first build from synthesis
 that carried run 032's core clock tree: the flow of commit bd1f63a, with
@@ -167,15 +171,15 @@ figures stand where no newer measurement exists.
 | Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench at HEAD, run 034; all phases tried in run 021) |
 | Global route | no overflow | none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
 | Routing | no violation | run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
-| DRC | no marker of the kit's main, wells and density decks | run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
+| DRC | no marker of the kit's main, wells and density decks | pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
 | LVS | the layout matches its netlist | pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
-| Setup at 115 MHz, every corner | WNS at least 0 | run 033 after one antenna round (`r033d`): -0.261 ns slow (2 endpoints), no repair after the antenna route yet; pass, run 033 (`r033c`, ahead of the antenna repair): +0.074 ns slow, every mode and corner met; run 031 (`r029e`, whole ECO stage on run 030): -0.164 ns slow (4 endpoints, TNS -0.469 ns), typical and fast met; run 031 (`r028f`, first ECO round only on run 028): -1.835 ns slow (63 endpoints); run 030 (route stage, no ECO stage): -0.367 ns slow (43 endpoints, TNS -4.49 ns); run 029 (ECO stage): -2.342 ns slow (112 endpoints) (sign-off command) | `signoff` slack, open |
-| Hold, every corner | at least 0 | pass, run 033 (`r033d` after one antenna round, and `r033c`: +0.014 ns, shift, fast), every mode and corner met; run 031 (`r029e`): -0.018 ns fast (1 endpoint) in func, shift and bist; run 031 (`r028f`): met in every mode and corner (worst +0.008 ns); run 030 (route stage): func -0.025 ns fast, shift -0.508 ns slow; run 029: met (sign-off command) | `signoff` slack, open |
+| Setup at 115 MHz, every corner | WNS at least 0 | pass, run 034 (whole sign-off run on its sealed GDS, RTL at HEAD): met in every mode and corner; run 033 after one antenna round (`r033d`): -0.261 ns slow (2 endpoints), no repair after the antenna route yet; pass, run 033 (`r033c`, ahead of the antenna repair): +0.074 ns slow, every mode and corner met; run 031 (`r029e`, whole ECO stage on run 030): -0.164 ns slow (4 endpoints, TNS -0.469 ns), typical and fast met; run 031 (`r028f`, first ECO round only on run 028): -1.835 ns slow (63 endpoints); run 030 (route stage, no ECO stage): -0.367 ns slow (43 endpoints, TNS -4.49 ns); run 029 (ECO stage): -2.342 ns slow (112 endpoints) (sign-off command) | `signoff` slack, open |
+| Hold, every corner | at least 0 | run 034: shift -0.139 ns fast (1 endpoint, `rmii_rxd[4]` to a chain head's scan input), func and bist met; pass, run 033 (`r033d` after one antenna round, and `r033c`: +0.014 ns, shift, fast), every mode and corner met; run 031 (`r029e`): -0.018 ns fast (1 endpoint) in func, shift and bist; run 031 (`r028f`): met in every mode and corner (worst +0.008 ns); run 030 (route stage): func -0.025 ns fast, shift -0.508 ns slow; run 029: met (sign-off command) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 033 (`r033c`): met; runs 029, 030 and 031 (`r028f`, `r029e`): met (sign-off command) | `signoff` slack |
-| Antenna | no violation | run 033 (`r033d`): 38 nets after one round of the antenna stage; run 033 (`r033c`): 680 nets ahead of the antenna repair, the route stage having left them to it; run 031 (`r029e`): 1 net after the ECO stage's two antenna rounds (ratio 360.36); run 031 (`r028f`): 33 nets, having had no antenna round; pass, run 029 (sign-off command) | `signoff` antenna, open |
-| Design rules, func slow | none over | run 033 (`r033d`, after one antenna round): 5 SRAM data inputs over slew, one SRAM output over capacitance; pass, run 033 (`r033c`): no pin over slew or capacitance in any mode or corner; run 031 (`r029e`): one SRAM output over capacitance (bank 5's `A_DOUT[59]`, 67.5 fF against 64 fF), no pin over the slew limit; run 031 (`r028f`): no SRAM pin over, 25 pins over slew and 4 over capacitance on repair-made nets; run 030 (route stage): 51 SRAM inputs over slew, 11 SRAM outputs over capacitance (sign-off command) | `signoff` electrical, open |
+| Antenna | no violation | run 034: 3 nets (worst ratio 369.20) after the antenna stage's rounds; run 033 (`r033d`): 38 nets after one round of the antenna stage; run 033 (`r033c`): 680 nets ahead of the antenna repair, the route stage having left them to it; run 031 (`r029e`): 1 net after the ECO stage's two antenna rounds (ratio 360.36); run 031 (`r028f`): 33 nets, having had no antenna round; pass, run 029 (sign-off command) | `signoff` antenna, open |
+| Design rules, func slow | none over | run 034: banks 4 and 5's `A_DIN[25]` over slew (0.634 ns against 0.595 ns), bank 1's `A_DOUT[7]` at 65.34 fF against 64 fF; run 033 (`r033d`, after one antenna round): 5 SRAM data inputs over slew, one SRAM output over capacitance; pass, run 033 (`r033c`): no pin over slew or capacitance in any mode or corner; run 031 (`r029e`): one SRAM output over capacitance (bank 5's `A_DOUT[59]`, 67.5 fF against 64 fF), no pin over the slew limit; run 031 (`r028f`): no SRAM pin over, 25 pins over slew and 4 over capacitance on repair-made nets; run 030 (route stage): 51 SRAM inputs over slew, 11 SRAM outputs over capacitance (sign-off command) | `signoff` electrical, open |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | run 033 (`r033c`, with the sign-off run's SPEF): 3.420/0.474 ns slow, 2.221/0.319 typical, 1.523/0.223 fast, pass; run 032 (new tree, routed as a trial without antenna rounds or ECO stage): 3.456/0.519 ns slow, 2.260/0.356 typical, 1.556/0.258 fast, pass; run 031 (`r028f`, run 028's tree, whole trunk): 3.708/1.122 ns slow, 2.535/0.855 typical, 1.818/0.669 fast | `scripts/clock_tree.py`, pass on run 033's routed checkpoint; its final layout not yet made |
-| Core utilization of the free area | 52%, at most 53% | run 033: 53.4% with one antenna round's diodes (`r033d`), 53.2% without (`r033c`), fail; run 031 (`r028f`): 53.0%; run 029: 52.9%; run 032's tree adds 0.3 points at the tree stage | `scripts/utilization.py`, open |
+| Core utilization of the free area | 52%, at most 53% | run 034: 53.4%, fail; run 033: 53.4% with one antenna round's diodes (`r033d`), 53.2% without (`r033c`), fail; run 031 (`r028f`): 53.0%; run 029: 52.9%; run 032's tree adds 0.3 points at the tree stage | `scripts/utilization.py`, open |
 | Standard cells | at most 126,000 (twice the 62,785 planned) | run 033 (`r033c`): 97,447 without fillers; run 031 (`r028f`): 97,814 without fillers; run 029: 97,702 | `scripts/utilization.py` on the final layout |
 | Metal density | the kit's density rules | pass: no density marker (run 023b, with the project's fill) | `signoff` drc |
 | Static IR drop per rail | 2% at 1.25 times full-load power | run 031 (`r028f`) at 1.25 times the 53.47 mW of its core cells and SRAMs (pads left out): 0.381% VDD, 0.355% VSS (estimate, pass); run 029: the same; the sign-off command gave 0.046% at the 16.20 mW of its whole workload run, fed at every TopMetal2 pin (run 023b) | `scripts/ir_drop.py`; `signoff` ir |
@@ -188,7 +192,7 @@ figures stand where no newer measurement exists.
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
 | Equivalence, gate-level bench | proved, 24 runs | pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
 | Final netlist against the RTL | every output, register and reset | pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
-| Crossings and structure | every crossing listed | pass (run 029); pass (run 023b) | `signoff` crossings, structure |
+| Crossings and structure | every crossing listed | pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 034) | `signoff` mutants |
 | Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench at HEAD, run 034) | `signoff` coverage |
 | Buffer protocol | no error | pass (three Murphi models) | `make model` |
