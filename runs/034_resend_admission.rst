@@ -157,6 +157,16 @@ GDS gave these results before the rest of the run had ended:
   PASS  coverage     3 of 3 items passed, 2281 s
   FAIL  drc          3 of 4 items passed, 2378 s
           fail pending/*: nothing fails under the pending row chachani:drc
+  PASS  constrained  26 of 26 items passed, 2554 s
+  PASS  clocks       21 of 21 items passed, 2554 s
+  PASS  exceptions   3 of 3 items passed, 2554 s
+  PASS  sdc          31 of 31 items passed, 2554 s
+  PASS  grid         11 of 11 items passed, 2707 s
+  PASS  macros       11 of 11 items passed, 2933 s
+  OPEN  routing      5 of 6 items passed, 2955 s
+  PASS  power        5 of 5 items passed, 3010 s
+  PASS  gatesim      24 of 24 items passed, 3022 s
+  PASS  rtl          6 of 6 items passed, 3040 s
 
 Setup is met in every mode and corner. The one hold miss is in shift,
 -0.139 ns at fast, from ``rmii_rxd[4]`` through its pad to the scan
@@ -165,7 +175,10 @@ and 5's ``A_DIN[25]`` are over the slew limit (0.634 ns against 0.595 ns
 at slow) and bank 1's ``A_DOUT[7]`` is at 65.34 fF against 64 fF, after
 the antenna stage's last diode round. Three nets are over the antenna
 ratio (worst 369.20 on Metal3). The main, wells and density decks find
-no marker, so the DRC row of the pending list is removed.
+no marker, so the DRC row of the pending list is removed. Routing fails
+only on its ``tool:`` row (the 66 bond pads on TopMetal2). The bench
+passes on the synthesized and the final netlist from every start, and
+the final netlist matches the RTL.
 
 5. Not checked
 ==============

@@ -37,7 +37,7 @@ The sign-off command's whole run on run 034's sealed GDS meets setup
 in every mode and corner and finds no DRC marker, and misses shift hold
 by 0.139 ns at one chain head, the slew limit at two SRAM inputs, the
 capacitance limit at one SRAM output and the antenna ratio on 3 nets
-(run 034's record gives the checks that had ended at its commit). Rows
+(run 034's record gives the checks that had ended at its commit); routing fails only on its `tool:` row, and equivalence, the gate-level bench, the rtl check, clocks, crossings, the grid and power pass. Rows
 of the table below without a run 034 figure are those of earlier
 layouts, of the RTL before run 034's mends.
 
