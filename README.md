@@ -190,8 +190,8 @@ figures stand where no newer measurement exists.
 | Scan shift through every chain | 8 chains | pass (run 029's final netlist); pass (run 023b's final netlist) | `scripts/scan_shift.py` on the final netlist |
 | BIST on the final netlist | pass | pass (run 029's final netlist); pass (run 023b's final netlist) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
-| Equivalence, gate-level bench | proved, 24 runs | pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
-| Final netlist against the RTL | every output, register and reset | pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
+| Equivalence, gate-level bench | proved, 24 runs | pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
+| Final netlist against the RTL | every output, register and reset | pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 034) | `signoff` mutants |
 | Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench at HEAD, run 034) | `signoff` coverage |
