@@ -140,8 +140,10 @@ section 4.
 ===============
 
 ``signoff run signoff/chachani.toml -j 12`` (signoff 1.6d, the
-configuration of this record's commit) on the final database and sealed
-GDS gave these results before the rest of the run had ended:
+configuration of commit 5031d13) on the final database and sealed GDS
+ran for 55 minutes and ended with SIGNOFF FAIL, only on the DRC pending
+row that nothing failed under any more; with that row removed, every
+failure is on the pending list. Its lines:
 
 ::
 
@@ -167,6 +169,16 @@ GDS gave these results before the rest of the run had ended:
   PASS  power        5 of 5 items passed, 3010 s
   PASS  gatesim      24 of 24 items passed, 3022 s
   PASS  rtl          6 of 6 items passed, 3040 s
+  PASS  lvs          25 of 25 items passed, 3163 s
+  PASS  ir           2 of 2 items passed, 3221 s
+  PASS  mutants      2 of 2 items passed, 3276 s
+  PASS  goals        3 of 3 items passed, 0 s
+  OPEN  record       13 of 24 items passed, 0 s
+  SIGNOFF FAIL chachani (not signed off): 24 passed; failed: drc; open:
+    routing, antenna, slack, electrical, record
+
+Its figures include setup slack +0.0077 ns, hold slack -0.139 ns, cell
+area 1,914,100 um2, 9.99 m of wire and 16.61 mW for the workload run.
 
 Setup is met in every mode and corner. The one hold miss is in shift,
 -0.139 ns at fast, from ``rmii_rxd[4]`` through its pad to the scan
@@ -177,8 +189,10 @@ the antenna stage's last diode round. Three nets are over the antenna
 ratio (worst 369.20 on Metal3). The main, wells and density decks find
 no marker, so the DRC row of the pending list is removed. Routing fails
 only on its ``tool:`` row (the 66 bond pads on TopMetal2). The bench
-passes on the synthesized and the final netlist from every start, and
-the final netlist matches the RTL.
+passes on the synthesized and the final netlist from every start, the
+final netlist matches the RTL, and LVS, IR drop and mutants pass. The
+project's own checks of the final layout (``make checks``) and the
+hand-off views were not run for this layout.
 
 5. Not checked
 ==============

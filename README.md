@@ -33,11 +33,15 @@ after the ECO and antenna stages the stages' own extraction reads setup
 -0.04 ns at slow (TNS -0.46 ns), hold +0.03 ns and 3 nets over the
 antenna ratio, with no router violation (estimates, run 034's record).
 `scripts/utilization.py` reads 53.4% of the free area, over its limit.
-The sign-off command's whole run on run 034's sealed GDS meets setup
-in every mode and corner and finds no DRC marker, and misses shift hold
+The sign-off command's whole run on run 034's sealed GDS (SIGNOFF
+FAIL only on the DRC pending row, since removed, so every other miss is
+on the pending list) meets setup in every mode and corner (+0.008 ns),
+passes LVS, DRC, IR drop, equivalence and the gate-level bench, and misses shift hold
 by 0.139 ns at one chain head, the slew limit at two SRAM inputs, the
 capacitance limit at one SRAM output and the antenna ratio on 3 nets
-(run 034's record gives the checks that had ended at its commit); routing fails only on its `tool:` row, and equivalence, the gate-level bench, the rtl check, clocks, crossings, the grid and power pass. Rows
+(run 034's record); routing fails only on its `tool:` row, and the rtl check, clocks,
+crossings, the grid, power and mutants pass. The project's own checks
+of the final layout and the hand-off views were not run on it. Rows
 of the table below without a run 034 figure are those of earlier
 layouts, of the RTL before run 034's mends.
 
@@ -172,7 +176,7 @@ figures stand where no newer measurement exists.
 | Global route | no overflow | none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
 | Routing | no violation | run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
 | DRC | no marker of the kit's main, wells and density decks | pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
-| LVS | the layout matches its netlist | pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
+| LVS | the layout matches its netlist | pass, run 034; pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
 | Setup at 115 MHz, every corner | WNS at least 0 | pass, run 034 (whole sign-off run on its sealed GDS, RTL at HEAD): met in every mode and corner; run 033 after one antenna round (`r033d`): -0.261 ns slow (2 endpoints), no repair after the antenna route yet; pass, run 033 (`r033c`, ahead of the antenna repair): +0.074 ns slow, every mode and corner met; run 031 (`r029e`, whole ECO stage on run 030): -0.164 ns slow (4 endpoints, TNS -0.469 ns), typical and fast met; run 031 (`r028f`, first ECO round only on run 028): -1.835 ns slow (63 endpoints); run 030 (route stage, no ECO stage): -0.367 ns slow (43 endpoints, TNS -4.49 ns); run 029 (ECO stage): -2.342 ns slow (112 endpoints) (sign-off command) | `signoff` slack, open |
 | Hold, every corner | at least 0 | run 034: shift -0.139 ns fast (1 endpoint, `rmii_rxd[4]` to a chain head's scan input), func and bist met; pass, run 033 (`r033d` after one antenna round, and `r033c`: +0.014 ns, shift, fast), every mode and corner met; run 031 (`r029e`): -0.018 ns fast (1 endpoint) in func, shift and bist; run 031 (`r028f`): met in every mode and corner (worst +0.008 ns); run 030 (route stage): func -0.025 ns fast, shift -0.508 ns slow; run 029: met (sign-off command) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 033 (`r033c`): met; runs 029, 030 and 031 (`r028f`, `r029e`): met (sign-off command) | `signoff` slack |
@@ -327,7 +331,7 @@ Open:
   whole trunk). On run 033's routed checkpoint after the ECO stage's
   repair rounds it passes at every corner (3.420 ns, 0.474 ns at slow);
   that run has no final layout, its antenna round having been stopped.
-- Utilization: 53.2% on run 033's checkpoint ahead of its diodes, and
+- Utilization: 53.4% on run 034's final layout; 53.2% on run 033's checkpoint ahead of its diodes, and
   53.4% with one antenna round's diodes, against 52% and its tolerance
   to 53%; run 031 had 53.0%. The
   die is at its area goal, so the cell area has to come down.
