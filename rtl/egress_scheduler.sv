@@ -32,6 +32,7 @@ module egress_scheduler #(
   output logic                                       tx_start,
   output chachani_pkg::descriptor_t                  tx_desc,
   output logic                                       tx_resend,
+  output logic                                       tx_discard,
   input  logic                                       tx_idle,
 
   // RMII transmitter (tx_start_seen is in the clk_rmii domain)
@@ -39,6 +40,7 @@ module egress_scheduler #(
   input  logic                                       tx_start_seen,
   input  logic                                       rmii_reset,
 
+  output logic                                       discard_event,
   output logic                                       clock_request
 );
 
@@ -97,18 +99,22 @@ module egress_scheduler #(
   // Selection
   // ==========================================================================
 
+  // A disabled port discards its queue in order, PD first, with no shaper
+  // taking part
   logic                  ready;
   logic [MSG_QUEUES-1:0] md_ready;
   logic [MSG_QUEUES-1:0] md_start;
   logic                  md_any;
   logic                  start;
+  logic                  transmit;
   descriptor_t           selected;
 
-  assign ready = port_enable & transmitter_free;
+  assign ready = transmitter_free;
 
   // An MD start is held off the cycle before a tick and the tick cycle, so its
   // charge never reaches a shaper while the shaper adds or limits a refill.
-  assign md_ready = ~md_empty & shaper_eligible & {MSG_QUEUES{~tick_due & ~shaper_tick}};
+  assign md_ready = port_enable ? ~md_empty & shaper_eligible & {MSG_QUEUES{~tick_due & ~shaper_tick}}
+                                : ~md_empty;
 
   always_comb begin
     md_start = '0;
@@ -123,6 +129,7 @@ module egress_scheduler #(
   assign pd_bypass_take = ready & ~tx_resend & pd_empty & pd_bypass_valid;
   assign md_pop         = md_start & {MSG_QUEUES{ready & ~tx_resend & pd_empty & ~pd_bypass_valid}};
   assign start          = ready & (tx_resend | ~pd_empty | pd_bypass_valid | md_any);
+  assign transmit       = start & port_enable;
 
   always_comb begin
     selected = pd_bypass_desc;
@@ -154,7 +161,19 @@ module egress_scheduler #(
     if (!rst_n) begin
       shaper_charge <= '0;
     end else begin
-      shaper_charge <= md_pop;
+      shaper_charge <= md_pop & {MSG_QUEUES{port_enable}};
+    end
+  end
+
+  // Discarded copies are read and released without reaching the
+  // transmitter, and each counts as a drop of the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_discard    <= 1'b0;
+      discard_event <= 1'b0;
+    end else begin
+      if (start) tx_discard <= ~port_enable;
+      discard_event <= start & ~port_enable;
     end
   end
 
@@ -167,7 +186,7 @@ module egress_scheduler #(
       tx_start_toggle <= 1'b0;
     end else if (rmii_reset) begin
       tx_start_toggle <= 1'b0;
-    end else if (start) begin
+    end else if (transmit) begin
       tx_start_toggle <= ~tx_start_toggle;
     end
   end
@@ -179,21 +198,28 @@ module egress_scheduler #(
   // A frame is started in the core ahead of the transmitter, while the one
   // before it is still on the wire. The RMII reset clears the seen flag, so
   // whether the transmitter took the start is held here through the reset.
-  logic start_pending;
+  // The seen flag turns with the first preamble dibit, before the link
+  // partner samples it, so the start stays pending for four cycles after the
+  // flag returns, longer than one clk_rmii period.
+  logic       start_pending;
+  logic [1:0] seen_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
-    end else if (start) begin
+      seen_count    <= '0;
+    end else if (transmit) begin
       start_pending <= 1'b1;
-    end else if (!rmii_reset && tx_start_toggle == seen_sync) begin
-      start_pending <= 1'b0;
+      seen_count    <= '0;
+    end else if (start_pending && !rmii_reset && tx_start_toggle == seen_sync) begin
+      if (seen_count == 2'd3) start_pending <= 1'b0;
+      seen_count <= seen_count + 1'b1;
     end
   end
 
-  // A start still pending at the reset has put no frame on the pins. The
-  // reader drops that copy without releasing it, and the descriptor is
-  // started again from its head.
+  // A start still pending at the reset has put at most a short preamble on
+  // the pins. The reader drops that copy without releasing it, and the
+  // descriptor is started again from its head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_resend <= 1'b0;
@@ -210,10 +236,8 @@ module egress_scheduler #(
 
   logic waiting;
 
-  assign waiting = port_enable & (tx_resend | ~pd_empty | pd_bypass_valid | ~&md_empty);
+  assign waiting = tx_resend | ~pd_empty | pd_bypass_valid | ~&md_empty;
 
-  // The pending flag clears on the edge after the seen flag returns, so it
-  // holds the clock for that edge
   assign clock_request = waiting
                        | start_pending
                        | (rmii_reset & tx_start_toggle)
@@ -221,6 +245,7 @@ module egress_scheduler #(
                        | (tick_count != '0)
                        | shaper_tick
                        | (|shaper_charge)
+                       | discard_event
                        | tx_start;
 
 endmodule

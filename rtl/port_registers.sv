@@ -23,6 +23,7 @@ module port_registers #(
   input  logic                        drop_event,
   input  logic                        refuse_event,
   input  logic                        disabled_drop_event,
+  input  logic                        discard_event,
   input  logic                        tx_frame_event,
 
   // Configuration
@@ -144,7 +145,7 @@ module port_registers #(
 
   assign event_count[0] = 3'(rx_frame_event);
   assign event_count[1] = 3'(rx_error_event);
-  assign event_count[2] = 3'(drop_event) + 3'(refuse_event) + 3'(disabled_drop_event);
+  assign event_count[2] = 3'(drop_event) + 3'(refuse_event) + 3'(disabled_drop_event) + 3'(discard_event);
   assign event_count[3] = 3'(tx_frame_event);
 
   // Events arrive over long wires, so they are registered before the adders.
@@ -217,6 +218,7 @@ module port_registers #(
                        | drop_event
                        | refuse_event
                        | disabled_drop_event
+                       | discard_event
                        | tx_frame_event;
 
 endmodule

@@ -234,6 +234,8 @@ module port_slice
   logic transmit_free;
   logic tx_core_down;
   logic tx_rmii_down;
+  logic tx_discard;
+  logic discard_event;
   logic sched_request;
 
   assign transmit_free = tx_idle & framer_idle & frame_accept;
@@ -259,10 +261,12 @@ module port_slice
     .tx_start        (tx_start),
     .tx_desc         (tx_desc),
     .tx_resend       (tx_resend),
+    .tx_discard      (tx_discard),
     .tx_idle         (transmit_free),
     .tx_start_toggle (tx_start_toggle),
     .tx_start_seen   (tx_start_seen),
     .rmii_reset      (tx_rmii_down),
+    .discard_event   (discard_event),
     .clock_request   (sched_request)
   );
 
@@ -287,6 +291,7 @@ module port_slice
     .rst_n          (rst_core_n),
     .rmii_down      (tx_rmii_down),
     .resend         (tx_resend),
+    .discard        (tx_discard),
     .tx_valid       (tx_valid),
     .tx_data        (tx_data),
     .tx_last        (tx_last),
@@ -355,6 +360,7 @@ module port_slice
     .drop_event          (drop_event),
     .refuse_event        (refuse_event),
     .disabled_drop_event (disabled_drop_event),
+    .discard_event       (discard_event),
     .tx_frame_event      (tx_frame_event),
     .port_enable         (port_enable),
     .shaper_rate         (shaper_rate),

@@ -295,9 +295,9 @@ module queue_manager
     end
   end
 
-  // A disabled port takes a copy only while the free count is above the
-  // reserve, so frames it holds never eat into the cells kept for PD
-  assign pd_room     = pd_space & (port_enable | {PORTS{md_admit}});
+  // A disabled port takes no copy, so it never holds cells for traffic
+  // that cannot leave
+  assign pd_room     = pd_space & port_enable;
   assign pd_open     = enq_wake & pd_room;
   assign pd_accepted = pd_open & {PORTS{pd_check_admit}};
   assign pd_refused  = enq_wake & ~pd_room;
@@ -314,21 +314,6 @@ module queue_manager
   always_ff @(posedge clk) begin
     if (pd_check) begin
       pd_admit_readers <= pd_check_admit ? count_ports(pd_open) : 3'd0;
-    end
-  end
-
-  // A frame with a copy for a disabled port takes further cells only above
-  // the reserve, as MD does, until it ends
-  logic [PORTS-1:0] reserve_bound;
-  logic [PORTS-1:0] bound_port;
-
-  assign bound_port = (pd_check & pd_check_admit & ((pd_open & ~port_enable) != '0)) ? (PORTS'(1) << wake_port) : '0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reserve_bound <= '0;
-    end else begin
-      reserve_bound <= (reserve_bound | bound_port) & holding_next;
     end
   end
 
@@ -364,8 +349,8 @@ module queue_manager
     assign md_space_selected[port] = |(md_space[port] & md_queue_select);
   end
 
-  assign md_accepted = md_wanted & md_space_selected;
-  assign md_refused  = md_wanted & ~md_space_selected;
+  assign md_accepted = md_wanted & md_space_selected & port_enable;
+  assign md_refused  = md_wanted & ~(md_space_selected & port_enable);
   assign md_none     = (md_accepted == '0);
 
   // A PD decision owns the enqueue stage in its cycle and the next. A head
@@ -517,7 +502,6 @@ module queue_manager
   // ==========================================================================
 
   logic [PORTS-1:0]      alloc_start;
-  logic [PORTS-1:0]      alloc_limited;
   logic [PORTS-1:0]      alloc_ready;
   logic                  alloc_any;
   logic                  no_cell;
@@ -526,12 +510,11 @@ module queue_manager
   logic [COUNT_BITS:0]   reserve_above;
   logic                  admit_now;
 
-  assign no_cell       = (free_cells == '0);
-  assign alloc_limited = alloc_md | reserve_bound;
-  assign alloc_ready   = alloc_req & ~(alloc_limited & {PORTS{~md_admit}}) & {PORTS{init_done & (prefetch_count != 2'd0)}};
-  assign alloc_grant   = pick(alloc_ready, alloc_start);
-  assign alloc_any     = alloc_ready != '0;
-  assign alloc_refuse  = alloc_req & {PORTS{init_done}} & ((alloc_limited & {PORTS{~md_admit}}) | {PORTS{no_cell}});
+  assign no_cell      = (free_cells == '0);
+  assign alloc_ready  = alloc_req & ~(alloc_md & {PORTS{~md_admit}}) & {PORTS{init_done & (prefetch_count != 2'd0)}};
+  assign alloc_grant  = pick(alloc_ready, alloc_start);
+  assign alloc_any    = alloc_ready != '0;
+  assign alloc_refuse = alloc_req & {PORTS{init_done}} & ((alloc_md & {PORTS{~md_admit}}) | {PORTS{no_cell}});
   assign alloc_cell   = prefetch[0];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -10,6 +10,7 @@ module tx_framer
   input  logic       rst_n,
   input  logic       rmii_down,
   input  logic       resend,
+  input  logic       discard,
 
   // Stream from the reader
   input  logic       tx_valid,
@@ -54,11 +55,14 @@ module tx_framer
   logic [31:0]            crc;
   logic [1:0]             append_index;
   logic                   stomp;
+  logic                   quiet;
   logic                   drop;
 
   // A copy to be resent is dropped whole and not counted, since the frame
-  // is started again after the RMII reset
-  assign drop = rmii_down | resend;
+  // is started again after the RMII reset. A discarded copy is counted as a
+  // drop by the scheduler.
+  assign quiet = resend | discard;
+  assign drop  = rmii_down | quiet;
 
   // ==========================================================================
   // Byte intake
@@ -118,7 +122,7 @@ module tx_framer
       tx_frame_event <= 1'b0;
       case (state)
         STATE_IDLE: begin
-          if (take && drop && tx_last) tx_frame_event <= ~resend;
+          if (take && drop && tx_last) tx_frame_event <= ~quiet;
           else if (take && drop) state <= STATE_DISCARD;
           else if (take && tx_last) state <= STATE_APPEND;
           else if (take) state <= STATE_DATA;
@@ -127,7 +131,7 @@ module tx_framer
         STATE_DATA: begin
           if (take && drop && tx_last) begin
             state          <= STATE_IDLE;
-            tx_frame_event <= ~resend;
+            tx_frame_event <= ~quiet;
           end else if (drop) begin
             state <= STATE_DISCARD;
           end else if (take && tx_last) begin
@@ -138,14 +142,14 @@ module tx_framer
         STATE_APPEND: begin
           if (drop || append_done) begin
             state          <= STATE_IDLE;
-            tx_frame_event <= ~resend;
+            tx_frame_event <= ~quiet;
           end
         end
 
         STATE_DISCARD: begin
           if (take && tx_last) begin
             state          <= STATE_IDLE;
-            tx_frame_event <= ~resend;
+            tx_frame_event <= ~quiet;
           end
         end
 
