@@ -20,7 +20,9 @@ R4 to R9 from the review of the reset and register-bus change of run 018,
 row B1 from the reset tests of that run, and rows R10 to R13 from the
 review of the bank reservation and lookup copy of run 021, and rows R14
 to R21 from the review of the admission rule for disabled ports of run
-034, which worked cases through the requirements and the plan alone. A
+034, and rows R22 to R30 from the review of the rule that replaced it in
+run 035, both of which worked cases through the requirements, the plan
+and the rule alone. A
 serious finding loses frames, cells or power budget in normal operation,
 and a minor one is a wrong figure or a rare case. Each finding, its fix
 and the run that covers it are given in the following table.
@@ -305,35 +307,36 @@ R13   Minor     No rule stated when a parser drops lk_req.    Section 1.3 states
                 when the two-cycle spacing ended, and the     would remove the dependence and is not done.
                 same frame would be looked up twice.
 
-R14   Serious   A port with full PD and MD FIFOs (16 frames,  None. Queued frames must be sent once the     not covered; open
-                up to 384 cells) is disabled during traffic.  port is enabled again (interface
-                Its queued frames stay, so the PD reserve     specification, section 11), so they are not
-                can be held by frames for a port that does    flushed. Copies decided after the disable
-                not transmit.                                 follow rules 3 and 5 of section 8.2.
+R14   Serious   A port with full PD and MD FIFOs (16 frames,  Run 035: a disabled port discards its queued  +test=admission (frames queued for three
+                up to 384 cells) is disabled during traffic.  copies at core speed and frees their cells    ports that are then disabled, then five PD
+                Its queued frames stay, so the PD reserve     (interface specification, section 8.3), so    frames between enabled ports)
+                can be held by frames for a port that does    384 cells return within about 320 us.
+                not transmit.
 
-R15   Serious   A multicast PD frame with an enabled and a    None in this RTL. The loss is one frame per   not covered; open
-                disabled port decided a few cells above the   ingress port each time the free count nears
-                reserve keeps the disabled copy, is bound,    the reserve from above, since the cut
-                is refused a cell at the reserve and reaches  frame's cells stay held. Admitting the copy
-                the enabled port with a stomped FCS, where    only when the whole frame fits above the
-                at the reserve it would have been sent        reserve (IPv4 total length) would remove it.
+R15   Serious   A multicast PD frame with an enabled and a    Run 035: a copy for a disabled port is        +test=admission (PD frame for an enabled and
+                disabled port decided a few cells above the   refused at the check and no frame is bound    a disabled port, idle buffer and MD backlog
+                reserve keeps the disabled copy, is bound,    to the reserve, so the enabled copies take    at the reserve)
+                is refused a cell at the reserve and reaches  cells while any is free.
+                the enabled port with a stomped FCS, where
+                at the reserve it would have been sent
                 whole.
 
-R16   Serious   MD frames for disabled ports can hold every   None. The reserve protects PD, which the      not covered; open
-                cell above the reserve (320 cells), after     requirements forward cut-through, and MD
-                which MD between enabled ports is dropped at  admission stays best effort.
-                its decision.
+R16   Serious   MD frames for disabled ports can hold every   Run 035: an MD copy for a disabled port is    +test=admission (MD frames for two disabled
+                cell above the reserve (320 cells), after     refused at the check, and copies queued       ports, then MD to an idle port)
+                which MD between enabled ports is dropped at  before the disable are discarded. A frame
+                its decision.                                 still takes cells while it is received
+                                                              (R25).
 
-R17   Minor     The specification cleared reserve_bound when  The flag clears with the held-frame bit, at   +test=admission (frames for disabled ports, then a PD frame
-                the frame stopped holding cells, which read   the frame's last link write or its free       between enabled ports from the same ingress port)
-                as the frame's cells in the buffer, so one    (specification, section 4.1).
+R17   Minor     The specification cleared reserve_bound when  The flag was removed with the binding in run  none needed
+                the frame stopped holding cells, which read   035.
+                as the frame's cells in the buffer, so one
                 frame held for a disabled port would bind
                 the later frames of its ingress port.
 
-R18   Minor     FREE_CELLS was to return to 512 once traffic  Section 8.1 excepts frames that wait for a    +test=admission (FREE_CELLS after the disabled ports are
-                had gone, and DROPS counted frames forwarded  disabled port, and the DROPS row counts       enabled)
-                nowhere, which a frame held for a disabled    dropped frames (section 8.3).
-                port and a bound frame cut at the reserve
+R18   Minor     FREE_CELLS was to return to 512 once traffic  Run 035: no frame waits for a disabled port,  +test=admission (FREE_CELLS after every
+                had gone, and DROPS counted frames forwarded  so section 8.1 has no exception. DROPS        check)
+                nowhere, which a frame held for a disabled    counts dropped frames, refused copies and
+                port and a bound frame cut at the reserve     discarded copies (section 8.3).
                 contradict.
 
 R19   Minor     Section 8.2 took FREE_CELLS at the decision,  The check's cycle is the moment of a PD       none needed
@@ -341,13 +344,62 @@ R19   Minor     Section 8.2 took FREE_CELLS at the decision,  The check's cycle 
                 enables and md_admit one cycle after it.      register read can tell the two cycles apart.
 
 R20   Minor     A PD_RESERVE write while an MD or bound       Section 11 gives the first, which md_admit    not covered by a directed test
-                frame takes cells had two readings: the new   carries out.
-                value for every further cell, or the value
+                frame takes cells had two readings: the new   carries out. Only MD frames are bound since
+                value for every further cell, or the value    run 035.
                 of its decision.
 
-R21   Minor     A port enabled again while a frame bound by   The frame stays bound to its end (rule 5 of   not covered by a directed test
-                its disabled copy is still taking cells had   section 8.2).
+R21   Minor     A port enabled again while a frame bound by   No frame is bound since run 035.              none needed
+                its disabled copy is still taking cells had
                 no stated outcome.
+
+R22   Minor     A port is disabled after the scheduler has    The boundary is the scheduler's start: a      +test=admission (ports disabled with a frame
+                started a copy but before its preamble        copy started for sending is sent to its end   on the pins); no directed test of the cycles
+                reaches the pins. If that copy were           and counted in TX_FRAMES (section 8.3). Only  between start and preamble
+                discarded, the reader would switch to core    copies not yet started are discarded.
+                speed under a running transmitter and a
+                stomped fragment would leave.
+
+R23   Serious   An RMII soft reset hits a start that is       The reader ends a copy cut while pending      +test=resets (RMII soft reset with a frame
+                still pending. If the cut copy released its   without a release, and the resend reads it    queued, and at the first preamble dibits)
+                cells, they could be taken by a new frame     again from its head (specification, section
+                and the resend would read and release that    3.3).
+                frame's cells.
+
+R24   Minor     Discards go in queue order, so a copy of a    None. The wait is bounded by one frame's      not covered by a directed test
+                frame still being received holds the          reception and is stated in section 8.3.
+                discards behind it until its last byte, up
+                to about 117 us for a 1,522-byte frame.
+
+R25   Minor     An MD frame whose only egress ports are       None. The loss lasts one frame's reception.   not covered by a directed test
+                disabled is checked at its last byte, so it   Removing disabled ports from the mask at the
+                takes cells above the reserve while it is     MD decision would end it.
+                received, and an MD frame decided meanwhile
+                near the reserve can be dropped.
+
+R26   Minor     A port enabled again during a discard had no  The discard finishes and the copies behind    not covered by a directed test
+                stated outcome, and a PD frame for it then    it are sent (section 11). The cut-through
+                waits for the discard's end beyond the cut-   bound applies from the end of the discard.
+                through bound.
+
+R27   Minor     A discard that waits for shaper eligibility   Discards ignore the shapers and do not        +test=admission (MD backlog held by shapers
+                could hold 192 cells for about 12 ms at 1     charge them (section 8.3).                    at rate 0)
+                Mb/s.
+
+R28   Minor     A refused PD copy, a refused MD copy and a    DROPS adds the number of events of the        not covered by a directed test
+                discard start can reach one port's DROPS in   cycle, up to four.
+                one cycle, with the ingress drop a fourth
+                event.
+
+R29   Minor     The resend covers a reset in about the first  None. Such a frame is being sent and section  +test=resets (RMII soft reset at the first
+                three preamble dibits only. A later reset     9.2 lets the reset cut it. Raising the start  preamble dibits)
+                leaves a preamble without SFD on the wire     acknowledgement at the SFD would move the
+                and the frame is counted in TX_FRAMES         boundary there.
+                without being sent.
+
+R30   Minor     A resend after a preamble cut short could     The transmitter leaves reset in its gap       +test=resets (gap after a cut frame)
+                follow the fragment with less than 48         state and counts the whole gap before the
+                clk_rmii cycles of gap.                       next preamble (section 3.2).
+
 ====  ========  ============================================  ============================================  ============================================
 
 2. Coverage

@@ -423,8 +423,8 @@ Address           Name                   Access  Reset     Fields
 0x1p14 + 8q       ``SHAPER_BURST``       RW      0xFFFF    [15:0] bucket limit in bytes
 0x1p40            ``RX_FRAMES``          RW      0         frames received without error
 0x1p44            ``RX_ERRORS``          RW      0         frames received with an error
-0x1p48            ``DROPS``              RW      0         frames dropped at ingress and copies refused at
-                                                           egress
+0x1p48            ``DROPS``              RW      0         frames dropped at ingress and copies refused or
+                                                           discarded at egress
 0x1p4C            ``TX_FRAMES``          RW      0         frames sent, stomped ones included
 ================  =====================  ======  ========  ==================================================
 
@@ -444,7 +444,8 @@ Counter           Events
 ``RX_FRAMES``     a frame received on the port with none of the errors of section 4.2
 ``RX_ERRORS``     a frame received on the port with an error of section 4.2
 ``DROPS``         a frame received on the port and dropped (section 8.3), or a copy for
-                  this port refused at its decision (section 8.3)
+                  this port refused at its decision or discarded while the port is
+                  disabled (section 8.3)
 ``TX_FRAMES``     a frame sent on the port, counted at its end, including a frame discarded
                   by an RMII reset
 ================  ==========================================================================
@@ -481,7 +482,7 @@ and ``IRQ_STATUS[1]`` on every lookup that finds bad parity.
 
 Frames are stored whole, FCS included, in 512 cells of 64 bytes.
 ``FREE_CELLS`` reads 512 whenever no frame is stored, and it must return
-to 512 once all traffic has gone and no frame waits for a disabled port.
+to 512 once all traffic has gone.
 
 8.2 Admission rules
 -------------------
@@ -498,19 +499,15 @@ holds its first cell, which ``FREE_CELLS`` no longer counts.
    are the mask without the ingress port, further limited to the ports
    whose descriptor FIFO can take the copy. PD is checked against the PD
    FIFO at the decision and MD against the FIFO of its queue when its last
-   byte is stored. Each FIFO holds 8 descriptors. While ``FREE_CELLS``
-   is at or below ``PD_RESERVE``, a PD copy for a disabled egress port
-   (``PORT_CONTROL[0]`` = 0) is refused as if its FIFO were full.
+   byte is stored. Each FIFO holds 8 descriptors. A copy for a disabled
+   egress port (``PORT_CONTROL[0]`` = 0) is refused as if its FIFO were
+   full, PD and MD alike.
 #. An MD frame is dropped at its decision if ``FREE_CELLS`` is at or below
    ``PD_RESERVE``. After its decision it takes a further cell only while
    ``FREE_CELLS`` is above ``PD_RESERVE``.
-#. A PD frame takes cells while any cell is free. A PD frame that has a
-   disabled port among its accepted ports takes a further cell after its
-   decision only while ``FREE_CELLS`` is above ``PD_RESERVE``, so frames
-   decided for disabled ports never take the PD reserve in force. The
-   frame stays so bound to its end, also if the port is enabled again.
+#. A PD frame takes cells while any cell is free.
 #. A frame is read once by every accepted port, and its cells are freed
-   when the last of them has sent it.
+   when the last of them has sent or discarded it.
 
 8.3 Drops
 ---------
@@ -527,14 +524,24 @@ added to ``DROPS`` of its ingress port in each of the following cases.
 * The ingress port is disabled.
 
 Each egress port in the mask whose FIFO was full, or which was disabled
-at a PD decision with ``FREE_CELLS`` at or below ``PD_RESERVE``, adds one
-count to its own ``DROPS``. That copy is not counted as a reader, so the frame is still
-freed after the accepted ports have sent it. A frame refused by every port
-in its mask therefore counts once at each of those ports and once at its
-ingress port.
+at the decision, adds one count to its own ``DROPS``. That copy is not
+counted as a reader, so the frame is still freed after the accepted ports
+have sent it. A frame refused by every port in its mask therefore counts
+once at each of those ports and once at its ingress port.
+
+While a port is disabled, its queued copies are discarded one at a time,
+PD first. A discarded copy never reaches the pins and does not count in
+``TX_FRAMES``. It adds one count to ``DROPS`` of the port when its discard
+starts, and it frees cells as a sent copy does. A copy is read at one byte
+per core cycle, so a stored 1,522-byte copy is discarded in about 14 us,
+and a copy of a frame still being received is discarded as its bytes are
+stored, so the copies behind it wait for its last byte. A copy that the
+scheduler has started to send when the port is disabled is sent to its
+end and counts in ``TX_FRAMES``, also if its preamble has not yet
+reached the pins. Discards ignore the shapers, which are not charged.
 
 A PD frame dropped after its copies were queued keeps its cells until
-every queued copy has been sent with a stomped FCS.
+every queued copy has been sent with a stomped FCS or discarded.
 
 9. Resets
 =========
@@ -676,15 +683,15 @@ same bit in one cycle
 A ``SHAPER_BURST`` write and a frame start on that  The order is free. The bucket ends at the new burst, or
 queue in one cycle                                  at the new burst less the frame length.
 A ``PD_RESERVE`` write during traffic               Applies from the next admission decision and to every
-                                                    further cell of a frame that rule 4 or 5 of section 8.2
-                                                    binds to the reserve. Cells already granted are kept.
+                                                    further cell of an MD frame (section 8.2, rule 4). Cells
+                                                    already granted are kept.
 ``PORT_CONTROL[0]`` cleared during traffic          Frames in progress in both directions finish. Queued
-                                                    frames stay until the port is enabled again. A copy for
-                                                    the port is refused and counted in its ``DROPS`` when
-                                                    its FIFO is full, or at a PD decision with
-                                                    ``FREE_CELLS`` at or below ``PD_RESERVE``. The bit is
-                                                    read at each decision, and frames decided before the
-                                                    write keep their copies and their admission.
+                                                    copies, those decided before the write included, are
+                                                    discarded (section 8.3). The bit is read at each
+                                                    decision, and a copy decided after the write is refused
+                                                    and counted in the port's ``DROPS``.
+``PORT_CONTROL[0]`` set while a copy is discarded   The discard ends, and the copies queued after it are
+                                                    sent.
 Register reads during traffic                       Each read returns the value of one core cycle.
 A reset during a transfer between clocks            As in section 9.2. No frame leaves with a good FCS over
                                                     wrong data, and forwarding resumes after the reset.

@@ -126,7 +126,10 @@ the frame is still being written. An MD frame is queued by the queue
 manager when the assembler has stored its last byte and found it good.
 
 Each egress scheduler takes PD first and then the eligible MD queues, and
-starts its transmit reader with a descriptor. The reader walks the cell
+starts its transmit reader with a descriptor. While its port is disabled
+it starts every queued descriptor as a discard (``tx_discard``). The
+reader then reads and releases the copy as usual, ``tx_framer`` drops
+every byte without a ``TX_FRAMES`` count, and the shapers are not charged. The reader walks the cell
 chain, reads words over the read bus and hands bytes back to the slice,
 where ``tx_framer`` drops the stored FCS and appends a new one. The bytes
 cross into the RMII domain through the transmit ``async_fifo``. When the
@@ -358,7 +361,12 @@ marks its frame aborted. On the receive side the parser ends the frame
 with ``rx_bad``, and on the transmit side the reader reads the frame to
 its end and releases it. A frame whose start the transmitter has not
 taken is read out and dropped without a release, and the scheduler starts
-it again from its head (``tx_resend``). The core soft reset leaves ``u_clk`` running, so
+it again from its head (``tx_resend``). The transmitter turns its seen flag
+with the first preamble dibit, one ``clk_rmii`` edge before the link
+partner samples it, so the scheduler keeps a start pending for four core
+cycles after the flag returns, longer than one ``clk_rmii`` period. A
+reset in that time leaves at most two preamble dibits on the pins, and the
+frame is sent again. The core soft reset leaves ``u_clk`` running, so
 the root gates, the wake synchronizers and the SPI handshake keep working.
 The outcome seen at the pins is given in the interface specification,
 section 9.2.
@@ -475,13 +483,11 @@ counted, and lookups start two cycles apart, so no other PD
 write to the FIFO falls between the check and the enqueue. MD evaluations
 are at least three cycles apart.
 
-A frame that keeps a PD copy for a disabled port sets the registered
-``reserve_bound`` flag of its ingress port at the check, and the flag
-clears with the port's held-frame bit, at the frame's last link write or
-its free. Its further cells are then granted only while
-``md_admit`` is high, as for MD, and a copy for a disabled port is refused
-at the check while ``md_admit`` is low. The reader count of a
-frame is the number of accepted ports only. A copy refused by a full FIFO
+A copy for a disabled port is refused at the check, PD and MD alike, so
+a port that does not transmit is never a reader of a frame decided while
+it is disabled. Copies queued before the disable are discarded by its
+scheduler. The reader count of a frame is the number of accepted ports
+only. A copy refused by a full FIFO
 is not counted, because a reader that never comes would keep the frame
 stored for good. A frame with no accepted port is freed at once.
 
