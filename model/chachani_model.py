@@ -302,6 +302,12 @@ class EgressPort:
         self.pd = []
         self.md = [[] for _ in range(MSG_QUEUES)]
         self.shapers = [Shaper() for _ in range(MSG_QUEUES)]
+        self.sending = None
+        self.resend = None
+
+    def space(self, traffic_class, queue=0):
+        fifo = self.pd if traffic_class == CLASS_PD else self.md[queue]
+        return len(fifo) < QUEUE_DEPTH
 
     def offer_pd(self, descriptor):
         if len(self.pd) >= QUEUE_DEPTH:
@@ -316,7 +322,11 @@ class EgressPort:
         return True
 
     def next_frame(self):
-        """Strict priority for PD, then eligible MD queues in queue order."""
+        """A held resend, then strict priority for PD, then eligible MD
+        queues in queue order."""
+        if self.resend is not None:
+            descriptor, self.resend = self.resend, None
+            return descriptor
         if self.pd:
             return self.pd.pop(0)
         for queue in range(MSG_QUEUES):
@@ -324,6 +334,19 @@ class EgressPort:
                 descriptor = self.md[queue].pop(0)
                 self.shapers[queue].start(descriptor["length"])
                 return descriptor
+        return None
+
+    def discard_next(self):
+        """Oldest copy of a disabled port, in the order of next_frame but
+        with no shaper charged or consulted."""
+        if self.resend is not None:
+            descriptor, self.resend = self.resend, None
+            return descriptor
+        if self.pd:
+            return self.pd.pop(0)
+        for fifo in self.md:
+            if fifo:
+                return fifo.pop(0)
         return None
 
     def tick(self):
@@ -339,7 +362,9 @@ class EgressPort:
 
 
 class Switch:
-    """Frame-level model: one frame at a time, no contention, idle egress."""
+    """Frame-level model, one frame at a time. receive() forwards to idle
+    egress ports without contention. store() queues the copies, which
+    start() and end() then send, or discard while the port is disabled."""
 
     def __init__(self):
         self.table = Table()
@@ -394,21 +419,37 @@ class Switch:
                 return []
             # A PD copy already under way ends with a stomped FCS
             outcome = []
-            for egress in range(PORTS):
-                if (mask >> egress) & 1 and self.port_enable[egress]:
-                    self.tx_frames[egress] += 1
-                    outcome.append((egress, stomp(stored[:-4])))
+            for egress in self.check_copies(mask):
+                self.tx_frames[egress] += 1
+                outcome.append((egress, stomp(stored[:-4])))
             return outcome
         self.rx_frames[ingress] += 1
-        if fields is None or mask == 0:
+        if fields is None:
+            self.drops[ingress] += 1
+            return []
+        accepted = self.check_copies(mask, fields["class"], fields["queue"])
+        if not accepted:
             self.drops[ingress] += 1
             return []
         outcome = []
-        for egress in range(PORTS):
-            if (mask >> egress) & 1 and self.port_enable[egress]:
-                self.tx_frames[egress] += 1
-                outcome.append((egress, bytes(frame)))
+        for egress in accepted:
+            self.tx_frames[egress] += 1
+            outcome.append((egress, bytes(frame)))
         return outcome
+
+    def check_copies(self, mask, traffic_class=CLASS_PD, queue=0):
+        """Egress ports that take a copy. A copy for a disabled port, or one
+        that its FIFO cannot take, is refused and counted in that port's
+        DROPS, and it is no reader of the frame."""
+        accepted = []
+        for egress in range(PORTS):
+            if not (mask >> egress) & 1:
+                continue
+            if self.port_enable[egress] and self.egress[egress].space(traffic_class, queue):
+                accepted.append(egress)
+            else:
+                self.drops[egress] += 1
+        return accepted
 
     def cells(self, length):
         return (min(length, MAX_FRAME_BYTES) + CELL_BYTES - 1) // CELL_BYTES
@@ -426,26 +467,102 @@ class Switch:
         self.free_cells -= needed
         return True
 
-    def pd_copy_open(self, egress):
-        """A disabled port takes a PD copy only above the PD reserve."""
-        return bool(self.port_enable[egress]) or self.free_cells > self.pd_reserve
-
-    def admit_pd(self, length, bound=False):
-        """Cut-through admission. A frame with a copy for a disabled port is
-        bound to take further cells only above the PD reserve."""
+    def admit_pd(self, length):
+        """Cut-through admission: PD takes cells while any cell is free."""
         needed = self.cells(length)
         if needed > self.free_cells:
             return False
-        if bound:
-            for taken in range(1, needed):
-                if self.free_cells - taken <= self.pd_reserve:
-                    return False
         self.free_cells -= needed
         return True
 
     def release(self, length):
         self.free_cells += self.cells(length)
         assert self.free_cells <= CELLS
+
+    # Queued copies
+
+    def store(self, ingress, traffic_class, mask, length, queue=0):
+        """Stores a good frame and queues its copies without sending them.
+        Returns the accepted egress ports."""
+        mask &= ~(1 << ingress) & 0xFF
+        needed = self.cells(length)
+
+        # MD is checked at its last byte, PD at its decision
+        if traffic_class == CLASS_MD:
+            if not self.admit_md(length):
+                self.drops[ingress] += 1
+                return []
+            taken = needed
+            accepted = self.check_copies(mask, CLASS_MD, queue)
+        else:
+            accepted = self.check_copies(mask)
+            if self.admit_pd(length):
+                taken = needed
+            else:
+                taken = self.free_cells
+                self.free_cells = 0
+                self.drops[ingress] += 1
+            if taken == 0:
+                accepted = []
+
+        if not accepted:
+            if taken == needed:
+                self.drops[ingress] += 1
+            self.free_cells += taken
+            return []
+
+        # A PD frame cut short by a refused cell keeps its readers, which
+        # send it with a stomped FCS
+        record = {"cells": taken, "readers": len(accepted)}
+        for egress in accepted:
+            descriptor = {"frame": record, "length": length}
+            if traffic_class == CLASS_PD:
+                self.egress[egress].offer_pd(descriptor)
+            else:
+                self.egress[egress].offer_md(queue, descriptor)
+        return accepted
+
+    def finish_copy(self, descriptor):
+        """A sent or discarded copy. The last reader frees the frame."""
+        record = descriptor["frame"]
+        record["readers"] -= 1
+        if record["readers"] == 0:
+            self.free_cells += record["cells"]
+            assert self.free_cells <= CELLS
+
+    def start(self, port):
+        """One step of a port's scheduler. An enabled port starts its next
+        frame. A disabled port discards one queued copy instead, which
+        counts in its DROPS when the discard starts and never in TX_FRAMES."""
+        egress = self.egress[port]
+        if egress.sending is not None:
+            return None
+        if self.port_enable[port]:
+            egress.sending = egress.next_frame()
+            return egress.sending
+        descriptor = egress.discard_next()
+        if descriptor is not None:
+            self.drops[port] += 1
+            self.finish_copy(descriptor)
+        return descriptor
+
+    def end(self, port):
+        """A frame on the pins ends normally, also after its port is disabled."""
+        egress = self.egress[port]
+        descriptor, egress.sending = egress.sending, None
+        self.tx_frames[port] += 1
+        self.finish_copy(descriptor)
+
+    def rmii_reset(self, port, cut):
+        """A started frame past its first preamble dibits is cut and counts
+        in TX_FRAMES. Any other is held and started again from its head."""
+        egress = self.egress[port]
+        if egress.sending is None:
+            return
+        if cut:
+            self.end(port)
+        else:
+            egress.resend, egress.sending = egress.sending, None
 
 # ============================================================================
 # Test cases
@@ -729,16 +846,72 @@ def self_test():
         switch.release(1000)
     assert switch.free_cells == CELLS
 
-    # Frames held for a disabled port stay out of the PD reserve
+    # Copies for a disabled port are refused at the check, PD and MD alike
+    switch = Switch()
+    switch.port_enable[3] = 0
+    switch.table.place(encode_entry(0x00030001, 0, 0xFF, CLASS_PD, 0))
+    switch.table.place(encode_entry(MD_COMID, MD_VLAN, 0x08, CLASS_MD, 0))
+    outcome = switch.receive(0, build_frame(0, KIND_PD, 0x00030001, 0, 10, 64))
+    assert [egress for egress, _ in outcome] == [1, 2, 4, 5, 6, 7]
+    assert switch.drops[3] == 1 and switch.tx_frames[3] == 0 and switch.drops[0] == 0
+    assert switch.receive(0, build_frame(0, KIND_MD, MD_COMID, MD_VLAN, 11, 64)) == []
+    assert switch.drops[3] == 2 and switch.drops[0] == 1
+    assert switch.store(0, CLASS_MD, 0x08, 64) == [] and switch.drops[3] == 3
+    assert switch.drops[0] == 2 and switch.free_cells == CELLS
+
+    # PD takes any free cell, whatever its mask holds
     switch = Switch()
     switch.port_enable[5] = 0
     switch.pd_reserve = 448
-    assert switch.pd_copy_open(5)
-    admitted = [switch.admit_pd(1000, bound=True) for _ in range(5)]
-    assert admitted == [True, True, True, True, False]
-    assert switch.free_cells == 448
-    assert not switch.pd_copy_open(5) and switch.pd_copy_open(1)
-    assert switch.admit_pd(1000) and switch.free_cells == 432
+    admitted = [switch.store(0, CLASS_PD, 0x22, 1000) for _ in range(5)]
+    assert admitted == [[1]] * 5 and switch.drops[5] == 5
+    assert switch.free_cells == 432
+    while switch.start(1) is not None:
+        switch.end(1)
+    assert switch.tx_frames[1] == 5 and switch.free_cells == CELLS
+
+    # A disabled port finishes its frame on the pins, then discards the rest
+    switch = Switch()
+    port = switch.egress[2]
+    port.shapers[0].rate = 32
+    port.shapers[0].set_burst(128)
+    assert switch.store(0, CLASS_PD, 0x04, 200) == [2]
+    assert switch.store(1, CLASS_MD, 0x04, 300) == [2]
+    assert switch.store(3, CLASS_PD, 0x04, 100) == [2]
+    assert switch.free_cells == CELLS - 11
+    sending = switch.start(2)
+    assert sending["length"] == 200
+    switch.port_enable[2] = 0
+    assert switch.start(2) is None
+    switch.end(2)
+    assert switch.tx_frames[2] == 1 and switch.drops[2] == 0
+    assert switch.start(2)["length"] == 100 and switch.drops[2] == 1
+    assert switch.start(2)["length"] == 300 and switch.drops[2] == 2
+    assert switch.start(2) is None and switch.drops[2] == 2
+    assert switch.tx_frames[2] == 1 and port.shapers[0].bucket == 128
+    assert switch.free_cells == CELLS
+
+    # A copy held for a resend is discarded once its port is disabled
+    switch = Switch()
+    assert switch.store(0, CLASS_PD, 0x06, 128) == [1, 2]
+    switch.start(1)
+    switch.start(2)
+    switch.rmii_reset(1, cut=False)
+    switch.rmii_reset(2, cut=True)
+    assert switch.tx_frames[2] == 1 and switch.free_cells == CELLS - 2
+    switch.port_enable[1] = 0
+    assert switch.start(1)["length"] == 128
+    assert switch.drops[1] == 1 and switch.tx_frames[1] == 0
+    assert switch.free_cells == CELLS
+
+    # A PD frame cut short by a refused cell keeps its readers
+    switch = Switch()
+    switch.free_cells = 3
+    assert switch.store(0, CLASS_PD, 0x02, 1000) == [1]
+    assert switch.drops[0] == 1 and switch.free_cells == 0
+    switch.start(1)
+    switch.end(1)
+    assert switch.tx_frames[1] == 1 and switch.free_cells == 3
 
     # Egress order and shaping
     port = EgressPort()
