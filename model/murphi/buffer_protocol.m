@@ -16,6 +16,7 @@ const
   MAX_WORDS  : 2;   -- longest frame, so two cells
   RESERVE    : 1;   -- PD reserve in cells
   MASKS      : 4;   -- 2 ^ READERS
+  TOGGLED    : 1;   -- readers whose PORT_CONTROL[0] changes, port 1
 
 type
   cell_t    : scalarset(CELLS);
@@ -79,11 +80,16 @@ type
     outcome  : outcome_t;
     mask     : 0..MASKS-1;
     readers  : readers_t;
-    bound    : boolean;       -- PD with a copy for a disabled port
+    copies   : 0..MASKS-1;    -- ports taken at the PD check
+    enqueue  : boolean;       -- PD descriptors checked, not yet written
     aborted  : boolean;       -- refused, dropped or ended bad
   end;
 
-  rd_state_t : enum { RD_IDLE, RD_RUN };
+  rd_state_t : enum {
+    RD_IDLE,        -- no copy
+    RD_RUN,         -- copy being sent or discarded
+    RD_RESEND       -- copy held for a start from its head
+  };
 
   reader_t_rec : record
     state      : rd_state_t;
@@ -111,6 +117,7 @@ var
   assembler  : array [ingress_t] of assembler_t;
   reader     : array [reader_t] of reader_t_rec;
   fifo       : array [reader_t] of descriptor_t;
+  enabled    : array [reader_t] of boolean;      -- PORT_CONTROL[0]
 
 -- ============================================================================
 -- Helpers
@@ -126,6 +133,27 @@ begin
     end;
   end;
   return value % 2 = 1;
+end;
+
+-- Copy check of PD at the decision and of MD at the enqueue
+function accepted(mask : 0..MASKS-1; egress : reader_t; port : ingress_t) : boolean;
+begin
+  return mask_bit(mask, egress)
+       & egress + FIRST_EGRESS != port
+       & enabled[egress]
+       & !fifo[egress].valid;
+end;
+
+function port_bit(port : reader_t) : 0..MASKS-1;
+var value : 0..MASKS-1;
+begin
+  value := 1;
+  for step : reader_t do
+    if step < port then
+      value := value * 2;
+    end;
+  end;
+  return value;
 end;
 
 function same_tag(a : tag_t; b : tag_t) : boolean;
@@ -192,6 +220,18 @@ begin
   reader[port].state := RD_IDLE;
 end;
 
+-- A discard walks the chain as a send does
+procedure reader_start(port : reader_t);
+begin
+  alias r : reader[port] do
+    r.current := r.head;
+    r.index := 0;
+    r.sent := 0;
+    r.link_known := false;
+    r.state := RD_RUN;
+  end;
+end;
+
 procedure reset_all();
 begin
   for cell : cell_t do
@@ -207,6 +247,7 @@ begin
     reader_idle(port);
     undefine fifo[port];
     fifo[port].valid := false;
+    enabled[port] := true;
   end;
 end;
 
@@ -278,7 +319,7 @@ ruleset port : ingress_t do
         a.written := 0;
         a.outcome := UNDECIDED;
         a.readers := 0;
-        a.bound := false;
+        a.enqueue := false;
         a.aborted := false;
         a.busy := false;
         a.state := ASM_FIRST;
@@ -332,14 +373,14 @@ ruleset port : ingress_t do
     end;
   end;
 
-  -- Next cell: PD while any cell is free, MD and bound PD only above the reserve
+  -- Next cell: PD while any cell is free, MD only above the reserve
   ruleset cell : cell_t do
     rule "next cell granted"
       assembler[port].state = ASM_NEXT
       & !assembler[port].aborted
       & assembler[port].outcome != UNDECIDED
       & free_list[cell]
-      & ((assembler[port].outcome != MD & !assembler[port].bound) | free_cells > RESERVE)
+      & (assembler[port].outcome != MD | free_cells > RESERVE)
     ==>
     begin
       alias a : assembler[port] do
@@ -355,7 +396,7 @@ ruleset port : ingress_t do
     & !assembler[port].aborted
     & (assembler[port].outcome = UNDECIDED
        | free_cells = 0
-       | ((assembler[port].outcome = MD | assembler[port].bound) & free_cells <= RESERVE))
+       | (assembler[port].outcome = MD & free_cells <= RESERVE))
   ==>
   begin
     alias a : assembler[port] do
@@ -408,8 +449,10 @@ ruleset port : ingress_t do
     finish_frame(port);
   end;
 
+  -- The enqueue comes a few cycles after the decision, long before the
+  -- frame's last link word
   rule "last link word accepted"
-    assembler[port].state = ASM_LAST
+    assembler[port].state = ASM_LAST & !assembler[port].enqueue
   ==>
   begin
     alias a : assembler[port] do
@@ -449,37 +492,31 @@ ruleset port : ingress_t do
 
   ruleset mask : 0..MASKS-1 do
 
-    -- Any accepted PD frame may have a copy for a disabled port, which binds
-    -- its further cells to the MD rule
-    ruleset bound : boolean do
-      rule "decision PD"
-        assembler[port].state != ASM_IDLE
-        & assembler[port].outcome = UNDECIDED
-      ==>
-      var readers : readers_t;
-      begin
-        alias a : assembler[port] do
-          readers := 0;
-          -- A frame without a cell must not enqueue the stale wr_head
-          if holding[port] then
-            assert same_tag(owner[a.head], a.tag) "PD enqueue of a cell that the frame does not own";
-            for egress : reader_t do
-              if mask_bit(mask, egress) & egress + FIRST_EGRESS != port & !fifo[egress].valid then
-                fifo[egress].valid := true;
-                fifo[egress].head := a.head;
-                fifo[egress].tag := a.tag;
-                fifo[egress].length := a.length;
-                readers := readers + 1;
-              end;
+    -- A disabled port refuses the copy at the check, as a full FIFO does
+    rule "decision PD"
+      assembler[port].state != ASM_IDLE
+      & assembler[port].outcome = UNDECIDED
+    ==>
+    var readers : readers_t;
+    begin
+      alias a : assembler[port] do
+        readers := 0;
+        -- A frame without a cell must not enqueue the stale wr_head
+        if holding[port] then
+          assert same_tag(owner[a.head], a.tag) "PD enqueue of a cell that the frame does not own";
+          a.copies := 0;
+          for egress : reader_t do
+            if accepted(mask, egress, port) then
+              a.copies := a.copies + port_bit(egress);
+              readers := readers + 1;
             end;
           end;
-          a.outcome := PD;
-          a.readers := readers;
-          if readers = 0 then
-            a.aborted := true;
-          else
-            a.bound := bound;
-          end;
+          a.enqueue := readers > 0;
+        end;
+        a.outcome := PD;
+        a.readers := readers;
+        if readers = 0 then
+          a.aborted := true;
         end;
       end;
     end;
@@ -501,6 +538,26 @@ ruleset port : ingress_t do
 
   end;
 
+  -- The enable may change between the check and the FIFO write
+  rule "PD enqueue"
+    assembler[port].state != ASM_IDLE & assembler[port].enqueue
+  ==>
+  begin
+    alias a : assembler[port] do
+      for egress : reader_t do
+        if mask_bit(a.copies, egress) then
+          assert !fifo[egress].valid "PD enqueue to a full FIFO";
+          fifo[egress].valid := true;
+          fifo[egress].head := a.head;
+          fifo[egress].tag := a.tag;
+          fifo[egress].length := a.length;
+        end;
+      end;
+      undefine a.copies;
+      a.enqueue := false;
+    end;
+  end;
+
   rule "MD enqueue granted"
     assembler[port].state = ASM_ENQUEUE
   ==>
@@ -509,7 +566,7 @@ ruleset port : ingress_t do
     alias a : assembler[port] do
       readers := 0;
       for egress : reader_t do
-        if mask_bit(a.mask, egress) & egress + FIRST_EGRESS != port & !fifo[egress].valid then
+        if accepted(a.mask, egress, port) then
           readers := readers + 1;
         end;
       end;
@@ -520,7 +577,7 @@ ruleset port : ingress_t do
         assert same_tag(owner[a.head], a.tag) "MD head write to a cell of another frame";
         link_ram[a.head].readers := readers;
         for egress : reader_t do
-          if mask_bit(a.mask, egress) & egress + FIRST_EGRESS != port & !fifo[egress].valid then
+          if accepted(a.mask, egress, port) then
             fifo[egress].valid := true;
             fifo[egress].head := a.head;
             fifo[egress].tag := a.tag;
@@ -553,11 +610,35 @@ ruleset port : reader_t do
       r.head := descriptor.head;
       r.tag := descriptor.tag;
       r.length := descriptor.length;
-      r.current := descriptor.head;
-      r.index := 0;
-      r.sent := 0;
-      r.link_known := false;
-      r.state := RD_RUN;
+    end;
+    reader_start(port);
+  end;
+
+  -- A held copy is sent again, or discarded if the port is now disabled
+  rule "held copy restarts"
+    reader[port].state = RD_RESEND
+  ==>
+  begin
+    assert !free_list[reader[port].head] "held copy names a free cell";
+    assert same_tag(owner[reader[port].head], reader[port].tag) "held copy names a cell of another frame";
+    reader_start(port);
+  end;
+
+  -- An RMII reset before the preamble holds the copy, count and all, for a
+  -- new start. Only a copy on an enabled port is a send, because a port is
+  -- enabled again only when it holds no copy. A catch after a disable ends
+  -- in the state of a catch just before it.
+  rule "start caught by an RMII reset"
+    reader[port].state = RD_RUN & enabled[port]
+  ==>
+  begin
+    alias r : reader[port] do
+      undefine r.current;
+      undefine r.index;
+      undefine r.sent;
+      undefine r.link_known;
+      undefine r.link;
+      r.state := RD_RESEND;
     end;
   end;
 
@@ -645,6 +726,32 @@ ruleset port : reader_t do
 end;
 
 -- ============================================================================
+-- Port enable
+-- ============================================================================
+
+ruleset port : 0..TOGGLED-1 do
+
+  rule "port disabled"
+    enabled[port]
+  ==>
+  begin
+    enabled[port] := false;
+  end;
+
+  -- Enabled again only once the port holds no copy. Every path then leaves a
+  -- disabled port's copies to its discard, which the drain property needs.
+  rule "port enabled"
+    !enabled[port]
+    & reader[port].state = RD_IDLE
+    & !fifo[port].valid
+  ==>
+  begin
+    enabled[port] := true;
+  end;
+
+end;
+
+-- ============================================================================
 -- Properties
 -- ============================================================================
 
@@ -684,7 +791,7 @@ invariant "every owned cell belongs to a live frame"
          assembler[port].state != ASM_IDLE & same_tag(assembler[port].tag, owner[cell])
        end)
       | (exists port : reader_t do
-           (reader[port].state = RD_RUN & same_tag(reader[port].tag, owner[cell]))
+           (reader[port].state != RD_IDLE & same_tag(reader[port].tag, owner[cell]))
            | (fifo[port].valid & same_tag(fifo[port].tag, owner[cell]))
          end)
   end;
