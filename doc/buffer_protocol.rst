@@ -27,7 +27,7 @@ decision (``dec_valid``)      classifier, all     PD admission in the QM, abort 
 ``free_req``                  assembler, QM       Return the chain head to tail of an aborted frame
 enqueue (``enq_valid``)       QM, slices          Descriptor into a PD or MD FIFO
 ``next_req``                  reader, QM          Link word of one cell
-``release_req``               reader, QM          One reader has finished a frame
+``release_req``               reader, QM          One reader has sent or discarded a frame
 ============================  ==================  ==================================================
 
 2. Normal Operation
@@ -40,9 +40,8 @@ Allocation is granted from a prefetch FIFO of two free cells, so a grant
 needs no SRAM read. The FIFO is refilled from the head of the free list, which
 is linked through the link SRAM, with one read per cell. One cell is granted
 per cycle. A frame's first cell is granted whenever a cell is free. A PD frame
-takes further cells while any cell is free, unless it keeps a copy for a
-disabled port. Such a PD frame, and an MD frame, take a further cell only
-while ``FREE_CELLS`` is above ``PD_RESERVE``. ``md_admit`` is registered
+takes further cells while any cell is free, and an MD frame only while
+``FREE_CELLS`` is above ``PD_RESERVE``. ``md_admit`` is registered
 from the next value of the count, so it is exact in every cycle.
 ``FREE_CELLS`` counts the free list and the prefetch FIFO.
 
@@ -160,6 +159,20 @@ assembler writes the last link word at the current cell with the bad flag,
 and every reader ends the frame with ``tx_bad``. The readers then release it
 in the usual way.
 
+A copy for a port whose ``PORT_CONTROL[0]`` is 0 is refused at the check,
+PD in the cycle after its decision and MD at its enqueue, as a copy is
+refused by a full FIFO. It is not a reader. While the bit is 0, the port's scheduler takes
+its descriptors one at a time and discards them. The reader walks each
+chain as it does for a send, under the limits of section 2.2 while the
+frame is still being written, and ends it with ``release_req``, so the
+discard needs no message of its own. The scheduler reads the bit at each
+start instead of flushing its FIFOs when the bit is written, because a
+copy checked just before the write reaches its FIFO after it. A
+descriptor held for a resend after an RMII soft reset still holds a reader
+count, so it is discarded first. A copy already started is read and
+released as usual. Every cell is therefore free again once traffic has
+gone, whatever the port enables are.
+
 A reset of the datapath clears every unit at once, and init relinks all 512
 cells, so no message survives a reset.
 
@@ -169,7 +182,11 @@ cells, so no message survives a reset.
 Three Murphi models are run by ``make model`` (rumur, ``--deadlock-detection
 stuck``, C compiled with ``gcc -O2 -mcx16``, 4 threads). The first,
 ``model/murphi/buffer_protocol.m``, has the messages of section 1 with every
-request and answer as one atomic step. The second,
+request and answer as one atomic step, except that a PD check and its
+FIFO write are two steps. It also has ``PORT_CONTROL[0]`` of one egress
+port, cleared and set during traffic, the refusal and discard of section 3,
+and an RMII soft reset that catches a copy being sent before its preamble
+and holds it for a new start. The second,
 ``model/murphi/qm_pipeline.m``, has the link SRAM port of the queue manager
 cycle by cycle: link words, ``A_DOUT`` and capture flops, the two read stages,
 the write-back register, free-list head and tail, prefetch FIFO, free count,
@@ -194,18 +211,20 @@ No release lost or counted twice               yes                  yes         
 Every cell free when traffic stops             yes                  yes                 no
 No read and write in one bank in one cycle     no                   no                  yes
 Traffic can always drain (liveness)            yes                  yes                 yes
+Traffic drains with a port left disabled       yes                  no                  no
 No state without a successor                   yes                  yes                 yes
 =============================================  ===================  ==================  ==========
 
-The sizes and run times are given in the following table (one run of
-``make model``).
+The sizes and run times, as measured by one run of ``make model`` on the
+project's build machine, are given in the following table.
 
 ==================  ===========================================================  ==========  =======
 Model               Size                                                         States      Time
 ==================  ===========================================================  ==========  =======
-buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     776,763     21 s
-                    1 or 2 cells, 1 descriptor per egress port, reserve 1
-qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,129,378   12 s
+buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     2,304,748   113 s
+                    1 or 2 cells, 1 descriptor per egress port, reserve 1,
+                    1 port enable
+qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,129,378   13 s
                     frames of 1 or 2 cells
 bank_bus            2 assemblers, 2 readers, 2 banks, frames of 4 words          39,283      7 s
 ==================  ===========================================================  ==========  =======
@@ -219,12 +238,28 @@ assembler. Two assemblers competing for the last cell, or for the reserve,
 are therefore not checked, and must be covered by the testbench. With one
 assembler the ingress bit of the mask is never set, so the mask clear is not
 checked either. The separate PD and MD FIFOs are one FIFO per egress port,
-and a cell holds one word. Resets are left out of both models, because a
-datapath reset returns every unit to the start state. Init is taken as done
-in the pipeline model. The pipeline model does not check data or byte order,
-and its assembler writes link words in order without the read-while-write
-limits of section 2.2. Neither of these two models has the read arbiter,
-the banks or ``tx_ready``.
+and a cell holds one word. Datapath resets are left out of both models,
+because a datapath reset returns every unit to the start state. Init is
+taken as done in the pipeline model. The pipeline model does not check data
+or byte order, and its assembler writes link words in order without the
+read-while-write limits of section 2.2. Neither of these two models has the
+read arbiter, the banks or ``tx_ready``.
+
+In the message model only port 1 can be disabled, and port 2 stays
+enabled. With both enables changing it took 197 s to 244 s (4,071,290
+states), too close to the five minutes. Two discards of one
+frame are therefore not checked, but they release as two sends do. A
+disabled port is enabled again only once it holds no copy. The drain
+property then cannot be met by enabling the port, so it shows that the
+discard alone frees a disabled port's cells. A port enabled in the middle
+of a discard is not checked, which changes only whether its next copy is
+sent. The MD check and its enqueue are one step. An RMII soft reset holds
+the caught copy at once, where the reader reads on to the frame's end
+without sending. A reset that cuts a frame on the pins ends in an ordinary
+release and is not modelled apart. The send and the discard are the same
+walk, and the transmitter, the counters and the shapers are left out. The
+pipeline model has no port enables, because a discard ends with an
+ordinary ``release_req``.
 
 The bank model has two banks, one row per word and frames that end
 without link words, and each reader follows one assembler. Its free
@@ -237,7 +272,7 @@ states).
 ===========
 
 The findings below came from the models and from the decisions taken while
-writing them. Each is a testbench test.
+writing them. Each names its testbench test.
 
 =====  ===========================================================  ==================================================
 No.    Failing case                                                 Rule taken, and the test
@@ -267,8 +302,27 @@ No.    Failing case                                                 Rule taken, 
        cycle before will read. Both reach the single SRAM port      (section 2.5). Test: the workload run, all eight
        in one cycle (bank_bus, "read and write meet in one bank",   ports at line rate with every byte checked.
        6 rules).
+8      A PD copy is started on port 1, an RMII soft reset catches   A held copy is discarded like a queued one, and
+       it before its preamble, and port 1 is disabled. If held      first (section 3). Test: PD frame started behind
+       copies start again only on an enabled port, the copy keeps   a frame on the wire, RMII soft reset, port
+       its reader count and the frame's cells are never freed       disabled before the reset ends; one count in the
+       (buffer_protocol, "traffic drains" violated).                port's ``DROPS``, ``FREE_CELLS`` back to 512.
+9      A PD frame is checked for ports 1 and 2, port 1 is           The discard walks the chain under the limits of
+       disabled, and the discard releases the copy as it starts.    section 2.2 and releases at the frame end. Test:
+       Before the first link write the head has no reader count     long PD frame cut through to two ports, one
+       ("discard of a head without count", 6 rules). After it,      disabled just after the check; the other copy
+       the release frees the chain while the second cell is still   sent whole, ``FREE_CELLS`` back to 512.
+       being written ("walk reads an unwritten link word",
+       10 rules).
+10     The disable flushes the FIFO once, and later copies wait     The scheduler reads ``PORT_CONTROL[0]`` at each
+       for an enable. A PD copy is checked while port 1 is          start (section 3). Test: ``PORT_CONTROL[0]``
+       enabled and busy with an earlier frame, port 1 is            cleared in each cycle from two before to two
+       disabled and flushes an empty FIFO, and the descriptor is    after a PD check; ``FREE_CELLS`` back to 512.
+       written after it and stays there (buffer_protocol,
+       "traffic drains" violated).
 =====  ===========================================================  ==================================================
 
-Findings 1, 2 and 7 are counterexamples found by removing the rule from the
-model. Findings 3 to 6 are rules built into the models from the start, which
-then found no error.
+Findings 1, 2, 7, 8, 9 and 10 are counterexamples found by removing the
+rule from the model. Findings 3 to 6 are rules built into the models
+from the start, which then found no error. The tests of findings 8 to 10
+are not yet in the testbench.
