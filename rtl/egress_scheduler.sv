@@ -92,8 +92,10 @@ module egress_scheduler #(
     .q     (seen_sync)
   );
 
-  // Free once the transmitter has taken the last start and the reader is done
-  assign transmitter_free = tx_idle & (tx_start_toggle == seen_sync) & ~rmii_reset;
+  // Free once the transmitter has taken the last start and the reader is
+  // done. The reader turns busy a cycle after a start, and a discard turns
+  // no toggle, so the start in flight also holds the next one.
+  assign transmitter_free = tx_idle & ~tx_start & (tx_start_toggle == seen_sync) & ~rmii_reset;
 
   // ==========================================================================
   // Selection
