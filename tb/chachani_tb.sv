@@ -316,7 +316,8 @@ module chachani_tb;
     // Asynchronous resets may move the RMII outputs off the clock edge
     output_timing_on = !(test_name inside {"resets", "reset_crossing", "bist", "capture_mode", "reset_edges",
                                            "reset_spi", "bist_edges",
-                                           "capture_reset", "bist_jabber", "rmii_reset_queue"});
+                                           "capture_reset", "bist_jabber", "rmii_reset_queue",
+                                           "rmii_reset_start"});
   endtask
 
   // ==========================================================================
@@ -2435,8 +2436,8 @@ module chachani_tb;
   realtime rmii_reset_delay = 0.0;
   bit      rmii_reset_timed = 1'b0;
 
-  function automatic frame queued_frame(int length);
-    frame item = plain_frame(QUEUED_INGRESS, KIND_MD, QUEUED_COMID, 0, length);
+  function automatic frame queued_frame(int length, int ingress = QUEUED_INGRESS);
+    frame item = plain_frame(ingress, KIND_MD, QUEUED_COMID, 0, length);
     item.good_mask     = 8'h01 << QUEUED_EGRESS;
     item.traffic_class = 1;
     item.queue         = 0;
@@ -2545,6 +2546,191 @@ module chachani_tb;
   endtask
 
   // ==========================================================================
+  // Test: RMII soft reset at the start of a queued frame
+  // ==========================================================================
+
+  localparam logic [31:0] START_PD_COMID = QUEUED_COMID + 1;
+  localparam int      START_FIRST_INGRESS  = 3;
+  localparam int      START_SECOND_INGRESS = 4;
+  localparam int      START_HOLD_CYCLES    = 16;
+  localparam int      START_BYTES          = 64;
+  localparam int      START_DIBITS         = 4 * (8 + START_BYTES);
+  localparam int      SFD_DIBITS           = 32;
+  localparam int      START_CADENCE        = 1206;
+  localparam int      START_PHASE_POINTS   = 10;
+  localparam realtime START_NEAR_LEADS [2] = '{50.0, 46.0};
+  localparam realtime START_LEAD_FIRST     = 4.0 * RMII_PERIOD;
+  localparam realtime START_LEAD_LAST      = 1.0 * RMII_PERIOD;
+  localparam realtime START_LEAD_STEP      = 5.0;
+
+  realtime core_rise_time = 0.0;
+  longint  rmii_falls     = 0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+  always @(negedge clk_rmii) rmii_falls++;
+
+  function automatic realtime core_phase(realtime when);
+    realtime phase = when - core_rise_time;
+    while (phase >= period_ns) phase -= period_ns;
+    while (phase < 0.0) phase += period_ns;
+    return phase;
+  endfunction
+
+  // Exact rmii_tx_en falls, since a reset can clear the pin between clk_rmii edges
+  realtime    tx_en_falls    [PORTS][$];
+  logic [7:0] tx_en_previous = '0;
+
+  always @(rmii_tx_en) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (tx_en_previous[port] === 1'b1 && rmii_tx_en[port] !== 1'b1) tx_en_falls[port].push_back($realtime);
+    end
+    tx_en_previous = rmii_tx_en;
+  end
+
+  // Dibits of a pulse whose first dibit the link partner samples at `rise`,
+  // counted at the partner's rising clk_rmii edges
+  function automatic int partner_dibits(int port, realtime rise);
+    foreach (tx_en_falls[port][index]) begin
+      if (tx_en_falls[port][index] > rise - RMII_PERIOD) begin
+        return int'($floor((tx_en_falls[port][index] - rise) / RMII_PERIOD + 0.001)) + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Cycles from the first rmii_tx_en rise of a pair to the second, with no reset
+  int     start_spacing = START_DIBITS + MIN_GAP_CYCLES;
+  longint start_launch  = 0;
+
+  // Two frames for QUEUED_EGRESS arrive together on two ports, so the second is
+  // started in the core while the first is on the wire. The SOFT_RESET request
+  // clock comes `lead` ns before the link partner samples the second frame's
+  // first preamble dibit. The second frame must leave whole after the reset, or
+  // have had its SFD on the pins before the reset cut it. Lead 0 sends the pair
+  // without a reset.
+  task automatic rmii_reset_start_point(realtime lead, int extra_bytes = 0);
+    frame    first  = plain_frame(START_FIRST_INGRESS, KIND_PD, START_PD_COMID, 0, START_BYTES + extra_bytes);
+    frame    second = queued_frame(START_BYTES, START_SECOND_INGRESS);
+    int      pulse  = tx_rises[QUEUED_EGRESS].size();
+    int      last;
+    int      cut_dibits = 0;
+    realtime due;
+    realtime request;
+    string   what;
+
+    // Pairs start START_CADENCE cycles apart, or whole tens of cycles later, so
+    // the second frame's start moves by about 1 ns against clk_core each time
+    if (start_launch == 0) start_launch = rmii_falls + 1;
+    while (start_launch <= rmii_falls) start_launch += 10;
+    while (rmii_falls < start_launch) @(negedge clk_rmii);
+    #(1.0);
+    first.good_mask    = 8'h01 << QUEUED_EGRESS;
+    second.hold_cycles = START_HOLD_CYCLES;
+    send(first);
+    send(second);
+    start_launch += START_CADENCE;
+    while (tx_rises[QUEUED_EGRESS].size() <= pulse) begin
+      @(negedge clk_rmii);
+      if (rmii_falls > start_launch) begin
+        board.error($sformatf("RMII reset at a frame start: the first frame never started on port %0d",
+                              QUEUED_EGRESS));
+        return;
+      end
+    end
+    due = tx_rises[QUEUED_EGRESS][pulse] + (start_spacing + 4 * extra_bytes) * RMII_PERIOD;
+
+    if (lead == 0.0) begin
+      wait_received(second, QUEUED_EGRESS, 20000.0);
+      if (!second.received_mask[QUEUED_EGRESS] || tx_rises[QUEUED_EGRESS].size() != pulse + 2) begin
+        board.error("RMII reset at a frame start: the pair without a reset did not leave as two frames");
+        return;
+      end
+      if (tx_rises[QUEUED_EGRESS][pulse+1] != due) begin
+        board.error($sformatf("RMII reset at a frame start: queued frame started %0.1f ns after the first, expected %0.1f ns",
+                              tx_rises[QUEUED_EGRESS][pulse+1] - tx_rises[QUEUED_EGRESS][pulse], start_spacing * RMII_PERIOD));
+      end
+      return;
+    end
+
+    // The write's request clock comes a fixed time after chip select falls
+    request = due - lead;
+    if (request - SPI_WRITE_REQUEST < $realtime) begin
+      board.error($sformatf("RMII reset %0.1f ns before a queued frame's start set too late", lead));
+      return;
+    end
+    #(request - SPI_WRITE_REQUEST - $realtime);
+    write_register(REG_SOFT_RESET, 32'h2);
+    wait_received(second, QUEUED_EGRESS, request + 9000.0 - $realtime);
+    if (tx_busy[QUEUED_EGRESS]) wait_quiet(500.0);
+
+    // The first pulse after the first frame belongs to the second
+    last = tx_rises[QUEUED_EGRESS].size() - 1;
+    if (last > pulse + 1 || (last == pulse + 1 && !second.received_mask[QUEUED_EGRESS])) begin
+      cut_dibits = partner_dibits(QUEUED_EGRESS, tx_rises[QUEUED_EGRESS][pulse+1]);
+    end
+    $display("POINT %0.2f %0.2f %0d %0d", lead, core_phase(due), second.received_mask[QUEUED_EGRESS], cut_dibits);
+    what = $sformatf("RMII soft reset requested %0.1f ns (%0.3f clk_rmii cycles) before a queued frame's first dibit, %0.2f ns after clk_core rose",
+                     lead, lead / RMII_PERIOD, core_phase(due));
+
+    if (second.received_mask[QUEUED_EGRESS]) begin
+      if (cut_dibits >= SFD_DIBITS) begin
+        board.error($sformatf("%s: the frame left its SFD and %0d dibits, then was sent again whole",
+                              what, cut_dibits));
+      end
+      if (tx_gaps[QUEUED_EGRESS][last] < MIN_GAP_CYCLES) begin
+        board.error($sformatf("%s: the frame was resent after %0d clk_rmii cycles with rmii_tx_en low, at least %0d required",
+                              what, tx_gaps[QUEUED_EGRESS][last], MIN_GAP_CYCLES));
+      end
+    end else begin
+      if (cut_dibits < SFD_DIBITS) begin
+        board.error($sformatf("%s: the frame (ident %0d) left %0d preamble dibits without its SFD and was never sent",
+                              what, second.ident, cut_dibits));
+      end
+      second.optional_mask = second.good_mask;
+    end
+  endtask
+
+  // The request is densest 2.3 to 2.5 clk_rmii cycles ahead, where the reset
+  // reaches the RMII side as the transmitter's start acknowledgement reaches the
+  // core, and there it is tried at ten phases of clk_core
+  task automatic check_rmii_reset_start();
+    logic [31:0] data;
+    int          tx_frames;
+    int          points = 0;
+
+    load_entry(QUEUED_COMID, 12'h000, 8'h01 << QUEUED_EGRESS, 1, 0);
+    load_entry(START_PD_COMID, 12'h000, 8'h01 << QUEUED_EGRESS, 0, 0);
+    start_launch = 0;
+    rmii_reset_start_point(0.0);
+    wait_quiet(1000.0);
+    read_register(port_register(QUEUED_EGRESS, TX_FRAMES), data);
+    tx_frames = int'(data);
+    board.allow_truncated = 1'b1;
+
+    start_launch = 0;
+    foreach (START_NEAR_LEADS[index]) begin
+      for (int phase = 0; phase < START_PHASE_POINTS; phase++) begin
+        rmii_reset_start_point(START_NEAR_LEADS[index], points % 5);
+        points++;
+      end
+    end
+    for (realtime lead = START_LEAD_FIRST; lead >= START_LEAD_LAST - 0.001; lead -= START_LEAD_STEP) begin
+      rmii_reset_start_point(lead, points % 5);
+      points++;
+    end
+    wait_quiet(1000.0);
+
+    board.allow_truncated = 1'b0;
+    read_register(port_register(QUEUED_EGRESS, TX_FRAMES), data);
+    if (int'(data) - tx_frames != 2 * points) begin
+      board.error($sformatf("RMII resets at a queued frame's start: TX_FRAMES %0d counted %0d frames over %0d points, expected %0d",
+                            QUEUED_EGRESS, int'(data) - tx_frames, points, 2 * points));
+    end
+    board.account("RMII soft reset at the start of a queued frame");
+    expect_free_cells("after RMII soft resets at the start of a queued frame");
+  endtask
+
+  // ==========================================================================
   // Test: descriptor FIFO depth
   // ==========================================================================
 
@@ -2553,65 +2739,125 @@ module chachani_tb;
   localparam int          DEPTH_FRAMES  = 10;
   localparam int          FIFO_DEPTH    = 8;
   localparam int          FIFOS         = MSG_QUEUES + 1;
+  localparam int          DEPTH_LONG    = 1;
+  localparam int          DEPTH_MD_INGRESS [3] = '{2, 3, 5};
+  localparam int          FULL_BYTES    = 1522;
+  localparam int          FULL_CELLS    = 24;
 
   function automatic string fifo_name(int fifo);
     return (fifo == 0) ? "PD" : $sformatf("MD queue %0d", fifo - 1);
   endfunction
 
-  // A disabled port keeps what is queued to it, so frames from port 0 fill every
-  // one of its FIFOs and the rest are refused. FIFO 0 is PD, FIFO 1 + q is MD queue q.
+  function automatic frame depth_frame(int ingress, int fifo, int length);
+    frame item = plain_frame(ingress, (fifo == 0) ? KIND_PD : KIND_MD, DEPTH_COMID + fifo, 0, length);
+    item.good_mask     = 8'h01 << DEPTH_EGRESS;
+    item.traffic_class = (fifo == 0) ? 0 : 1;
+    item.queue         = (fifo == 0) ? 0 : fifo - 1;
+    return item;
+  endfunction
+
+  task automatic read_counter(int port, logic [7:0] offset, output int value);
+    logic [31:0] data;
+    read_register(port_register(port, offset), data);
+    value = int'(data);
+  endtask
+
+  function automatic string counter_name(logic [7:0] offset);
+    case (offset)
+      RX_FRAMES: return "RX_FRAMES";
+      RX_ERRORS: return "RX_ERRORS";
+      DROPS:     return "DROPS";
+      default:   return "TX_FRAMES";
+    endcase
+  endfunction
+
+  task automatic expect_counter(int port, logic [7:0] offset, int base, int added, string what);
+    int value;
+    read_counter(port, offset, value);
+    if (value - base != added) begin
+      board.error($sformatf("%s: %s %0d counted %0d, expected %0d", what, counter_name(offset), port,
+                            value - base, added));
+    end
+  endtask
+
+  // Discards leave no trace at the pins, so the free count is polled
+  task automatic wait_free_cells(realtime limit_ns, string what);
+    logic [31:0] data;
+    realtime     start = $realtime;
+    read_register(REG_FREE_CELLS, data);
+    while (data != CELLS && $realtime - start < limit_ns) read_register(REG_FREE_CELLS, data);
+    if (data != CELLS) board.error($sformatf("%s: FREE_CELLS %0d, expected %0d", what, data, CELLS));
+  endtask
+
+  task automatic set_shaper(int port, int queue, int rate, int burst);
+    write_register(shaper_register(port, queue, SHAPER_RATE), rate);
+    write_register(shaper_register(port, queue, SHAPER_BURST), burst);
+  endtask
+
+  // Port DEPTH_EGRESS is kept from sending while frames for each of its FIFOs
+  // arrive. Its shapers hold every MD queue at rate 0 after one frame each, and a
+  // full-size PD frame from port 1 keeps its wire busy while PD frames from port 0
+  // queue behind it. FIFO 0 is PD, FIFO 1 + q is MD queue q.
   task automatic check_fifo_depth();
     logic [31:0] data;
     frame        items[FIFOS][$];
+    frame        long_frame;
     int          drops_egress;
-    int          drops_ingress;
+    int          drops_ingress[FIFOS];
     int          tx_frames;
-    int          refused = FIFOS * (DEPTH_FRAMES - FIFO_DEPTH);
+    int          refused = DEPTH_FRAMES - FIFO_DEPTH;
 
     write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
     for (int fifo = 0; fifo < FIFOS; fifo++) begin
       load_entry(DEPTH_COMID + fifo, 12'h000, 8'h01 << DEPTH_EGRESS, fifo != 0, (fifo == 0) ? 0 : fifo - 1);
     end
-    read_register(port_register(DEPTH_EGRESS, DROPS), data);
-    drops_egress = int'(data);
-    read_register(port_register(0, DROPS), data);
-    drops_ingress = int'(data);
-    read_register(port_register(DEPTH_EGRESS, TX_FRAMES), data);
-    tx_frames = int'(data);
-    write_register(port_register(DEPTH_EGRESS, PORT_CONTROL), 0);
 
+    // Each MD queue sends one frame and then holds
+    for (int queue = 0; queue < MSG_QUEUES; queue++) begin
+      set_shaper(DEPTH_EGRESS, queue, 0, 0);
+      send(depth_frame(0, queue + 1, 64));
+    end
+    wait_quiet(2000.0);
+
+    read_counter(DEPTH_EGRESS, DROPS, drops_egress);
+    read_counter(DEPTH_EGRESS, TX_FRAMES, tx_frames);
+    read_counter(0, DROPS, drops_ingress[0]);
+    for (int queue = 0; queue < MSG_QUEUES; queue++) read_counter(DEPTH_MD_INGRESS[queue], DROPS, drops_ingress[queue+1]);
+
+    // The PD frames reach their decisions while the long frame is on the wire
+    long_frame = depth_frame(DEPTH_LONG, 0, FULL_BYTES);
+    send(long_frame);
     for (int number = 0; number < DEPTH_FRAMES; number++) begin
       for (int fifo = 0; fifo < FIFOS; fifo++) begin
-        frame item = plain_frame(0, (fifo == 0) ? KIND_PD : KIND_MD, DEPTH_COMID + fifo, 0, 64);
-        item.good_mask     = 8'h01 << DEPTH_EGRESS;
+        frame item = depth_frame((fifo == 0) ? 0 : DEPTH_MD_INGRESS[fifo-1], fifo, 64);
         item.optional_mask = item.good_mask;
-        item.traffic_class = (fifo == 0) ? 0 : 1;
-        item.queue         = (fifo == 0) ? 0 : fifo - 1;
+        if (number == 0 && fifo == 0) item.hold_cycles = 400;
         items[fifo].push_back(item);
         send(item);
       end
     end
     wait_quiet(2000.0);
 
-    // Eight of each held, two of each refused
+    // Eight of each held or sent, two of each refused
+    if (!long_frame.received_mask[DEPTH_EGRESS]) board.error("descriptor FIFO depth: the long PD frame was not sent");
     read_register(REG_FREE_CELLS, data);
-    if (int'(data) != CELLS - FIFOS * FIFO_DEPTH) begin
-      board.error($sformatf("%0d frames for each of %0d FIFOs of disabled port %0d: FREE_CELLS %0d, expected %0d",
-                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, data, CELLS - FIFOS * FIFO_DEPTH));
+    if (int'(data) != CELLS - MSG_QUEUES * FIFO_DEPTH) begin
+      board.error($sformatf("%0d frames for each of %0d MD queues held by the shapers of port %0d: FREE_CELLS %0d, expected %0d",
+                            DEPTH_FRAMES, MSG_QUEUES, DEPTH_EGRESS, data, CELLS - MSG_QUEUES * FIFO_DEPTH));
     end
     read_register(port_register(DEPTH_EGRESS, DROPS), data);
-    if (int'(data) - drops_egress != refused) begin
-      board.error($sformatf("%0d frames for each of %0d FIFOs of disabled port %0d: DROPS %0d counted %0d, expected %0d",
-                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, DEPTH_EGRESS, int'(data) - drops_egress, refused));
+    if (int'(data) - drops_egress != FIFOS * refused) begin
+      board.error($sformatf("%0d frames for each of %0d FIFOs of busy port %0d: DROPS %0d counted %0d, expected %0d",
+                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, DEPTH_EGRESS, int'(data) - drops_egress, FIFOS * refused));
     end
-    read_register(port_register(0, DROPS), data);
-    if (int'(data) - drops_ingress != refused) begin
-      board.error($sformatf("%0d frames for each of %0d FIFOs of disabled port %0d: DROPS 0 counted %0d, expected %0d",
-                            DEPTH_FRAMES, FIFOS, DEPTH_EGRESS, int'(data) - drops_ingress, refused));
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
+      int ingress = (fifo == 0) ? 0 : DEPTH_MD_INGRESS[fifo-1];
+      expect_counter(ingress, DROPS, drops_ingress[fifo], refused,
+                     $sformatf("%0d frames for the %s FIFO of busy port %0d", DEPTH_FRAMES, fifo_name(fifo), DEPTH_EGRESS));
     end
 
-    // The first eight of each leave once the port is enabled
-    write_register(port_register(DEPTH_EGRESS, PORT_CONTROL), 1);
+    // The held MD frames leave once the shapers are restored
+    for (int queue = 0; queue < MSG_QUEUES; queue++) set_shaper(DEPTH_EGRESS, queue, 'hFFFF, 'hFFFF);
     wait_quiet(3000.0);
     for (int fifo = 0; fifo < FIFOS; fifo++) begin
       int          sent = 0;
@@ -2623,72 +2869,438 @@ module chachani_tb;
         end
       end
       if (which != 16'((1 << FIFO_DEPTH) - 1)) begin
-        board.error($sformatf("%s FIFO of port %0d: %0d of %0d frames sent once the port was enabled (frames %03h), expected the first %0d",
+        board.error($sformatf("%s FIFO of port %0d: %0d of %0d frames sent (frames %03h), expected the first %0d",
                               fifo_name(fifo), DEPTH_EGRESS, sent, DEPTH_FRAMES, which, FIFO_DEPTH));
       end
     end
     read_register(port_register(DEPTH_EGRESS, TX_FRAMES), data);
-    if (int'(data) - tx_frames != FIFOS * FIFO_DEPTH) begin
-      board.error($sformatf("port %0d enabled with full FIFOs: TX_FRAMES counted %0d, expected %0d", DEPTH_EGRESS,
-                            int'(data) - tx_frames, FIFOS * FIFO_DEPTH));
+    if (int'(data) - tx_frames != FIFOS * FIFO_DEPTH + 1) begin
+      board.error($sformatf("port %0d after full FIFOs: TX_FRAMES counted %0d, expected %0d", DEPTH_EGRESS,
+                            int'(data) - tx_frames, FIFOS * FIFO_DEPTH + 1));
     end
     board.account("descriptor FIFO depth");
     expect_free_cells("after the descriptor FIFO depth");
   endtask
 
   // ==========================================================================
-  // Test: frames held for disabled ports
+  // Test: frames for disabled ports
   // ==========================================================================
 
   localparam logic [31:0] HELD_COMID         = 32'h000D_0000;
+  localparam logic [31:0] HELD_MD_COMID      = 32'h000D_0100;
   localparam int          HELD_FIRST_PORT    = 5;
   localparam int          HELD_PORTS         = 3;
   localparam int          HELD_INGRESS_PORTS = 4;
   localparam int          HELD_FRAMES        = 8 * HELD_PORTS;
-  localparam int          HELD_BYTES         = 1522;
   localparam int          OPEN_EGRESS        = 1;
   localparam int          OPEN_BYTES         = 1000;
+  localparam int          DISCARD_FRAMES     = 4;
+  localparam int          DISCARD_LONG       = 4;
+  localparam int          DISCARD_RATE       = 64;
 
-  // ComId HELD_COMID + p goes to port p alone
+  // ComId HELD_COMID + p carries PD and HELD_MD_COMID + p MD to port p alone.
+  // Copies for a disabled port are refused at their decision and counted at both
+  // ends, and what a port holds is discarded when it is disabled.
   task automatic check_disabled_hold();
-    logic [31:0] data;
-    frame        open_frame;
+    frame    open_frame;
+    frame    long_frame;
+    frame    first_md;
+    frame    late_md;
+    frame    discarded[$];
+    int      drops[PORTS];
+    int      tx_frames[PORTS];
+    realtime tick_ns = TICK_CYCLES * period_ns;
 
     write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
     load_entry(HELD_COMID + OPEN_EGRESS, 12'h000, 8'h01 << OPEN_EGRESS, 0, 0);
+    load_entry(HELD_MD_COMID + HELD_FIRST_PORT, 12'h000, 8'h01 << HELD_FIRST_PORT, 1, 0);
     for (int port = HELD_FIRST_PORT; port < HELD_FIRST_PORT + HELD_PORTS; port++) begin
       load_entry(HELD_COMID + port, 12'h000, 8'h01 << port, 0, 0);
       write_register(port_register(port, PORT_CONTROL), 0);
     end
+    for (int port = 0; port < PORTS; port++) begin
+      read_counter(port, DROPS, drops[port]);
+      read_counter(port, TX_FRAMES, tx_frames[port]);
+    end
 
-    // Full-size PD frames that can only wait. One that runs out of cells leaves stomped.
+    // Full-size PD frames for disabled ports are never stored or sent
     for (int number = 0; number < HELD_FRAMES; number++) begin
       int   egress = HELD_FIRST_PORT + number % HELD_PORTS;
-      frame item   = plain_frame(number % HELD_INGRESS_PORTS, KIND_PD, HELD_COMID + egress, 0, HELD_BYTES);
-      item.good_mask     = 8'h01 << egress;
-      item.optional_mask = item.good_mask;
-      item.stomp_mask    = item.good_mask;
+      frame item   = plain_frame(number % HELD_INGRESS_PORTS, KIND_PD, HELD_COMID + egress, 0, FULL_BYTES);
       send(item);
     end
     wait_quiet(2000.0);
+    expect_free_cells("after PD frames for disabled ports");
+    for (int port = 0; port < HELD_INGRESS_PORTS; port++) begin
+      expect_counter(port, DROPS, drops[port], HELD_FRAMES / HELD_INGRESS_PORTS,
+                     "PD frames whose only port was disabled");
+    end
+    for (int port = HELD_FIRST_PORT; port < HELD_FIRST_PORT + HELD_PORTS; port++) begin
+      expect_counter(port, DROPS, drops[port], HELD_FRAMES / HELD_PORTS, "PD copies for a disabled port");
+      expect_counter(port, TX_FRAMES, tx_frames[port], 0, "PD copies for a disabled port");
+    end
 
-    // PD between enabled ports still finds cells
+    // PD between enabled ports
     open_frame = plain_frame(0, KIND_PD, HELD_COMID + OPEN_EGRESS, 0, OPEN_BYTES);
     open_frame.good_mask = 8'h01 << OPEN_EGRESS;
     send(open_frame);
     wait_quiet(2000.0);
-    if (!open_frame.received_mask[OPEN_EGRESS]) begin
-      read_register(REG_FREE_CELLS, data);
-      board.error($sformatf("%0d-byte PD frame from port 0 to idle port %0d not forwarded with %0d frames held for disabled ports (FREE_CELLS %0d after it)",
-                            OPEN_BYTES, OPEN_EGRESS, HELD_FRAMES, data));
-    end
-
-    for (int port = HELD_FIRST_PORT; port < HELD_FIRST_PORT + HELD_PORTS; port++) begin
+    for (int port = HELD_FIRST_PORT + 1; port < HELD_FIRST_PORT + HELD_PORTS; port++) begin
       write_register(port_register(port, PORT_CONTROL), 1);
     end
-    wait_quiet(3000.0);
-    board.account("frames held for disabled ports");
-    expect_free_cells("after frames held for disabled ports");
+
+    // Port 5 holds MD frames behind its shaper and PD frames behind a long frame
+    write_register(port_register(HELD_FIRST_PORT, PORT_CONTROL), 1);
+    set_shaper(HELD_FIRST_PORT, 0, 0, 0);
+    first_md = plain_frame(2, KIND_MD, HELD_MD_COMID + HELD_FIRST_PORT, 0, 64);
+    first_md.good_mask     = 8'h01 << HELD_FIRST_PORT;
+    first_md.traffic_class = 1;
+    send(first_md);
+    for (int number = 0; number < DISCARD_FRAMES; number++) begin
+      frame item = plain_frame(2, KIND_MD, HELD_MD_COMID + HELD_FIRST_PORT, 0, 64);
+      item.good_mask     = 8'h01 << HELD_FIRST_PORT;
+      item.optional_mask = item.good_mask;
+      item.traffic_class = 1;
+      discarded.push_back(item);
+      send(item);
+    end
+    wait_quiet(2000.0);
+    long_frame = plain_frame(DISCARD_LONG, KIND_PD, HELD_COMID + HELD_FIRST_PORT, 0, FULL_BYTES);
+    long_frame.good_mask = 8'h01 << HELD_FIRST_PORT;
+    send(long_frame);
+    for (int number = 0; number < DISCARD_FRAMES; number++) begin
+      frame item = plain_frame(0, KIND_PD, HELD_COMID + HELD_FIRST_PORT, 0, 64);
+      item.good_mask     = 8'h01 << HELD_FIRST_PORT;
+      item.optional_mask = item.good_mask;
+      if (number == 0) item.hold_cycles = 400;
+      discarded.push_back(item);
+      send(item);
+    end
+    wait_sent(discarded[$]);
+    read_counter(HELD_FIRST_PORT, DROPS, drops[HELD_FIRST_PORT]);
+    read_counter(HELD_FIRST_PORT, TX_FRAMES, tx_frames[HELD_FIRST_PORT]);
+
+    // The frame on the wire finishes, the queued ones are discarded
+    if (!tx_busy[HELD_FIRST_PORT]) board.error("frames for disabled ports: the long PD frame was not on the wire at the disable");
+    write_register(port_register(HELD_FIRST_PORT, PORT_CONTROL), 0);
+    wait_quiet(2000.0);
+    wait_free_cells(200000.0, "after disabling a port with queued frames");
+    expect_counter(HELD_FIRST_PORT, DROPS, drops[HELD_FIRST_PORT], 2 * DISCARD_FRAMES,
+                   "port 5 disabled with four PD and four MD frames queued");
+    expect_counter(HELD_FIRST_PORT, TX_FRAMES, tx_frames[HELD_FIRST_PORT], 1,
+                   "port 5 disabled while sending a frame");
+    foreach (discarded[index]) begin
+      if (discarded[index].received_mask != 0 || discarded[index].stomped_mask != 0) begin
+        board.error($sformatf("frame ident %0d queued for port %0d left after the port was disabled",
+                              discarded[index].ident, HELD_FIRST_PORT));
+      end
+    end
+
+    // A discard does not charge the shaper, so one tick lets the next frame go
+    write_register(port_register(HELD_FIRST_PORT, PORT_CONTROL), 1);
+    write_register(shaper_register(HELD_FIRST_PORT, 0, SHAPER_RATE), DISCARD_RATE);
+    late_md = plain_frame(2, KIND_MD, HELD_MD_COMID + HELD_FIRST_PORT, 0, 64);
+    late_md.good_mask     = 8'h01 << HELD_FIRST_PORT;
+    late_md.traffic_class = 1;
+    send(late_md);
+    wait_received(late_md, HELD_FIRST_PORT, 6.0 * tick_ns);
+    if (!late_md.received_mask[HELD_FIRST_PORT] || late_md.tx_start[HELD_FIRST_PORT] - late_md.send_end > 2.0 * tick_ns) begin
+      board.error($sformatf("MD frame after %0d discarded MD frames waited over two shaper ticks at rate %0d on port %0d",
+                            DISCARD_FRAMES, DISCARD_RATE, HELD_FIRST_PORT));
+    end
+    set_shaper(HELD_FIRST_PORT, 0, 'hFFFF, 'hFFFF);
+    wait_quiet(2000.0);
+    board.account("frames for disabled ports");
+    expect_free_cells("after frames for disabled ports");
+  endtask
+
+  // ==========================================================================
+  // Test: PD copy for a disabled port
+  // ==========================================================================
+
+  localparam logic [31:0] MIXED_COMID     = 32'h000E_0000;
+  localparam logic [31:0] SINGLE_COMID    = 32'h000E_0001;
+  localparam logic [31:0] MD_COMID        = 32'h000E_0100;
+  localparam int          MIXED_OPEN      = 1;
+  localparam int          MIXED_DISABLED  = 5;
+  localparam int          MIXED_RESERVE   = 500;
+  localparam int          BACKLOG_FRAMES  = 13;
+  localparam int          BACKLOG_INGRESS [5] = '{2, 3, 4, 6, 7};
+
+  // ComId MD_COMID + p carries MD to port p alone
+  function automatic frame md_frame(int ingress, int egress, int length);
+    frame item = plain_frame(ingress, KIND_MD, MD_COMID + egress, 0, length);
+    item.good_mask     = 8'h01 << egress;
+    item.traffic_class = 1;
+    item.queue         = 0;
+    return item;
+  endfunction
+
+  // One full-size PD frame from port 0 for ports 1 and 5, with port 5 disabled
+  task automatic mixed_mask_frame(string what);
+    int   drops_ingress;
+    int   drops_disabled;
+    int   tx_disabled;
+    frame item = plain_frame(0, KIND_PD, MIXED_COMID, 0, FULL_BYTES);
+
+    item.good_mask = 8'h01 << MIXED_OPEN;
+    read_counter(0, DROPS, drops_ingress);
+    read_counter(MIXED_DISABLED, DROPS, drops_disabled);
+    read_counter(MIXED_DISABLED, TX_FRAMES, tx_disabled);
+    send(item);
+    wait_quiet(2000.0);
+    if (!item.received_mask[MIXED_OPEN]) begin
+      board.error($sformatf("%s: PD frame ident %0d for enabled port %0d and disabled port %0d not sent whole on port %0d",
+                            what, item.ident, MIXED_OPEN, MIXED_DISABLED, MIXED_OPEN));
+      item.optional_mask = item.good_mask;
+    end
+    expect_counter(MIXED_DISABLED, DROPS, drops_disabled, 1, what);
+    expect_counter(MIXED_DISABLED, TX_FRAMES, tx_disabled, 0, what);
+    expect_counter(0, DROPS, drops_ingress, 0, what);
+  endtask
+
+  task automatic check_disabled_copy();
+    logic [31:0] data;
+    frame        backlog[$];
+    int          held[PORTS] = '{default: 0};
+    int          drops[PORTS];
+    int          tx_frames[PORTS];
+
+    load_entry(MIXED_COMID, 12'h000, (8'h01 << MIXED_OPEN) | (8'h01 << MIXED_DISABLED), 0, 0);
+    load_entry(SINGLE_COMID, 12'h000, 8'h01 << MIXED_OPEN, 0, 0);
+    load_entry(MD_COMID + 6, 12'h000, 8'h40, 1, 0);
+    load_entry(MD_COMID + 7, 12'h000, 8'h80, 1, 0);
+    write_register(port_register(MIXED_DISABLED, PORT_CONTROL), 0);
+
+    // Idle buffer with the reserve just below it
+    write_register(REG_PD_RESERVE, MIXED_RESERVE);
+    expect_free_cells("before a PD frame for an enabled and a disabled port");
+    mixed_mask_frame($sformatf("idle buffer, PD_RESERVE %0d", MIXED_RESERVE));
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    expect_free_cells("after a PD frame for an enabled and a disabled port");
+
+    // Ports 6 and 7 send one short MD frame each, then their shapers hold the rest
+    set_shaper(6, 0, 0, 0);
+    set_shaper(7, 0, 0, 0);
+    send(md_frame(2, 6, 64));
+    send(md_frame(3, 7, 64));
+    wait_quiet(2000.0);
+
+    // Thirteen full-size frames fill the buffer down to the reserve and no further
+    for (int number = 0; number < BACKLOG_FRAMES; number++) begin
+      int   ingress = BACKLOG_INGRESS[number % 5];
+      int   egress  = (ingress == 6) ? 7 : (ingress == 7) ? 6 : ((ingress + number / 5) % 2 == 0) ? 6 : 7;
+      frame item    = md_frame(ingress, egress, FULL_BYTES);
+      item.optional_mask = item.good_mask;
+      held[egress]++;
+      backlog.push_back(item);
+      send(item);
+    end
+    wait_quiet(2000.0);
+    read_register(REG_FREE_CELLS, data);
+    if (int'(data) != CELLS - BACKLOG_FRAMES * FULL_CELLS) begin
+      board.error($sformatf("MD backlog of %0d frames held by the shapers of ports 6 and 7: FREE_CELLS %0d, expected %0d",
+                            BACKLOG_FRAMES, data, CELLS - BACKLOG_FRAMES * FULL_CELLS));
+    end
+    mixed_mask_frame($sformatf("MD backlog at FREE_CELLS %0d, PD_RESERVE %0d", data, PD_RESERVE_RESET));
+
+    // Disabling ports 6 and 7 discards the backlog
+    for (int port = 6; port < PORTS; port++) begin
+      read_counter(port, DROPS, drops[port]);
+      read_counter(port, TX_FRAMES, tx_frames[port]);
+    end
+    write_register(port_register(6, PORT_CONTROL), 0);
+    write_register(port_register(7, PORT_CONTROL), 0);
+    wait_free_cells(400000.0, "MD backlog discarded by disabling ports 6 and 7");
+    for (int port = 6; port < PORTS; port++) begin
+      set_shaper(port, 0, 'hFFFF, 'hFFFF);
+      write_register(port_register(port, PORT_CONTROL), 1);
+      expect_counter(port, DROPS, drops[port], held[port], "MD backlog discarded at the disable");
+      expect_counter(port, TX_FRAMES, tx_frames[port], 0, "MD backlog discarded at the disable");
+    end
+    foreach (backlog[index]) begin
+      if (backlog[index].received_mask != 0 || backlog[index].stomped_mask != 0) begin
+        board.error($sformatf("MD backlog frame ident %0d left after its port was disabled", backlog[index].ident));
+      end
+    end
+    write_register(port_register(MIXED_DISABLED, PORT_CONTROL), 1);
+    wait_quiet(2000.0);
+    board.account("PD copy for a disabled port");
+    expect_free_cells("after PD copies for a disabled port");
+  endtask
+
+  // ==========================================================================
+  // Test: queued frames discarded at a disable
+  // ==========================================================================
+
+  localparam logic [31:0] FILL_COMID    = 32'h000E_0200;
+  localparam logic [31:0] RING_COMID    = 32'h000E_0310;
+  localparam int          RING_PORTS    = 5;
+  localparam int          FILL_ROUNDS   = 9;
+  localparam int          FILL_FIRST    = 5;
+  localparam int          FILL_TARGET [PORTS] = '{5, 5, 5, 6, 6, 7, 7, 6};
+
+  // Ports 5 to 7 are overrun with full-size PD frames and then disabled. Their
+  // queued frames must go, so that the buffer is free again for PD from ports 0
+  // to 4, each to the next. FILL_COMID + p goes to port p alone, RING_COMID + p
+  // to the port after p.
+  task automatic check_disable_discard();
+    frame    fill[$];
+    frame    ring[RING_PORTS];
+    int      drops[PORTS];
+    int      tx_frames[PORTS];
+    int      pulses[PORTS];
+    realtime disabled[PORTS];
+
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    for (int port = FILL_FIRST; port < PORTS; port++) load_entry(FILL_COMID + port, 12'h000, 8'h01 << port, 0, 0);
+    for (int port = 0; port < RING_PORTS; port++) begin
+      load_entry(RING_COMID + port, 12'h000, 8'h01 << ((port + 1) % RING_PORTS), 0, 0);
+    end
+    for (int port = FILL_FIRST; port < PORTS; port++) begin
+      read_counter(port, TX_FRAMES, tx_frames[port]);
+      pulses[port] = tx_rises[port].size();
+    end
+
+    // Every port sends full-size frames at line rate, three ports to 5 and 6, two to 7
+    for (int round = 0; round < FILL_ROUNDS; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        int   egress = FILL_TARGET[port];
+        frame item   = plain_frame(port, KIND_PD, FILL_COMID + egress, 0, FULL_BYTES);
+        item.good_mask     = 8'h01 << egress;
+        item.optional_mask = item.good_mask;
+        item.stomp_mask    = item.good_mask;
+        fill.push_back(item);
+        send(item);
+      end
+    end
+
+    // Counts once the last frames are past their decisions, then the disables at their end
+    while (fill[$].progress < 200) @(negedge clk_rmii);
+    for (int port = FILL_FIRST; port < PORTS; port++) read_counter(port, DROPS, drops[port]);
+    foreach (fill[index]) wait_sent(fill[index]);
+    for (int port = FILL_FIRST; port < PORTS; port++) begin
+      write_register(port_register(port, PORT_CONTROL), 0);
+      disabled[port] = u_host.request_time;
+    end
+    wait_quiet(2000.0);
+    wait_free_cells(400000.0, "ports 5, 6 and 7 disabled with frames queued");
+
+    // Discarded copies count in DROPS, never in TX_FRAMES, and never leave
+    for (int port = FILL_FIRST; port < PORTS; port++) begin
+      int value;
+      read_counter(port, DROPS, value);
+      if (value - drops[port] < 1 || value - drops[port] > FIFO_DEPTH + 1) begin
+        board.error($sformatf("port %0d disabled with frames queued: DROPS counted %0d at the disable, expected 1 to %0d",
+                              port, value - drops[port], FIFO_DEPTH + 1));
+      end
+      expect_counter(port, TX_FRAMES, tx_frames[port], tx_rises[port].size() - pulses[port],
+                     $sformatf("port %0d disabled with frames queued, against the frames on its pins", port));
+      for (int index = pulses[port]; index < tx_rises[port].size(); index++) begin
+        if (tx_rises[port][index] > disabled[port] + 1000.0) begin
+          board.error($sformatf("port %0d started a frame %0.0f ns after PORT_CONTROL[0] was cleared", port,
+                                tx_rises[port][index] - disabled[port]));
+        end
+      end
+    end
+
+    // PD between the enabled ports finds the whole buffer
+    for (int port = 0; port < PORTS; port++) read_counter(port, DROPS, drops[port]);
+    for (int port = 0; port < RING_PORTS; port++) begin
+      ring[port] = plain_frame(port, KIND_PD, RING_COMID + port, 0, FULL_BYTES);
+      ring[port].good_mask = 8'h01 << ((port + 1) % RING_PORTS);
+      send(ring[port]);
+    end
+    wait_quiet(2000.0);
+    for (int port = 0; port < RING_PORTS; port++) begin
+      if (!ring[port].received_mask[(port + 1) % RING_PORTS]) begin
+        board.error($sformatf("PD frame from port %0d to port %0d not forwarded whole after ports 5, 6 and 7 were disabled",
+                              port, (port + 1) % RING_PORTS));
+        ring[port].optional_mask = ring[port].good_mask;
+      end
+      expect_counter(port, DROPS, drops[port], 0, "PD frames between enabled ports after a disable");
+    end
+
+    for (int port = FILL_FIRST; port < PORTS; port++) write_register(port_register(port, PORT_CONTROL), 1);
+    wait_quiet(2000.0);
+    board.account("queued frames discarded at a disable");
+    expect_free_cells("after queued frames discarded at a disable");
+  endtask
+
+  // ==========================================================================
+  // Test: MD for disabled ports
+  // ==========================================================================
+
+  localparam int MD_REFUSED_FRAMES = 16;
+  localparam int MD_OPEN_FRAMES    = 3;
+
+  // Rounds of frames from ports 0 to 5, alternately for disabled ports 6 and 7. The
+  // thirteenth frame comes alone, so that with the old rule exactly thirteen
+  // would be held and the buffer would stop at the reserve.
+  localparam int MD_ROUND_SIZES [4] = '{6, 6, 1, 3};
+
+  task automatic check_disabled_md();
+    logic [31:0] data;
+    frame        refused[$];
+    frame        open_frames[MD_OPEN_FRAMES];
+    int          sent_from[PORTS] = '{default: 0};
+    int          drops[PORTS];
+    int          number = 0;
+
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    for (int port = 6; port < PORTS; port++) begin
+      load_entry(MD_COMID + port, 12'h000, 8'h01 << port, 1, 0);
+      write_register(port_register(port, PORT_CONTROL), 0);
+    end
+    load_entry(MD_COMID + 1, 12'h000, 8'h02, 1, 0);
+    for (int port = 0; port < PORTS; port++) read_counter(port, DROPS, drops[port]);
+
+    foreach (MD_ROUND_SIZES[round]) begin
+      frame last_item;
+      for (int port = 0; port < MD_ROUND_SIZES[round]; port++) begin
+        int ingress = (round == 3) ? port + 3 : (round == 2) ? 2 : port;
+        last_item = md_frame(ingress, (number % 2 == 0) ? 6 : 7, FULL_BYTES);
+        last_item.good_mask = 8'h00;
+        refused.push_back(last_item);
+        sent_from[ingress]++;
+        send(last_item);
+        number++;
+      end
+      if (round == 2) wait_sent(last_item);
+    end
+    wait_quiet(2000.0);
+
+    // Every copy refused and counted at both ends, nothing stored
+    read_register(REG_FREE_CELLS, data);
+    if (data != CELLS) begin
+      board.error($sformatf("%0d MD frames for disabled ports 6 and 7: FREE_CELLS %0d, expected %0d",
+                            MD_REFUSED_FRAMES, data, CELLS));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      int added = (port >= 6) ? MD_REFUSED_FRAMES / 2 : sent_from[port];
+      expect_counter(port, DROPS, drops[port], added, $sformatf("%0d MD frames for disabled ports 6 and 7", MD_REFUSED_FRAMES));
+    end
+
+    // MD between enabled ports, one frame after another
+    read_counter(0, DROPS, drops[0]);
+    for (int index = 0; index < MD_OPEN_FRAMES; index++) begin
+      open_frames[index] = md_frame(0, 1, FULL_BYTES);
+      send(open_frames[index]);
+    end
+    wait_quiet(2000.0);
+    foreach (open_frames[index]) begin
+      if (!open_frames[index].received_mask[1]) begin
+        board.error($sformatf("MD frame %0d of %0d from port 0 to idle port 1 not forwarded after %0d MD frames for disabled ports 6 and 7 (FREE_CELLS %0d before)",
+                              index + 1, MD_OPEN_FRAMES, MD_REFUSED_FRAMES, data));
+        open_frames[index].optional_mask = open_frames[index].good_mask;
+      end
+    end
+    expect_counter(0, DROPS, drops[0], 0, "MD frames from port 0 to idle port 1");
+
+    for (int port = 6; port < PORTS; port++) write_register(port_register(port, PORT_CONTROL), 1);
+    wait_quiet(2000.0);
+    board.account("MD for disabled ports");
+    expect_free_cells("after MD for disabled ports");
   endtask
 
   // ==========================================================================
@@ -2712,6 +3324,9 @@ module chachani_tb;
         test_admission();
         check_fifo_depth();
         check_disabled_hold();
+        check_disabled_copy();
+        check_disable_discard();
+        check_disabled_md();
       end
       "errors":         test_errors();
 
@@ -2758,6 +3373,10 @@ module chachani_tb;
         start_chip();
         check_rmii_reset_queue();
       end
+      "rmii_reset_start": begin
+        start_chip();
+        check_rmii_reset_start();
+      end
       "fifo_depth": begin
         start_chip();
         check_fifo_depth();
@@ -2765,6 +3384,18 @@ module chachani_tb;
       "disabled_hold": begin
         start_chip();
         check_disabled_hold();
+      end
+      "disabled_copy": begin
+        start_chip();
+        check_disabled_copy();
+      end
+      "disable_discard": begin
+        start_chip();
+        check_disable_discard();
+      end
+      "disabled_md": begin
+        start_chip();
+        check_disabled_md();
       end
       "bank_contention": begin
         start_chip();
