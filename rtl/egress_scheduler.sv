@@ -200,9 +200,9 @@ module egress_scheduler #(
   // A frame is started in the core ahead of the transmitter, while the one
   // before it is still on the wire. The RMII reset clears the seen flag, so
   // whether the transmitter took the start is held here through the reset.
-  // The seen flag turns with the first preamble dibit, before the link
-  // partner samples it, so the start stays pending for four cycles after the
-  // flag returns, longer than one clk_rmii period.
+  // The seen flag turns with the SFD dibit, before the link partner samples
+  // it, so the start stays pending for four cycles after the flag returns,
+  // longer than one clk_rmii period.
   logic       start_pending;
   logic [1:0] seen_count;
 
@@ -219,8 +219,8 @@ module egress_scheduler #(
     end
   end
 
-  // A start still pending at the reset has put at most a short preamble on
-  // the pins. The reader drops that copy without releasing it, and the
+  // A start still pending at the reset has put at most its preamble and
+  // SFD on the pins. The reader drops that copy without releasing it, and the
   // descriptor is started again from its head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -79,13 +79,16 @@ module rmii_tx (
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state         <= STATE_PREAMBLE;
-            count         <= '0;
-            tx_start_seen <= tx_start_sync;
+            state <= STATE_PREAMBLE;
+            count <= '0;
           end
         end
 
+        // The start is acknowledged with the SFD dibit, so a reset that
+        // leaves only preamble on the pins finds the start still pending
+        // in the core and the frame is sent again
         STATE_PREAMBLE: begin
+          if (count == SFD_DIBIT) tx_start_seen <= ~tx_start_seen;
           if (underrun) state <= STATE_FLUSH;
           else if (need_byte) state <= STATE_DATA;
           else count <= count + 1'b1;
