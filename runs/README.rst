@@ -50,6 +50,7 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 032   032_direct_branches.rst     clock tree        -0.249    n/a       n/a       n/a       n/a    2760 x 1940
 033   033_scan_enable_tree.rst    ECO stage         +0.03     0.00      +0.03     0         n/a    2760 x 1940
 034   034_resend_admission.rst    sealed GDS        -0.04     -0.46     +0.03     0         0      2760 x 1940
+035   035_disabled_discard.rst    sealed GDS        +0.10     0.00      +0.03     0         0      2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -137,6 +138,6 @@ GDS, and its DRC count is the ECO router's. Run 032's row is the tree
 stage's own setup repair on placement parasitics. Run 033's row gives the ECO
 stage's figures before its third round, on its own extraction of its
 second route (setup at slow, hold the worse of slow and fast,
-estimates), and the overflow of its global route. Run 034's row gives the
-antenna stage's figures after its last route, on its own extraction
-(estimates), and its DRC count is that route's.
+estimates), and the overflow of its global route. The rows of runs 034 and
+035 give the antenna stage's figures after its last route, on its own
+extraction (estimates), and their DRC counts are that route's.
