@@ -390,10 +390,10 @@ R28   Minor     A refused PD copy, a refused MD copy and a    DROPS adds the num
                 one cycle, with the ingress drop a fourth
                 event.
 
-R29   Minor     The resend covers a reset in about the first  None. Such a frame is being sent and section  +test=resets (RMII soft reset at the first
-                three preamble dibits only. A later reset     9.2 lets the reset cut it. Raising the start  preamble dibits)
-                leaves a preamble without SFD on the wire     acknowledgement at the SFD would move the
-                and the frame is counted in TX_FRAMES         boundary there.
+R29   Minor     The resend covered a reset in about the       The transmitter acknowledges a start with     +test=resets (RMII soft reset 4 to 1
+                first three preamble dibits only. A later     the SFD dibit (commit b304933), so a reset    clk_rmii cycles before a queued frame's
+                reset left a preamble without SFD on the      before the SFD always finds the start         first dibit)
+                wire and the frame was counted in TX_FRAMES   pending (section 9.2).
                 without being sent.
 
 R30   Minor     A resend after a preamble cut short could     The transmitter leaves reset in its gap       +test=resets (gap after a cut frame)

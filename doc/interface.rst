@@ -602,10 +602,10 @@ The core behaves as follows.
 * Queued descriptors stay, and their frames are sent whole after the
   reset. This includes a frame that the core had begun to read while the
   previous frame was still on the wire: it is read again from its first
-  byte and counts in ``TX_FRAMES`` once, when it is sent. A reset in the
-  first ``clk_rmii`` cycles of a preamble can leave up to two preamble
-  dibits on the pins before ``rmii_tx_en`` falls, and the frame is then
-  sent whole after the reset.
+  byte and counts in ``TX_FRAMES`` once, when it is sent. A frame whose
+  SFD has not left the pins when the reset arrives is sent whole after
+  the reset, also if part of its preamble has left. Only a frame whose
+  SFD has left is being sent.
 * The table, the counters and the configuration are kept.
 
 ``rst_n`` resets all three domains at once, asynchronously.

@@ -362,11 +362,13 @@ with ``rx_bad``, and on the transmit side the reader reads the frame to
 its end and releases it. A frame whose start the transmitter has not
 taken is read out and dropped without a release, and the scheduler starts
 it again from its head (``tx_resend``). The transmitter turns its seen flag
-with the first preamble dibit, one ``clk_rmii`` edge before the link
-partner samples it, so the scheduler keeps a start pending for four core
-cycles after the flag returns, longer than one ``clk_rmii`` period. A
-reset in that time leaves at most two preamble dibits on the pins, and the
-frame is sent again. The core soft reset leaves ``u_clk`` running, so
+with the SFD dibit, one ``clk_rmii`` edge before the link partner samples
+it, so the scheduler keeps a start pending for four core cycles after the
+flag returns, longer than one ``clk_rmii`` period. A reset that leaves only
+preamble on the pins therefore always finds the start pending, and the
+frame is sent again. The scheduler also holds the next start while
+``tx_start`` is high, because the reader turns busy a cycle after a start
+and a discard turns no toggle. The core soft reset leaves ``u_clk`` running, so
 the root gates, the wake synchronizers and the SPI handshake keep working.
 The outcome seen at the pins is given in the interface specification,
 section 9.2.
