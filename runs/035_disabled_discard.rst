@@ -102,6 +102,16 @@ refused by full FIFOs, so the fault is older than the new rule, which
 only makes whole-frame refusals common. It is not mended in this run
 and stays listed.
 
+At HEAD (commit b304933), ``signoff run --only
+lock,design,bench,mutants,coverage -j 6`` passed 11 of the 12 runs; the
+``admission`` run failed on this check alone::
+
+  BENCH FAIL admission: 1 errors, first: 16 MD frames for disabled ports
+    6 and 7: DROPS 6 counted 7, expected 8
+
+Coverage then ended in an error, since it needs every run to pass, and
+the check stands in ``signoff/pending`` with coverage and mutants.
+
 3. Models and review
 ====================
 

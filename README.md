@@ -34,12 +34,13 @@ core cycles after its acknowledgement. The interface specification,
 sections 8.2, 8.3, 9.2 and 11, gives the rule, and rows R14 to R30 of
 the review table give its review.
 
-The bench at HEAD passes every check alone except one, `disabled_md`,
-in which six MD frames refused at once from six ports make the queue
-manager's frees wait, and the sixth port's next frame, arriving at the
-minimum gap, is dropped at ingress instead of being refused (run 035's
-record). That fault is older than the new rule and is open, listed
-under `chachani:bench` in `signoff/pending`.
+In the sign-off command's bench run at HEAD, 11 of the 12 runs pass and
+the admission run fails one check, `disabled_md`: six MD frames refused
+at once from six ports make the queue manager's frees wait, and a port's
+next frame, arriving at the minimum gap, is dropped at ingress instead of
+being refused (run 035's record). That fault is older than the new rule
+and is open. It stands under `chachani:bench` in `signoff/pending`, with
+coverage and mutants, which need every run to pass.
 
 Run 035 is `make gds` from synthesis on run 035's RTL with the flow of
 run 034. Its global route has no overflow, its route stage ends with no
