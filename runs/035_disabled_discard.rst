@@ -185,7 +185,6 @@ Its lines:
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  design       14 of 14 items passed, 4 s
   PASS  size         2 of 2 items passed, 29 s
   PASS  structure    6 of 6 items passed, 77 s
@@ -208,9 +207,21 @@ Its lines:
   PASS  ir           2 of 2 items passed, 2084 s
   PASS  rtl          6 of 6 items passed, 2180 s
   PASS  drc          3 of 3 items passed, 3351 s
-  (drc and lvs still running)
+  PASS  lvs          25 of 25 items passed, 4119 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  ERROR goals        1 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  OPEN  record       5 of 14 items passed, 0 s
+  SIGNOFF FAIL chachani (not signed off): 19 passed; failed: antenna, electrical, goals; open: routing
 
-Setup is met in every mode and corner. In shift, the removal checks
+It failed only on the antenna and electrical rows of the pending list,
+under which nothing failed any more, and on the goals of the bench's
+line rate and cut-through, which a run without the bench does not
+measure. Its figures include setup slack +0.101 ns, cell area 1,920,500
+um2, 10.14 m of wire and 16.65 mW for the workload run.
+
+Setup is met in every mode and corner. LVS and DRC (main, wells and
+density decks) pass. In shift, the removal checks
 from ``rst_n`` to the reset pins of ``u_spi.spi_req_toggle`` and
 ``u_free_reset.stage1`` miss by 1.168 ns at slow (5 endpoints), and hold
 misses by 0.069 ns at fast from ``rmii_crs_dv[7]`` to port 7's
@@ -230,3 +241,17 @@ pending list are removed. Routing fails only on its ``tool:`` row.
 * The tests of findings 8 to 10 of the buffer protocol document.
 * The bench with ``MSG_QUEUES`` = 3.
 * Review rows R24 to R28 have no directed test.
+* Weaknesses of the new checks, listed and not mended: the
+  calibration pair of ``rmii_reset_start`` compares two times exactly and
+  once reported 6,720.0 ns against 6,720.0 ns in a development run;
+  ``disable_discard`` flags a frame that starts more than 1 us after the
+  disable, where section 8.3 allows a copy that the scheduler had already
+  started; it bounds the discards of a port (1 to 9) rather than counting
+  them exactly.
+* With ``+verilator+rand+reset+2``, ``fifo_depth`` at seed 10 and
+  ``shaper_step`` make port 4 send a 4-byte bad frame and then stop, also
+  on the RTL and bench of commit a9c2fec, so some transmit state of that
+  port depends on its start value. No listed run uses that setting.
+* The bench's PHY samples ``rmii_txd`` on the falling ``clk_rmii`` edge,
+  so it counts a dibit that a reset removes before the rising edge;
+  ``rmii_reset_start`` counts at the rising edge.

@@ -47,7 +47,7 @@ run 034. Its global route has no overflow, its route stage ends with no
 violation in 54 minutes, and its antenna stage leaves no net over the
 ratio. The sign-off command on its sealed GDS (`signoff run --only` with
 every check but bench, gatesim, mutants and coverage, whose bench is not
-that of its RTL) meets setup in every mode and corner, passes antennas, slew and capacitance, clocks, crossings, equivalence, the rtl check, power and IR drop, and misses shift removal by 1.168 ns at two flops that take `rst_n` from its pad and shift hold by 0.069 ns at one input; routing fails only on its `tool:` row. DRC and LVS had not finished when this was written. `scripts/utilization.py` reads 53.6% of the
+that of its RTL) meets setup in every mode and corner, passes antennas, slew and capacitance, clocks, crossings, equivalence, the rtl check, power and IR drop, and misses shift removal by 1.168 ns at two flops that take `rst_n` from its pad and shift hold by 0.069 ns at one input; routing fails only on its `tool:` row. DRC and LVS pass. `scripts/utilization.py` reads 53.6% of the
 free area, over its limit of 53%. The layout of the RTL at HEAD (run 036)
 was started and did not finish in this build's session; the hand-off
 views, the project's own checks of the final layout and release 1.0 are
@@ -61,12 +61,12 @@ newer measurement exists, and their records give the configuration used.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench at HEAD, run 034) |
-| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench at HEAD, run 034; all phases tried in run 021) |
+| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench of run 034, commit a6bf57c) |
+| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench of run 034, commit a6bf57c; all phases tried in run 021) |
 | Global route | no overflow | none, run 035 (12.22 m); none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
 | Routing | no violation | run 035: every item but the `tool:` row passes (sign-off command); run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
-| DRC | no marker of the kit's main, wells and density decks | pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
-| LVS | the layout matches its netlist | pass, run 034; pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
+| DRC | no marker of the kit's main, wells and density decks | pass, run 035: no marker; pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
+| LVS | the layout matches its netlist | pass, run 035; pass, run 034; pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
 | Setup at 115 MHz, every corner | WNS at least 0 | pass, run 035 (sign-off command on its sealed GDS, RTL of commit f419424): met in every mode and corner; pass, run 034 (whole sign-off run on its sealed GDS, RTL of commit a6bf57c): met in every mode and corner; run 033 after one antenna round (`r033d`): -0.261 ns slow (2 endpoints), no repair after the antenna route yet; pass, run 033 (`r033c`, ahead of the antenna repair): +0.074 ns slow, every mode and corner met; run 031 (`r029e`, whole ECO stage on run 030): -0.164 ns slow (4 endpoints, TNS -0.469 ns), typical and fast met; run 031 (`r028f`, first ECO round only on run 028): -1.835 ns slow (63 endpoints); run 030 (route stage, no ECO stage): -0.367 ns slow (43 endpoints, TNS -4.49 ns); run 029 (ECO stage): -2.342 ns slow (112 endpoints) (sign-off command) | `signoff` slack, open |
 | Hold, every corner | at least 0 | run 035: shift -0.069 ns fast (2 endpoints, `rmii_crs_dv[7]` to `crs_dv_captured` of port 7), func and bist met; run 034: shift -0.139 ns fast (1 endpoint, `rmii_rxd[4]` to a chain head's scan input), func and bist met; pass, run 033 (`r033d` after one antenna round, and `r033c`: +0.014 ns, shift, fast), every mode and corner met; run 031 (`r029e`): -0.018 ns fast (1 endpoint) in func, shift and bist; run 031 (`r028f`): met in every mode and corner (worst +0.008 ns); run 030 (route stage): func -0.025 ns fast, shift -0.508 ns slow; run 029: met (sign-off command) | `signoff` slack, open |
 | Recovery and removal | at least 0 | run 035: shift removal -1.168 ns slow, -0.641 ns fast (5 endpoints, `rst_n` to the reset pins of `u_spi.spi_req_toggle` and `u_free_reset.stage1`); run 033 (`r033c`): met; runs 029, 030 and 031 (`r028f`, `r029e`): met (sign-off command) | `signoff` slack |
@@ -87,8 +87,8 @@ newer measurement exists, and their records give the configuration used.
 | Equivalence, gate-level bench | proved, 24 runs | equivalence pass, gate-level bench not run (run 035, whose bench at HEAD is not that of its RTL); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
 | Final netlist against the RTL | every output, register and reset | pass on run 035's final netlist against the RTL of commit f419424 (sign-off command); pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, run 034) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench at HEAD, run 034) | `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench of run 034, commit a6bf57c) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench of run 034, commit a6bf57c) | `signoff` coverage |
 | Buffer protocol | no error | pass, the new rule (buffer_protocol 2,304,748 states, 113 s); pass (three Murphi models) | `make model` |
 
 The flow stages of runs 022 to 033 are given in the following table
@@ -153,7 +153,7 @@ Closed:
 - On run 035's sealed GDS (sign-off command): setup in every mode and
   corner, antennas, slew and capacitance, clocks, crossings,
   equivalence, the rtl check, placement, the grid, power and IR drop,
-  and routing but for its `tool:` row. DRC and LVS: see the status.
+  DRC and LVS, and routing but for its `tool:` row.
 - Placement by region, the scripted clock trunks and tree, global-route
   repair rounds, the ECO stage and the antenna stage (runs 027 to 035).
 
