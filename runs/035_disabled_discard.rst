@@ -233,8 +233,10 @@ pending list are removed. Routing fails only on its ``tool:`` row.
 ==============
 
 * The layout of the RTL at HEAD: run 036 (``make gds`` at commit
-  b304933) was started and had not finished when this record was
-  written.
+  b304933) was started and had reached its detailed route when this
+  record was written. Its global route has no overflow (12.30 m) and
+  reads -0.78 ns before repair and +0.01 ns, hold -0.01 ns, after its
+  rounds (estimates).
 * The whole bench, mutants and coverage at HEAD through the sign-off
   command (see section 2 for what was run), the gate-level bench of run
   035's netlist, ``make checks``, ``make handoff`` and the pin list.

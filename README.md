@@ -49,7 +49,8 @@ ratio. The sign-off command on its sealed GDS (`signoff run --only` with
 every check but bench, gatesim, mutants and coverage, whose bench is not
 that of its RTL) meets setup in every mode and corner, passes antennas, slew and capacitance, clocks, crossings, equivalence, the rtl check, power and IR drop, and misses shift removal by 1.168 ns at two flops that take `rst_n` from its pad and shift hold by 0.069 ns at one input; routing fails only on its `tool:` row. DRC and LVS pass. `scripts/utilization.py` reads 53.6% of the
 free area, over its limit of 53%. The layout of the RTL at HEAD (run 036)
-was started and did not finish in this build's session; the hand-off
+was started from synthesis and had reached its detailed route, with no
+overflow at global route, when these figures were written; the hand-off
 views, the project's own checks of the final layout and release 1.0 are
 not made for any layout of the new rule.
 
