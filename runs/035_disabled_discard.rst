@@ -109,8 +109,10 @@ lock,design,bench,mutants,coverage -j 6`` passed 11 of the 12 runs; the
   BENCH FAIL admission: 1 errors, first: 16 MD frames for disabled ports
     6 and 7: DROPS 6 counted 7, expected 8
 
-Coverage then ended in an error, since it needs every run to pass, and
-the check stands in ``signoff/pending`` with coverage and mutants.
+The workload run measured 100% line rate and the cut-through run 21
+cycles, as before. Coverage and mutants then ended in an error, since
+both need every run to pass without a mutant, and the check stands in
+``signoff/pending`` with them.
 
 3. Models and review
 ====================

@@ -62,8 +62,8 @@ newer measurement exists, and their records give the configuration used.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench of run 034, commit a6bf57c) |
-| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench of run 034, commit a6bf57c; all phases tried in run 021) |
+| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench at HEAD, commit b304933; run 034 the same) |
+| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench at HEAD, commit b304933; all phases tried in run 021) |
 | Global route | no overflow | none, run 035 (12.22 m); none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
 | Routing | no violation | run 035: every item but the `tool:` row passes (sign-off command); run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
 | DRC | no marker of the kit's main, wells and density decks | pass, run 035: no marker; pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
@@ -88,8 +88,8 @@ newer measurement exists, and their records give the configuration used.
 | Equivalence, gate-level bench | proved, 24 runs | equivalence pass, gate-level bench not run (run 035, whose bench at HEAD is not that of its RTL); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
 | Final netlist against the RTL | every output, register and reset | pass on run 035's final netlist against the RTL of commit f419424 (sign-off command); pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench of run 034, commit a6bf57c) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench of run 034, commit a6bf57c) | `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, commit b304933; run 034 the same) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench at HEAD, commit b304933; run 034 the same) | `signoff` coverage |
 | Buffer protocol | no error | pass, the new rule (buffer_protocol 2,304,748 states, 113 s); pass (three Murphi models) | `make model` |
 
 The flow stages of runs 022 to 033 are given in the following table
