@@ -88,8 +88,8 @@ newer measurement exists, and their records give the configuration used.
 | Equivalence, gate-level bench | proved, 24 runs | equivalence pass, gate-level bench not run (run 035, whose bench at HEAD is not that of its RTL); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
 | Final netlist against the RTL | every output, register and reset | pass on run 035's final netlist against the RTL of commit f419424 (sign-off command); pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench at HEAD, commit b304933; run 034 the same) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench at HEAD, commit b304933; run 034 the same) | `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (RTL and bench of run 034, commit a6bf57c); not measured at HEAD, where the admission run fails (`chachani:mutants`) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 98.19% of lines, 97.59% of branches (RTL and bench of run 034, commit a6bf57c); not measured at HEAD, where the admission run fails (`chachani:coverage`) | `signoff` coverage |
 | Buffer protocol | no error | pass, the new rule (buffer_protocol 2,304,748 states, 113 s); pass (three Murphi models) | `make model` |
 
 The flow stages of runs 022 to 033 are given in the following table
