@@ -219,9 +219,10 @@ module egress_scheduler #(
     end
   end
 
-  // A start still pending at the reset has put at most its preamble and
-  // SFD on the pins. The reader drops that copy without releasing it, and the
-  // descriptor is started again from its head.
+  // A start still pending at the reset has put its preamble, and at most its
+  // SFD and the data dibits of the few clk_rmii cycles after it, on the pins
+  // (interface specification 9.2 gives the bound). The reader drops that copy
+  // without releasing it, and the descriptor is started again from its head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_resend <= 1'b0;

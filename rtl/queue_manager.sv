@@ -98,7 +98,7 @@ module queue_manager
     MD_IDLE,
     MD_EVALUATE,
     MD_HEAD,
-    MD_FREE
+    MD_REFUSE
   } md_state_t;
 
   // ==========================================================================
@@ -186,13 +186,11 @@ module queue_manager
   // Free jobs and the walk
   logic [JOBS-1:0][CELL_BITS-1:0] job_head;
   logic [JOBS-1:0][CELL_BITS-1:0] job_tail;
-  logic [JOBS-1:0]      job_to_last;
   logic [1:0]           job_count;
   logic                 walk_active;
   logic                 walk_reading;
   logic                 splice_valid;
   logic                 splice_added;
-  logic                 walk_to_last;
   logic [CELL_BITS-1:0] walk_cell;
   logic [CELL_BITS-1:0] walk_head;
   logic [CELL_BITS-1:0] walk_tail;
@@ -335,8 +333,7 @@ module queue_manager
   logic                  md_none;
   logic                  md_evaluate;
   logic                  md_commit;
-  logic                  md_to_free;
-  logic                  md_free_grant;
+  logic                  md_to_refuse;
 
   assign md_pick   = pick(md_enq_req, md_start);
   assign md_onehot = PORTS'(1) << md_port;
@@ -358,7 +355,7 @@ module queue_manager
   // take.
   assign md_evaluate = (md_state == MD_EVALUATE) & ~pd_hit & ~pd_check & (md_none | ~read1_release);
   assign md_commit   = md_evaluate & ~md_none;
-  assign md_to_free  = md_evaluate & md_none;
+  assign md_to_refuse = md_evaluate & md_none;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,17 +370,15 @@ module queue_manager
         MD_EVALUATE: begin
           if (md_commit) begin
             md_state <= MD_HEAD;
-          end else if (md_to_free) begin
-            md_state <= MD_FREE;
+          end else if (md_to_refuse) begin
+            md_state <= MD_REFUSE;
           end
         end
         MD_HEAD: begin
           md_state <= MD_IDLE;
         end
         default: begin
-          if (md_free_grant) begin
-            md_state <= MD_IDLE;
-          end
+          md_state <= MD_IDLE;
         end
       endcase
     end
@@ -443,7 +438,8 @@ module queue_manager
     end
   end
 
-  assign md_enq_grant   = md_onehot & {PORTS{(md_state == MD_HEAD) | md_free_grant}};
+  // A refusal is granted with no readers, and the assembler frees the chain
+  assign md_enq_grant   = md_onehot & {PORTS{(md_state == MD_HEAD) | (md_state == MD_REFUSE)}};
   assign md_enq_readers = md_readers;
 
   // ==========================================================================
@@ -564,9 +560,8 @@ module queue_manager
   // is not taken while a write-back may push a job in the same cycle.
   assign reserved     = 3'(job_count) + 3'(read1_release) + 3'(read2_release);
   assign free_open    = init_done & ~read2_release & (reserved < 3'(JOBS));
-  assign md_free_grant = free_open & (md_state == MD_FREE);
-  assign free_grant   = (free_open & (md_state != MD_FREE)) ? pick(free_req, free_start) : '0;
-  assign job_accept   = md_free_grant | (free_grant != '0);
+  assign free_grant   = free_open ? pick(free_req, free_start) : '0;
+  assign job_accept   = free_grant != '0;
   assign release_open = (reserved == 3'd0) | ((reserved == 3'd1) & ~job_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -802,26 +797,18 @@ module queue_manager
   logic [1:0]           job_slot;
   logic [CELL_BITS-1:0] push_head;
   logic [CELL_BITS-1:0] push_tail;
-  logic                 push_to_last;
 
   assign job_push = job_accept | writeback_free;
   assign job_take = ~walk_active & (job_count != 2'd0);
   assign job_slot = job_count - 2'(job_take);
 
-  // An MD frame that no port took is walked to its last flag
   always_comb begin
     if (writeback_free) begin
-      push_head    = read2_cell;
-      push_tail    = read2_tail;
-      push_to_last = 1'b0;
-    end else if (md_free_grant) begin
-      push_head    = md_desc.head;
-      push_tail    = md_desc.head;
-      push_to_last = 1'b1;
+      push_head = read2_cell;
+      push_tail = read2_tail;
     end else begin
-      push_head    = select_cell(free_grant, free_head);
-      push_tail    = select_cell(free_grant, free_tail);
-      push_to_last = 1'b0;
+      push_head = select_cell(free_grant, free_head);
+      push_tail = select_cell(free_grant, free_tail);
     end
   end
 
@@ -835,21 +822,18 @@ module queue_manager
 
   always_ff @(posedge clk) begin
     if (job_push & (job_slot == 2'd0)) begin
-      job_head[0]    <= push_head;
-      job_tail[0]    <= push_tail;
-      job_to_last[0] <= push_to_last;
+      job_head[0] <= push_head;
+      job_tail[0] <= push_tail;
     end else if (job_take) begin
-      job_head[0]    <= job_head[1];
-      job_tail[0]    <= job_tail[1];
-      job_to_last[0] <= job_to_last[1];
+      job_head[0] <= job_head[1];
+      job_tail[0] <= job_tail[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (job_push & (job_slot == 2'd1)) begin
-      job_head[1]    <= push_head;
-      job_tail[1]    <= push_tail;
-      job_to_last[1] <= push_to_last;
+      job_head[1] <= push_head;
+      job_tail[1] <= push_tail;
     end
   end
 
@@ -860,13 +844,11 @@ module queue_manager
   logic walk_ready;
   logic walk_at_tail;
   logic walk_finish;
-  logic walk_found_last;
 
   assign walk_ready      = walk_active & ~walk_reading & ~splice_valid;
-  assign walk_at_tail    = ~walk_to_last & (walk_cell == walk_tail);
+  assign walk_at_tail    = walk_cell == walk_tail;
   assign walk_finish     = walk_ready & walk_at_tail;
   assign walk_wanted     = walk_ready & ~walk_at_tail;
-  assign walk_found_last = read2_walk & walk_to_last & capture[LINK_LAST];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -886,7 +868,7 @@ module queue_manager
       end else if (read2_walk) begin
         walk_reading <= 1'b0;
       end
-      if (walk_finish | walk_found_last) begin
+      if (walk_finish) begin
         splice_valid <= 1'b1;
       end else if (splice_do) begin
         splice_valid <= 1'b0;
@@ -896,8 +878,7 @@ module queue_manager
 
   always_ff @(posedge clk) begin
     if (job_take) begin
-      walk_head    <= job_head[0];
-      walk_to_last <= job_to_last[0];
+      walk_head <= job_head[0];
     end
   end
 
@@ -912,8 +893,6 @@ module queue_manager
   always_ff @(posedge clk) begin
     if (job_take) begin
       walk_tail <= job_tail[0];
-    end else if (walk_found_last) begin
-      walk_tail <= walk_cell;
     end
   end
 

@@ -80,6 +80,12 @@ module rx_assembler
   logic             skip_decision;
   close_state_t     close_state;
 
+  // Free of the last unqueued chain, held apart from the frame state so
+  // that the next frame starts while the queue manager is busy
+  logic                 free_pending;
+  logic [CELL_BITS-1:0] pending_head;
+  logic [CELL_BITS-1:0] pending_tail;
+
   // Cell chain
   logic                 have_head;
   logic                 multi_cell;
@@ -514,6 +520,7 @@ module rx_assembler
   logic chain_settled;
   logic close_go;
   logic free_path;
+  logic free_taken;
   logic close_granted;
 
   // Words that still wait when no cell can come belong to a refused cell
@@ -528,11 +535,15 @@ module rx_assembler
                         | (~frame_md & (readers == 3'd0));
   assign last_link_load = close_go & have_head & ~free_path;
 
+  // A chain to free goes to the pending register as soon as it is empty, or
+  // as the queue manager takes the one that it holds
+  assign free_taken     = (close_state == CLOSE_FREE) & (~free_pending | free_grant);
+
   always_comb begin
     case (close_state)
       CLOSE_LINK:    close_granted = link_grant & ~frame_md;
       CLOSE_ENQUEUE: close_granted = md_enq_grant;
-      CLOSE_FREE:    close_granted = free_grant;
+      CLOSE_FREE:    close_granted = free_taken;
       default:       close_granted = 1'b0;
     endcase
   end
@@ -561,12 +572,14 @@ module rx_assembler
           end
         end
         CLOSE_ENQUEUE: begin
-          if (md_enq_grant) begin
+          if (enqueue_refused) begin
+            close_state <= CLOSE_FREE;
+          end else if (md_enq_grant) begin
             close_state <= CLOSE_DONE;
           end
         end
         CLOSE_FREE: begin
-          if (free_grant) begin
+          if (free_taken) begin
             close_state <= CLOSE_DONE;
           end
         end
@@ -615,10 +628,27 @@ module rx_assembler
   assign md_enq_queue        = egress_queue;
   assign md_enq_head_link    = multi_cell ? {7'b0, head_next} : {6'b0, 1'b1, 3'b000, last_count};
 
-  assign free_req  = (close_state == CLOSE_FREE);
-  assign free_head = head_cell;
-  assign free_tail = tail_cell;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_pending <= 1'b0;
+    end else if (free_taken) begin
+      free_pending <= 1'b1;
+    end else if (free_grant) begin
+      free_pending <= 1'b0;
+    end
+  end
 
-  assign clock_request = active | rx_valid | my_decision | skip_decision | drop_event;
+  always_ff @(posedge clk) begin
+    if (free_taken) begin
+      pending_head <= head_cell;
+      pending_tail <= tail_cell;
+    end
+  end
+
+  assign free_req  = free_pending;
+  assign free_head = pending_head;
+  assign free_tail = pending_tail;
+
+  assign clock_request = active | rx_valid | my_decision | skip_decision | drop_event | free_pending;
 
 endmodule
