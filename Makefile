@@ -43,7 +43,7 @@ PLACE_INPUTS    := $(STAMPS)/floorplan.sum flow/set_rc.tcl flow/place.tcl flow/g
                    flow/global_place_units.tcl flow/pre_resize.tcl
 CTS_INPUTS      := $(STAMPS)/place.sum flow/clock_trunk.tcl flow/clock.tcl flow/clock_balance.tcl
 GRT_INPUTS      := $(STAMPS)/cts.sum flow/fastroute.tcl flow/route.mk flow/global_route.tcl \
-                   flow/global_route_rounds.tcl flow/hold_cells.tcl flow/shift_hold.tcl \
+                   flow/global_route_rounds.tcl flow/hold_cells.tcl flow/shift_hold.tcl flow/eco_procs.tcl \
                    constraints/shift.sdc
 ROUTE_INPUTS    := $(STAMPS)/grt.sum flow/detail_route.mk $(STAMPS)/eco.mode
 ECO_INPUTS      := $(STAMPS)/route.sum flow/eco.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/hold_cells.tcl flow/detail_route.mk $(STAMPS)/eco.mode

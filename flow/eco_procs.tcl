@@ -1049,47 +1049,67 @@ proc hold_diode_fanout {} {
   return $diode_held
 }
 
-# Delay cells ahead of the scan data inputs that the shift hold repair
-# leaves. On run 033's global route the repair stopped with RSZ-0064 and
-# no buffer inserted at -1.348 ns on a chain head's scan input
-# (u_core.u_spi.clock_count[6], fed from rmii_rxd[0]). Only SCD pins take
-# them: outside shift scan_en holds every SCD unselected, and the chain
-# heads' paths from their pads keep a bound of 8.7 ns in func and bist, of
-# which the pad and its cells take about 2 ns. One cell for every 0.25 ns
-# missed (a delay cell gives about 0.3 ns at fast and 0.65 ns at slow), at
-# most eight, where the shift setup slack covers 0.8 ns for each. Every
-# other endpoint that misses is counted and left.
+# Delay cells ahead of the shift-mode hold and removal endpoints that the
+# repair leaves. On run 033's global route the repair stopped with
+# RSZ-0064 and no buffer inserted at -1.348 ns on a chain head's scan input
+# (u_core.u_spi.clock_count[6], fed from rmii_rxd[0]), and on run 035's at
+# -1.168 ns on the reset pins that take rst_n from its pad in test mode
+# (u_spi.spi_req_toggle, u_free_reset.stage1). Three kinds of endpoint
+# take them: SCD pins, which scan_en holds unselected outside shift; reset
+# pins, whose rst_n paths keep the bound of one core period that the
+# session sets; and registers fed straight from an input pad, whose
+# functional paths have a whole clk_rmii period or a bound of 8.7 ns, of
+# which the pad and its cells take about 2 ns. A delay cell gives about
+# 0.3 ns at fast and 0.65 ns at slow. Up to four rounds add one cell for
+# every 0.65 ns missed, at most eight to an endpoint, where the shift setup
+# slack covers 0.8 ns for each. Every other endpoint that misses is
+# counted and left.
 proc scan_hold_delay_cells {margin prefix} {
   set cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  set ends [lmap end $ends {
-    set pin [get_pins -quiet [lindex $end 0]]
-    list {*}$end [expr {$pin eq "" ? -1e9 : [get_property $pin slack_max]}]
-  }]
   set inserted 0
   set added 0
-  set left 0
-  foreach end $ends {
-    lassign $end name hold setup
-    set pin [get_pins -quiet $name]
-    set count [expr {int(ceil(($margin - $hold) / 0.25))}]
-    if {$count < 1} continue
-    if {$pin eq "" || [get_property $pin lib_pin_name] ne "SCD" || $count > 8 || $setup < 0.8 * $count + 0.1} {
-      incr left
-      continue
+  set given [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set start [get_full_name [get_property $path startpoint]]
+      lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                      [expr {[get_ports -quiet $start] ne ""}]]
     }
-    for {set index 0} {$index < $count} {incr index} {
-      while {[[ord::get_db_block] findInst ${prefix}_$inserted] ne "NULL"} { incr inserted }
-      insert_buffer -buffer_cell $cell -load_pins $pin \
-        -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
-      incr inserted
-      incr added
+    set ends [lmap end $ends {
+      set pin [get_pins -quiet [lindex $end 0]]
+      list {*}$end [expr {$pin eq "" ? -1e9 : [get_property $pin slack_max]}]
+    }]
+    set left 0
+    set round_added 0
+    foreach end $ends {
+      lassign $end name hold from_port setup
+      set pin [get_pins -quiet $name]
+      set kind [expr {$pin eq "" ? "" : [get_property $pin lib_pin_name]}]
+      set allowed [expr {$kind in {SCD RESET_B} || ($kind ne "" && $from_port)}]
+      set before [expr {[dict exists $given $name] ? [dict get $given $name] : 0}]
+
+      # Sized for the slow corner's gain, so that a miss there is not
+      # overshot; a miss at fast takes the next round
+      set count [expr {min(int(ceil(($margin - $hold) / 0.65)), 8 - $before)}]
+      if {!$allowed || $count < 1 || $setup < 0.8 * $count + 0.1} {
+        incr left
+        continue
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        while {[[ord::get_db_block] findInst ${prefix}_$inserted] ne "NULL"} { incr inserted }
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+          -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
+        incr inserted
+      }
+      dict set given $name [expr {$before + $count}]
+      incr round_added $count
     }
+    incr added $round_added
+    puts "$prefix round $round: [llength $ends] hold endpoints within the margin,\
+      $round_added delay cells ahead of them, $left endpoints left"
+    if {$round_added == 0} break
   }
-  puts "$prefix: [llength $ends] hold endpoints within the margin, $added delay cells ahead of scan inputs,\
-    $left endpoints left"
+  puts "$prefix: $added delay cells in all"
 }

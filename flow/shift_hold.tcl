@@ -31,7 +31,13 @@ report_worst_slack -min
 report_tns -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000
 
+# The delay cells go in once the repair's buffers are legal, since
+# insert_buffer places each cell through the legalizer's grid (signal 8
+# in pointOffMacro without it)
 global_route -start_incremental
+detailed_placement
+source $::env(CHACHANI_ROOT)/flow/eco_procs.tcl
+scan_hold_delay_cells $::env(HOLD_SLACK_MARGIN) grt_shift_hold
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_shift.rpt
