@@ -363,6 +363,7 @@ module chachani_core
   logic [2:0]                        md_enq_readers;
 
   // Frees of aborted frames
+  logic [PORTS-1:0]                  free_close;
   logic [PORTS-1:0]                  free_req;
   logic [PORTS-1:0][CELL_BITS-1:0]   free_head;
   logic [PORTS-1:0][CELL_BITS-1:0]   free_tail;
@@ -426,6 +427,7 @@ module chachani_core
       .md_enq_head_link (md_enq_head_link[port]),
       .md_enq_grant     (md_enq_grant[port]),
       .md_enq_readers   (md_enq_readers),
+      .free_close       (free_close[port]),
       .free_req         (free_req[port]),
       .free_head        (free_head[port]),
       .free_tail        (free_tail[port]),
@@ -595,6 +597,7 @@ module chachani_core
     .md_enq_head_link (md_enq_head_link),
     .md_enq_grant     (md_enq_grant),
     .md_enq_readers   (md_enq_readers),
+    .free_close       (free_close),
     .free_req         (free_req),
     .free_head        (free_head),
     .free_tail        (free_tail),

@@ -42,6 +42,7 @@ module queue_manager
   output logic [PORTS-1:0]                 md_enq_grant,
   output logic [2:0]                       md_enq_readers,
 
+  input  logic [PORTS-1:0]                 free_close,
   input  logic [PORTS-1:0]                 free_req,
   input  logic [PORTS-1:0][CELL_BITS-1:0]  free_head,
   input  logic [PORTS-1:0][CELL_BITS-1:0]  free_tail,
@@ -234,7 +235,9 @@ module queue_manager
 
   // A PD hit is enqueued only for a port that holds a head which has not
   // had its decision yet. A frame refused its first cell leaves wr_head
-  // naming an older frame.
+  // naming an older frame. A chain to free stops being held when its
+  // assembler takes it into the pending register, since the grant can come
+  // after the port's next frame has its first cell.
   logic [PORTS-1:0] holding;
   logic [PORTS-1:0] decided;
   logic [PORTS-1:0] last_written;
@@ -245,7 +248,7 @@ module queue_manager
     assign last_written[port] = link_grant[port] & link_data[port][LINK_LAST];
   end
 
-  assign holding_next  = (holding | alloc_grant) & ~last_written & ~free_grant;
+  assign holding_next  = (holding | alloc_grant) & ~last_written & ~free_close;
   assign decision_port = dec_valid ? (PORTS'(1) << dec_port) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -978,6 +981,7 @@ module queue_manager
                        | (link_req != '0)
                        | dec_valid
                        | (md_enq_req != '0)
+                       | (free_close != '0)
                        | (free_req != '0)
                        | (next_req != '0)
                        | (release_req != '0)

@@ -46,6 +46,7 @@ module rx_assembler
   output logic [15:0]            md_enq_head_link,
   input  logic                   md_enq_grant,
   input  logic [2:0]             md_enq_readers,
+  output logic                   free_close,
   output logic                   free_req,
   output logic [CELL_BITS-1:0]   free_head,
   output logic [CELL_BITS-1:0]   free_tail,
@@ -645,9 +646,10 @@ module rx_assembler
     end
   end
 
-  assign free_req  = free_pending;
-  assign free_head = pending_head;
-  assign free_tail = pending_tail;
+  assign free_close = free_taken;
+  assign free_req   = free_pending;
+  assign free_head  = pending_head;
+  assign free_tail  = pending_tail;
 
   assign clock_request = active | rx_valid | my_decision | skip_decision | drop_event | free_pending;
 
