@@ -23,8 +23,8 @@ Message                       From, to            Meaning
 decision (``dec_valid``)      classifier, all     PD admission in the QM, abort or continue in the assembler
 ``pd_admit_valid``            QM, assembler       Reader count of a PD frame (0 aborts it)
 ``md_enq_req``                assembler, QM       A good MD frame is complete
-``md_enq_grant``              QM, assembler       Reader count of the MD frame (0: the QM has freed it)
-``free_req``                  assembler, QM       Return the chain head to tail of an aborted frame
+``md_enq_grant``              QM, assembler       Reader count of the MD frame (0: refused, the assembler frees it)
+``free_req``                  assembler, QM       Return the chain in the assembler's pending free register
 enqueue (``enq_valid``)       QM, slices          Descriptor into a PD or MD FIFO
 ``next_req``                  reader, QM          Link word of one cell
 ``release_req``               reader, QM          One reader has sent or discarded a frame
@@ -96,14 +96,21 @@ zero, the chain head to tail becomes a free job.
 2.4 Free Engine
 ---------------
 
-Free jobs come from the last release, from ``free_req`` and from an MD frame
-that no port accepted. They wait in a queue of two. The engine walks each
-chain to count its cells, with one link read per cell and no read for the
-tail, which is compared by address (an MD frame freed by the queue manager
-stops at the last flag instead). It then splices the chain onto the tail of
-the free list with one write and adds the count to ``FREE_CELLS``. A release,
-a free request or a zero MD enqueue is accepted only while the queued jobs
-and the releases in the pipeline leave a job slot, so a job is never lost.
+Free jobs come from the last release and from ``free_req``. They wait in a
+queue of two. The engine walks each chain from head to tail to count its
+cells, with one link read per cell and no read for the tail, which is
+compared by address. It then splices the chain onto the tail of the free
+list with one write and adds the count to ``FREE_CELLS``. A release or a
+free request is accepted only while the queued jobs and the releases in the
+pipeline leave a job slot, so a job is never lost.
+
+Each assembler hands a chain that it must free (bad, unhit or dropped frame,
+PD frame without readers, refused MD frame) to a pending free register of
+one entry, which holds head and tail and raises ``free_req``. The chain goes
+in when the register is empty, or in the cycle in which ``free_grant`` takes
+the chain that it holds. The frame's close is then done and the next frame
+can start while the free engine is busy. Only while the register stays full
+does the close wait.
 
 Splicing onto an empty list sets head and tail and writes nothing, because
 the old tail cell may already be in the prefetch FIFO or in a frame. A
@@ -150,9 +157,16 @@ holds cells frees them, after the decision if the frame is PD, so that the
 queue manager never enqueues a freed head. A frame that was refused its
 first cell owns no cell, and ``wr_head`` then still names an older frame. The
 queue manager therefore keeps one bit per ingress port, set by the grant of a
-frame's first cell and cleared by its last link write or its free grant. A
-PD decision for a port whose bit is clear enqueues nothing and answers a
-reader count of 0.
+frame's first cell and cleared by its last link write or by the hand-over of
+its chain to the pending free register. A PD decision for a port whose bit is
+clear enqueues nothing and answers a reader count of 0. The bit must not be
+cleared by ``free_grant``, because the next frame of the port may already
+hold its first cell when the pending chain is granted (finding 11).
+
+An MD frame that no port accepts is refused at its enqueue. The queue manager
+grants ``md_enq_req`` with a reader count of 0 and frees nothing. The
+assembler then hands the chain, whose last link word is already written, to
+its pending free register as for an aborted frame.
 
 A PD frame that is aborted or bad after its admission keeps its readers. The
 assembler writes the last link word at the current cell with the bad flag,
@@ -190,8 +204,9 @@ and holds it for a new start. The second,
 ``model/murphi/qm_pipeline.m``, has the link SRAM port of the queue manager
 cycle by cycle: link words, ``A_DOUT`` and capture flops, the two read stages,
 the write-back register, free-list head and tail, prefetch FIFO, free count,
-job queue, walk and splice. It has one assembler and the readers as
-requesters. The third, ``model/murphi/bank_bus.m``, has the bank buses of
+job queue, walk and splice. It has one assembler with its pending free
+register and the readers as requesters. In the message model the pending
+free register is a step of its own, and its grant frees the chain at once. The third, ``model/murphi/bank_bus.m``, has the bank buses of
 section 2.5 cycle by cycle: the assemblers' word requests and ``wr_bytes``,
 the write grant and bank write, the read grant, reservation, bank read,
 capture and output stages, and readers that follow ``wr_bytes``. Its grants
@@ -208,6 +223,7 @@ A cell is free or in exactly one frame         yes                  yes         
 Reader reads no unwritten or freed word        yes                  no                  unwritten
 Words of a frame read in order, none missing   yes                  no                  yes
 No release lost or counted twice               yes                  yes                 no
+No chain lost or freed twice in the register   yes                  yes                 no
 Every cell free when traffic stops             yes                  yes                 no
 No read and write in one bank in one cycle     no                   no                  yes
 Traffic can always drain (liveness)            yes                  yes                 yes
@@ -221,12 +237,12 @@ project's build machine, are given in the following table.
 ==================  ===========================================================  ==========  =======
 Model               Size                                                         States      Time
 ==================  ===========================================================  ==========  =======
-buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     2,304,748   113 s
+buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     4,555,770   240 s
                     1 or 2 cells, 1 descriptor per egress port, reserve 1,
-                    1 port enable
-qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,129,378   13 s
-                    frames of 1 or 2 cells
-bank_bus            2 assemblers, 2 readers, 2 banks, frames of 4 words          39,283      7 s
+                    1 port enable, 1 pending free register
+qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,385,677   19 s
+                    1 pending free register, frames of 1 or 2 cells
+bank_bus            2 assemblers, 2 readers, 2 banks, frames of 4 words          39,283      9 s
 ==================  ===========================================================  ==========  =======
 
 5. Limits of the Models
@@ -244,6 +260,18 @@ taken as done in the pipeline model. The pipeline model does not check data
 or byte order, and its assembler writes link words in order without the
 read-while-write limits of section 2.2. Neither of these two models has the
 read arbiter, the banks or ``tx_ready``.
+
+With three cells the pipeline model's pending free register is always
+granted before the assembler holds a second chain to free, so a close that
+waits for a full register is not reached. It is reached with one job slot
+(``JOBS`` set to 1, 1,152,758 states in 14 s, no error), where a take into a
+full register fails "pending cells are the pending chain". With four cells
+and two job slots the run did not finish within five minutes (42 million
+states explored in 146 s, liveness still open after 400 s). The pending free
+register doubled the message model's states, and its run takes 240 s of the
+five minutes, most of it in the liveness proof. Offering the grant only
+where the assembler reads the free list left 4,554,070 states, so it was
+not kept.
 
 In the message model only port 1 can be disabled, and port 2 stays
 enabled. With both enables changing it took 197 s to 244 s (4,071,290
@@ -320,9 +348,17 @@ No.    Failing case                                                 Rule taken, 
        disabled and flushes an empty FIFO, and the descriptor is    after a PD check; ``FREE_CELLS`` back to 512.
        written after it and stays there (buffer_protocol,
        "traffic drains" violated).
+11     An unhit frame is aborted after its first cell, and its      The hold bit is cleared when the chain enters the
+       chain waits in the pending free register with the hold       pending free register, not by ``free_grant``
+       bit still set. The next frame of the port takes its first    (section 3). Test: unhit frame on port 0 while
+       cell while the bit is set, and the later ``free_grant``      long frames freed on every other port keep the
+       clears the bit of the new frame. Its PD decision is then     free engine busy, then a PD frame on port 0; the
+       refused with a reader count of 0 (buffer_protocol, "first    PD frame is sent.
+       cell while the frame holds cells", 8 rules).
 =====  ===========================================================  ==================================================
 
 Findings 1, 2, 7, 8, 9 and 10 are counterexamples found by removing the
-rule from the model. Findings 3 to 6 are rules built into the models
-from the start, which then found no error. The tests of findings 8 to 10
-are not yet in the testbench.
+rule from the model. Finding 11 is a counterexample of the first model of
+the pending free register, in which ``free_grant`` cleared the bit. Findings
+3 to 6 are rules built into the models from the start, which then found no
+error. The tests of findings 8 to 11 are not yet in the testbench.

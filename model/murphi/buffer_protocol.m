@@ -62,7 +62,7 @@ type
     ASM_DECIDE,     -- all words stored or aborted, decision not yet seen
     ASM_LAST,       -- last link word requested
     ASM_ENQUEUE,    -- MD enqueue requested
-    ASM_FREE        -- free of the chain requested
+    ASM_FREE        -- chain waits for the pending free register
   };
 
   outcome_t : enum { UNDECIDED, MISS, PD, MD };
@@ -83,6 +83,13 @@ type
     copies   : 0..MASKS-1;    -- ports taken at the PD check
     enqueue  : boolean;       -- PD descriptors checked, not yet written
     aborted  : boolean;       -- refused, dropped or ended bad
+  end;
+
+  -- Free of the last unqueued chain, held while the next frame starts
+  pending_t : record
+    valid : boolean;
+    head  : cell_t;
+    tail  : cell_t;
   end;
 
   rd_state_t : enum {
@@ -115,6 +122,8 @@ var
   owner      : array [cell_t] of tag_t;          -- model only
   holding    : array [ingress_t] of boolean;     -- queue manager copy of holds
   assembler  : array [ingress_t] of assembler_t;
+  pending    : array [ingress_t] of pending_t;
+  in_pending : array [cell_t] of boolean;        -- model only
   reader     : array [reader_t] of reader_t_rec;
   fifo       : array [reader_t] of descriptor_t;
   enabled    : array [reader_t] of boolean;      -- PORT_CONTROL[0]
@@ -176,8 +185,8 @@ begin
   undefine data_ram[cell];
 end;
 
--- Walk head to tail (or to the last flag) and return every cell
-procedure free_chain(head : cell_t; tail : cell_t; to_last : boolean; tag : tag_t);
+-- Walk head to tail and return every cell
+procedure free_chain(head : cell_t; tail : cell_t; tag : tag_t);
 var cell : cell_t;
 var next : cell_t;
 var done : boolean;
@@ -187,12 +196,7 @@ begin
   while !done do
     assert !free_list[cell] "cell freed twice";
     assert same_tag(owner[cell], tag) "cell of another frame freed";
-    if to_last then
-      assert !isundefined(link_ram[cell].last) "walk reads an unwritten link word";
-      done := link_ram[cell].last;
-    else
-      done := cell = tail;
-    end;
+    done := cell = tail;
     if !done then
       assert !isundefined(link_ram[cell].next) "walk reads an unwritten link word";
       assert same_tag(link_ram[cell].tag, tag) "walk follows a stale link word";
@@ -205,6 +209,27 @@ begin
       cell := next;
     end;
   end;
+end;
+
+-- Move the chain head to tail into the port's pending free register
+procedure take_free(port : ingress_t; head : cell_t; tail : cell_t);
+var cell : cell_t;
+var done : boolean;
+begin
+  assert !pending[port].valid "pending free overwritten";
+  cell := head;
+  done := false;
+  while !done do
+    assert !in_pending[cell] "chain handed to the free register twice";
+    in_pending[cell] := true;
+    done := cell = tail;
+    if !done then
+      cell := link_ram[cell].next;
+    end;
+  end;
+  pending[port].valid := true;
+  pending[port].head := head;
+  pending[port].tail := tail;
 end;
 
 procedure assembler_idle(port : ingress_t);
@@ -236,12 +261,15 @@ procedure reset_all();
 begin
   for cell : cell_t do
     free_list[cell] := true;
+    in_pending[cell] := false;
     clear_cell(cell);
   end;
   free_cells := CELLS;
   for port : ingress_t do
     holding[port] := false;
     assembler_idle(port);
+    undefine pending[port];
+    pending[port].valid := false;
   end;
   for port : reader_t do
     reader_idle(port);
@@ -467,14 +495,40 @@ ruleset port : ingress_t do
     end;
   end;
 
-  rule "free granted"
-    assembler[port].state = ASM_FREE
+  -- The next frame can start before the queue manager frees this chain, so
+  -- the hold bit is cleared here and not by the free grant. Cleared at the
+  -- grant, it would refuse a PD frame that took its first cell meanwhile.
+  rule "free taken"
+    assembler[port].state = ASM_FREE & !pending[port].valid
   ==>
   begin
     alias a : assembler[port] do
-      free_chain(a.head, a.current, false, a.tag);
+      take_free(port, a.head, a.current);
       holding[port] := false;
       assembler_idle(port);
+    end;
+  end;
+
+  rule "pending free granted"
+    pending[port].valid
+  ==>
+  var cell : cell_t;
+  var done : boolean;
+  begin
+    alias f : pending[port] do
+      cell := f.head;
+      done := false;
+      while !done do
+        assert in_pending[cell] "pending free of a cell outside the register";
+        in_pending[cell] := false;
+        done := cell = f.tail;
+        if !done then
+          cell := link_ram[cell].next;
+        end;
+      end;
+      free_chain(f.head, f.tail, port);
+      undefine f;
+      f.valid := false;
     end;
   end;
 
@@ -570,8 +624,9 @@ ruleset port : ingress_t do
           readers := readers + 1;
         end;
       end;
+      -- A refused MD frame goes back to its assembler, last link written
       if readers = 0 then
-        free_chain(a.head, a.head, true, a.tag);
+        a.state := ASM_FREE;
       else
         -- Head link word gets the count before any descriptor is seen
         assert same_tag(owner[a.head], a.tag) "MD head write to a cell of another frame";
@@ -584,8 +639,8 @@ ruleset port : ingress_t do
             fifo[egress].length := a.length;
           end;
         end;
+        assembler_idle(port);
       end;
-      assembler_idle(port);
     end;
   end;
 
@@ -717,7 +772,7 @@ ruleset port : reader_t do
       assert link_ram[r.head].readers > 0 "release below zero readers";
       link_ram[r.head].readers := link_ram[r.head].readers - 1;
       if link_ram[r.head].readers = 0 then
-        free_chain(r.head, r.current, false, r.tag);
+        free_chain(r.head, r.current, r.tag);
       end;
       reader_idle(port);
     end;
@@ -757,7 +812,9 @@ end;
 
 function quiet() : boolean;
 begin
-  return (forall port : ingress_t do assembler[port].state = ASM_IDLE end)
+  return (forall port : ingress_t do
+            assembler[port].state = ASM_IDLE & !pending[port].valid
+          end)
        & (forall port : reader_t do
             reader[port].state = RD_IDLE & !fifo[port].valid
           end);
@@ -788,12 +845,19 @@ invariant "every owned cell belongs to a live frame"
   forall cell : cell_t do
     !free_list[cell] ->
       (exists port : ingress_t do
-         assembler[port].state != ASM_IDLE & same_tag(assembler[port].tag, owner[cell])
+         (assembler[port].state != ASM_IDLE & same_tag(assembler[port].tag, owner[cell]))
+         | (pending[port].valid & same_tag(port, owner[cell]))
        end)
       | (exists port : reader_t do
            (reader[port].state != RD_IDLE & same_tag(reader[port].tag, owner[cell]))
            | (fifo[port].valid & same_tag(fifo[port].tag, owner[cell]))
          end)
+  end;
+
+-- A chain is never lost or freed twice through the pending register
+invariant "pending cells are held by their register"
+  forall cell : cell_t do
+    in_pending[cell] -> (!free_list[cell] & pending[owner[cell]].valid)
   end;
 
 invariant "all cells free when traffic stops"

@@ -27,7 +27,7 @@ type
   end;
 
   -- Owner of a cell, held only by the model
-  owner_t : enum { FREE, BUILDING, LIVE, RETURNING };
+  owner_t : enum { FREE, BUILDING, PENDING, LIVE, RETURNING };
 
   read_kind_t : enum { READ_RELEASE, READ_WALK, READ_REFILL };
 
@@ -43,7 +43,7 @@ type
     tail : cell_t;
   end;
 
-  builder_state_t : enum { B_IDLE, B_ALLOC, B_LINK, B_LAST, B_ENQUEUE };
+  builder_state_t : enum { B_IDLE, B_ALLOC, B_LINK, B_LAST, B_ENQUEUE, B_FREE };
 
 -- ============================================================================
 -- State
@@ -94,10 +94,14 @@ var
   build_size    : 1..MAX_CELLS_PER_FRAME;
   build_readers : readers_t;
   build_md      : boolean;
-  build_abort   : boolean;
   release_req   : array [reader_t] of boolean;
   release_head  : array [reader_t] of cell_t;
   release_tail  : array [reader_t] of cell_t;
+
+  -- Pending free register of the assembler
+  free_pending  : boolean;
+  pending_head  : cell_t;
+  pending_tail  : cell_t;
 
   -- Model only
   owner         : array [cell_t] of owner_t;
@@ -147,14 +151,31 @@ begin
   job_count := job_count + 1;
 end;
 
-procedure mark_returning(head : cell_t);
+function on_chain(head : cell_t; tail : cell_t; target : cell_t) : boolean;
+var cell : cell_t;
+var steps : count_t;
+begin
+  cell := head;
+  steps := 0;
+  while cell != tail & cell != target & steps < CELLS - 1 do
+    cell := link_ram[cell].next;
+    steps := steps + 1;
+  end;
+  return cell = target;
+end;
+
+procedure mark_returning(head : cell_t; pending : boolean);
 var cell : cell_t;
 var done : boolean;
 begin
   cell := head;
   done := false;
   while !done do
-    assert owner[cell] = LIVE | owner[cell] = BUILDING "return of a cell not in a frame";
+    if pending then
+      assert owner[cell] = PENDING "pending free of a cell not in the register";
+    else
+      assert owner[cell] = LIVE | owner[cell] = BUILDING "return of a cell not in a frame";
+    end;
     owner[cell] := RETURNING;
     done := cell = frame_tail[head];
     if !done then
@@ -164,6 +185,29 @@ begin
   undefine frame_tail[head];
   undefine outstanding[head];
   undefine to_release[head];
+end;
+
+-- Hand the building chain to the pending free register
+procedure take_free();
+var cell : cell_t;
+var done : boolean;
+begin
+  assert !free_pending "pending free overwritten";
+  frame_tail[build_head] := build_tail;
+  cell := build_head;
+  done := false;
+  while !done do
+    assert owner[cell] = BUILDING "pending free of a cell not in the frame";
+    owner[cell] := PENDING;
+    done := cell = build_tail;
+    if !done then
+      cell := link_ram[cell].next;
+    end;
+  end;
+  free_pending := true;
+  pending_head := build_head;
+  pending_tail := build_tail;
+  builder := B_IDLE;
 end;
 
 -- ============================================================================
@@ -222,12 +266,14 @@ begin
   undefine build_size;
   undefine build_readers;
   undefine build_md;
-  undefine build_abort;
   for reader : reader_t do
     release_req[reader] := false;
     undefine release_head[reader];
     undefine release_tail[reader];
   end;
+  free_pending := false;
+  undefine pending_head;
+  undefine pending_tail;
 end;
 
 -- ============================================================================
@@ -245,7 +291,6 @@ ruleset size : 1..MAX_CELLS_PER_FRAME do
         build_size := size;
         build_readers := readers;
         build_md := md;
-        build_abort := false;
         build_cells := 0;
       end;
     end;
@@ -254,11 +299,10 @@ end;
 
 -- An aborted frame is freed by its assembler, head to tail as linked so far
 rule "frame aborts"
-  ((builder = B_ALLOC & build_cells = 1) | (builder = B_LAST & build_cells = 2))
-  & !build_abort
+  (builder = B_ALLOC & build_cells = 1) | (builder = B_LAST & build_cells = 2)
 ==>
 begin
-  build_abort := true;
+  builder := B_FREE;
 end;
 
 ruleset reader : reader_t do
@@ -337,7 +381,7 @@ begin
     next_wb_readers := value - 1;
     outstanding[read2.cell] := value - 1;
     if value = 1 then
-      mark_returning(read2.cell);
+      mark_returning(read2.cell, false);
       push_job(read2.cell, read2.tail);
     else
       reserved := reserved - 1;
@@ -363,19 +407,29 @@ begin
     refill_update := false;
   end;
 
-  -- MD enqueue: head-link write with the count, or a free when no port took it
+  -- Pending free register and its job slot. The slot is granted before the
+  -- assembler loads the register, so a chain goes in as the old one leaves.
+  if free_pending & reserved < JOBS then
+    reserved := reserved + 1;
+    mark_returning(pending_head, true);
+    push_job(pending_head, pending_tail);
+    free_pending := false;
+    undefine pending_head;
+    undefine pending_tail;
+  end;
+  if builder = B_FREE & !free_pending then
+    take_free();
+  end;
+
+  -- MD enqueue: head-link write with the count, or the chain back to the
+  -- assembler when no port took it
   if builder = B_ENQUEUE then
-    if build_readers > 0 then
-      if !port_used then
-        link_ram[build_head].readers := build_readers;
-        port_used := true;
-        make_live();
-        builder := B_IDLE;
-      end;
-    elsif reserved < JOBS then
-      reserved := reserved + 1;
-      mark_returning(build_head);
-      push_job(build_head, build_tail);
+    if build_readers = 0 then
+      builder := B_FREE;
+    elsif !port_used then
+      link_ram[build_head].readers := build_readers;
+      port_used := true;
+      make_live();
       builder := B_IDLE;
     end;
   end;
@@ -389,7 +443,7 @@ begin
     undefine build_pending;
     builder := B_LAST;
     port_used := true;
-  elsif !port_used & builder = B_LAST & !build_abort then
+  elsif !port_used & builder = B_LAST then
     link_ram[build_tail].last := true;
     undefine link_ram[build_tail].next;
     if build_head = build_tail & !build_md then
@@ -405,15 +459,6 @@ begin
       make_live();
       builder := B_IDLE;
     end;
-  end;
-
-  -- Free request of an aborted frame
-  if (builder = B_ALLOC | builder = B_LAST) & build_abort & reserved < JOBS then
-    reserved := reserved + 1;
-    frame_tail[build_head] := build_tail;
-    mark_returning(build_head);
-    push_job(build_head, build_tail);
-    builder := B_IDLE;
   end;
 
   -- Splice of a walked chain into the free list
@@ -496,7 +541,7 @@ begin
   end;
 
   -- Allocation from the prefetch FIFO, no SRAM access
-  if builder = B_ALLOC & !build_abort & prefetch_count > 0 then
+  if builder = B_ALLOC & prefetch_count > 0 then
     alloc_cell := prefetch[0];
     assert owner[alloc_cell] = FREE "allocated cell not free";
     owner[alloc_cell] := BUILDING;
@@ -568,7 +613,6 @@ begin
     undefine build_size;
     undefine build_readers;
     undefine build_md;
-    undefine build_abort;
   end;
 end;
 
@@ -584,9 +628,16 @@ invariant "prefetched cells are free"
     slot < prefetch_count -> owner[prefetch[slot]] = FREE
   end;
 
+-- A chain is never lost or freed twice through the pending register
+invariant "pending cells are the pending chain"
+  forall cell : cell_t do
+    (owner[cell] = PENDING) = (free_pending & on_chain(pending_head, pending_tail, cell))
+  end;
+
 function idle() : boolean;
 begin
   return builder = B_IDLE
+       & !free_pending
        & job_count = 0
        & !walk_active
        & !read1.valid
