@@ -604,8 +604,11 @@ The core behaves as follows.
   previous frame was still on the wire: it is read again from its first
   byte and counts in ``TX_FRAMES`` once, when it is sent. A frame whose
   SFD has not left the pins when the reset arrives is sent whole after
-  the reset, also if part of its preamble has left. Only a frame whose
-  SFD has left is being sent.
+  the reset, also if part of its preamble has left. A frame whose SFD
+  left less than 3 ``clk_rmii`` cycles before the reset arrives may also
+  be sent whole after the reset, and the link partner then samples at
+  most one of its data dibits. A frame whose SFD left earlier is being
+  sent.
 * The table, the counters and the configuration are kept.
 
 ``rst_n`` resets all three domains at once, asynchronously.
