@@ -22,7 +22,8 @@ review of the bank reservation and lookup copy of run 021, and rows R14
 to R21 from the review of the admission rule for disabled ports of run
 034, and rows R22 to R30 from the review of the rule that replaced it in
 run 035, both of which worked cases through the requirements, the plan
-and the rule alone. A
+and the rule alone. Row R31 comes from a failing check of run 035's
+testbench run. A
 serious finding loses frames, cells or power budget in normal operation,
 and a minor one is a wrong figure or a rare case. Each finding, its fix
 and the run that covers it are given in the following table.
@@ -399,6 +400,14 @@ R29   Minor     The resend covered a reset in about the       The transmitter ac
 R30   Minor     A resend after a preamble cut short could     The transmitter leaves reset in its gap       +test=resets (gap after a cut frame)
                 follow the fragment with less than 48         state and counts the whole gap before the
                 clk_rmii cycles of gap.                       next preamble (section 3.2).
+
+R31   Serious   A frame that is not queued held its           The assembler moves the chain into a          +test=admission (seven and eight ports
+                assembler until the queue manager took its    pending free register and takes the next      ending long frames unqueued at once, each
+                chain, and frees wait behind two job slots.   frame at once. An MD frame that no port       followed at the minimum gap)
+                With six or more long frames ending           accepts is granted with no readers and
+                unqueued at once, the next frame at the       freed by its assembler (specification,
+                minimum gap on the last ports was dropped     section 4.4).
+                at ingress.
 
 ====  ========  ============================================  ============================================  ============================================
 

@@ -499,7 +499,9 @@ assembler with ``pd_admit_valid`` and the reader count. The assembler
 writes the count into the head cell's link word once the next cell or the
 end of the frame is known. For MD the assembler raises ``md_enq_req`` at
 the frame end, and the queue manager writes the head link word with the
-count inserted before it drives the enqueue bus.
+count inserted before it drives the enqueue bus. An MD frame that no port
+accepts is granted with a count of zero, and the assembler frees it as it
+frees a bad frame (section 4.4).
 
 4.2 Cut-through and read-while-write
 ------------------------------------
@@ -533,7 +535,19 @@ Reader counts are changed only by one read-modify-write pipeline in the
 queue manager. A release whose head cell has a write-back still in flight
 takes the pending value through an address compare and bypass, so two
 readers that finish in adjacent cycles both count. The last release of a
-frame returns its chain to the free list. The protocol, and what its
+frame returns its chain to the free list.
+
+A frame that is not queued (bad, missed, dropped, or with no accepted
+port) is returned by its assembler. The assembler moves the head and tail
+into a one-entry pending register, raises ``free_req`` from it and takes
+the next frame at once. The queue manager holds two free jobs and walks
+one chain at a time at about 3 cycles a cell, so a 24-cell chain takes
+about 71 cycles, and it grants pending frees ahead of releases when a job
+slot opens. With all eight ports ending 1,522-byte frames at once, the last
+pending chain is taken after at most ten walks (about 710 cycles, 6.2 us).
+A close waits only while the register still holds the chain of the frame
+before, and a 64-byte frame with its preamble and the minimum gap takes
+773 cycles, so no frame waits for an earlier chain to be freed. The protocol, and what its
 Murphi models check and leave out, are given in `Chachani-CNS Buffer
 Protocol <buffer_protocol.rst>`_.
 
