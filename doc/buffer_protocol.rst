@@ -206,7 +206,8 @@ cycle by cycle: link words, ``A_DOUT`` and capture flops, the two read stages,
 the write-back register, free-list head and tail, prefetch FIFO, free count,
 job queue, walk and splice. It has one assembler with its pending free
 register and the readers as requesters. In the message model the pending
-free register is a step of its own, and its grant frees the chain at once. The third, ``model/murphi/bank_bus.m``, has the bank buses of
+free register is a step of its own, and its grant frees the chain at once.
+The third, ``model/murphi/bank_bus.m``, has the bank buses of
 section 2.5 cycle by cycle: the assemblers' word requests and ``wr_bytes``,
 the write grant and bank write, the read grant, reservation, bank read,
 capture and output stages, and readers that follow ``wr_bytes``. Its grants
@@ -361,4 +362,7 @@ Findings 1, 2, 7, 8, 9 and 10 are counterexamples found by removing the
 rule from the model. Finding 11 is a counterexample of the first model of
 the pending free register, in which ``free_grant`` cleared the bit. Findings
 3 to 6 are rules built into the models from the start, which then found no
-error. The tests of findings 8 to 11 are not yet in the testbench.
+error. Finding 11 is tested by the admission run's check of unqueued closes
+(``+test=unqueued_close``), in which long frames freed on seven and eight
+ports keep the free engine busy while PD frames follow at the minimum gap.
+The tests of findings 8 to 10 are not yet in the testbench.

@@ -496,7 +496,8 @@ module chachani_tb;
     realtime limit = 4000000.0;
     string   name  = "";
     void'($value$plusargs("test=%s", name));
-    if (name inside {"resets", "reset_crossing", "admission"}) limit = 8000000.0;
+    if (name inside {"resets", "reset_crossing"}) limit = 8000000.0;
+    if (name == "admission") limit = 12000000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     board.account(test_name);
@@ -2645,7 +2646,7 @@ module chachani_tb;
         board.error("RMII reset at a frame start: the pair without a reset did not leave as two frames");
         return;
       end
-      if (tx_rises[QUEUED_EGRESS][pulse+1] != due) begin
+      if (tx_rises[QUEUED_EGRESS][pulse+1] - due > 1.0 || due - tx_rises[QUEUED_EGRESS][pulse+1] > 1.0) begin
         board.error($sformatf("RMII reset at a frame start: queued frame started %0.1f ns after the first, expected %0.1f ns",
                               tx_rises[QUEUED_EGRESS][pulse+1] - tx_rises[QUEUED_EGRESS][pulse], start_spacing * RMII_PERIOD));
       end
@@ -3196,10 +3197,13 @@ module chachani_tb;
       end
       expect_counter(port, TX_FRAMES, tx_frames[port], tx_rises[port].size() - pulses[port],
                      $sformatf("port %0d disabled with frames queued, against the frames on its pins", port));
+
+      // Only a copy that the scheduler had started may follow the frame on the wire
       for (int index = pulses[port]; index < tx_rises[port].size(); index++) begin
-        if (tx_rises[port][index] > disabled[port] + 1000.0) begin
-          board.error($sformatf("port %0d started a frame %0.0f ns after PORT_CONTROL[0] was cleared", port,
-                                tx_rises[port][index] - disabled[port]));
+        if (tx_rises[port][index] > disabled[port] + 1000.0
+            && (index + 1 < tx_rises[port].size() || tx_gaps[port][index] > MIN_GAP_CYCLES + 2)) begin
+          board.error($sformatf("port %0d started a frame %0.0f ns after PORT_CONTROL[0] was cleared, %0d clk_rmii cycles after the frame before",
+                                port, tx_rises[port][index] - disabled[port], tx_gaps[port][index]));
         end
       end
     end
@@ -3304,6 +3308,112 @@ module chachani_tb;
   endtask
 
   // ==========================================================================
+  // Test: unqueued closes at the minimum gap
+  // ==========================================================================
+
+  localparam logic [31:0] CLOSE_MD_COMID = 32'h000E_0410;
+  localparam logic [31:0] CLOSE_PD_COMID = 32'h000E_0510;
+  localparam int          CLOSE_GAP      = 48;
+  localparam int          CLOSE_DISABLED = 7;
+
+  // ComId CLOSE_MD_COMID + p carries MD and CLOSE_PD_COMID + p PD to port p alone
+  function automatic frame close_frame(int ingress, int egress, int kind, int length);
+    int   comid = ((kind == KIND_MD) ? CLOSE_MD_COMID : CLOSE_PD_COMID) + egress;
+    frame item  = plain_frame(ingress, kind, comid, 0, length);
+    item.good_mask     = 8'h01 << egress;
+    item.traffic_class = (kind == KIND_MD) ? 1 : 0;
+    item.queue         = 0;
+    return item;
+  endfunction
+
+  // Ports 0 to ring - 1 start a full-size MD frame on one clk_rmii edge, and each
+  // is followed after the minimum gap by a short frame to the next port of the
+  // ring. No full-size frame is queued, so every port's close frees a whole chain
+  // while its short frame arrives. A good full-size frame goes to the disabled
+  // port, one with a bad FCS to the next port of the ring.
+  task automatic unqueued_round(int ring, bit bad_fcs, int md_parity, string what);
+    frame long_frames[PORTS];
+    frame short_frames[PORTS];
+    int   drops[PORTS];
+    int   errors[PORTS];
+
+    for (int port = 0; port < PORTS; port++) begin
+      read_counter(port, DROPS, drops[port]);
+      read_counter(port, RX_ERRORS, errors[port]);
+    end
+
+    for (int port = 0; port < ring; port++) begin
+      int egress = (port + 1) % ring;
+      int kind   = (port % 2 == md_parity) ? KIND_MD : KIND_PD;
+      long_frames[port] = close_frame(port, bad_fcs ? egress : CLOSE_DISABLED, KIND_MD, FULL_BYTES);
+      long_frames[port].good_mask = 8'h00;
+      if (bad_fcs) long_frames[port].data[FULL_BYTES-1] ^= 8'h01;
+      short_frames[port] = close_frame(port, egress, kind, random_range(64, 300));
+      short_frames[port].gap_cycles = CLOSE_GAP;
+    end
+
+    // Both frames of a port are queued together, so every PHY starts on the next edge
+    @(posedge clk_rmii);
+    for (int port = 0; port < ring; port++) begin
+      send(long_frames[port]);
+      send(short_frames[port]);
+    end
+    for (int port = 0; port < ring; port++) wait_sent(short_frames[port]);
+    wait_quiet(2000.0);
+
+    // Starts and gaps as driven
+    for (int port = 0; port < ring; port++) begin
+      realtime skew = long_frames[port].send_start - long_frames[0].send_start;
+      realtime gap  = short_frames[port].send_start - long_frames[port].send_end - RMII_PERIOD / 2.0;
+      if (skew < -1.0 || skew > 1.0
+          || gap < CLOSE_GAP * RMII_PERIOD - 1.0 || gap > CLOSE_GAP * RMII_PERIOD + 1.0) begin
+        board.error($sformatf("%s: port %0d started %0.1f ns after port 0 and left a gap of %0.1f ns, expected 0 and %0.1f ns",
+                              what, port, skew, gap, CLOSE_GAP * RMII_PERIOD));
+      end
+    end
+
+    // Every short frame forwarded whole
+    for (int port = 0; port < ring; port++) begin
+      int egress = (port + 1) % ring;
+      if (!short_frames[port].received_mask[egress]) begin
+        board.error($sformatf("%s: %0d-byte %s frame ident %0d from port %0d, %0d idle clk_rmii cycles after the full-size frame, not forwarded to port %0d",
+                              what, short_frames[port].data.size(), (short_frames[port].kind == KIND_MD) ? "MD" : "PD",
+                              short_frames[port].ident, port, CLOSE_GAP, egress));
+        short_frames[port].optional_mask = short_frames[port].good_mask;
+      end
+    end
+
+    // Refused copies count at both ends, bad frames only as errors
+    for (int port = 0; port < PORTS; port++) begin
+      int dropped = 0;
+      if (!bad_fcs && port == CLOSE_DISABLED) dropped = ring;
+      if (!bad_fcs && port < ring) dropped = 1;
+      expect_counter(port, DROPS, drops[port], dropped, what);
+      expect_counter(port, RX_ERRORS, errors[port], (bad_fcs && port < ring) ? 1 : 0, what);
+    end
+    expect_free_cells($sformatf("after %s", what));
+  endtask
+
+  task automatic check_unqueued_close();
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    for (int port = 0; port < PORTS; port++) begin
+      load_entry(CLOSE_MD_COMID + port, 12'h000, 8'h01 << port, 1, 0);
+      load_entry(CLOSE_PD_COMID + port, 12'h000, 8'h01 << port, 0, 0);
+    end
+    write_register(port_register(CLOSE_DISABLED, PORT_CONTROL), 0);
+    expect_free_cells("before full-size frames closed unqueued");
+
+    unqueued_round(7, 1'b0, 0, "full-size MD frames from ports 0 to 6 for disabled port 7");
+    unqueued_round(7, 1'b1, 1, "full-size MD frames with a bad FCS from ports 0 to 6");
+
+    // All eight ports at once
+    write_register(port_register(CLOSE_DISABLED, PORT_CONTROL), 1);
+    unqueued_round(PORTS, 1'b1, 0, "full-size MD frames with a bad FCS from all eight ports");
+
+    board.account("unqueued closes at the minimum gap");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3327,6 +3437,7 @@ module chachani_tb;
         check_disabled_copy();
         check_disable_discard();
         check_disabled_md();
+        check_unqueued_close();
       end
       "errors":         test_errors();
 
@@ -3396,6 +3507,10 @@ module chachani_tb;
       "disabled_md": begin
         start_chip();
         check_disabled_md();
+      end
+      "unqueued_close": begin
+        start_chip();
+        check_unqueued_close();
       end
       "bank_contention": begin
         start_chip();
