@@ -51,6 +51,8 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 033   033_scan_enable_tree.rst    ECO stage         +0.03     0.00      +0.03     0         n/a    2760 x 1940
 034   034_resend_admission.rst    sealed GDS        -0.04     -0.46     +0.03     0         0      2760 x 1940
 035   035_disabled_discard.rst    sealed GDS        +0.10     0.00      +0.03     0         0      2760 x 1940
+036   037_unqueued_free.rst       global route      +0.01     n/a       -0.01     0         n/a    2760 x 1940
+037   037_unqueued_free.rst       sealed GDS        +0.02     0.00      +0.03     0         0      2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was
@@ -140,4 +142,6 @@ stage's figures before its third round, on its own extraction of its
 second route (setup at slow, hold the worse of slow and fast,
 estimates), and the overflow of its global route. The rows of runs 034 and
 035 give the antenna stage's figures after its last route, on its own
-extraction (estimates), and their DRC counts are that route's.
+extraction (estimates), and their DRC counts are that route's, as does
+the row of run 037. Run 036 was stopped in its detailed route, and its
+row gives its global route's figures after the repair rounds.
