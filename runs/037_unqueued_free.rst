@@ -220,9 +220,15 @@ lines:
   PASS  drc          3 of 3 items passed, 2020 s
   PASS  lvs          25 of 25 items passed, 2752 s
   PASS  power        5 of 5 items passed, 2966 s
+  PASS  ir           2 of 2 items passed, 3213 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  ERROR goals        1 of 3 items passed, 0 s
+  OPEN  record       4 of 14 items passed, 0 s
 
 Setup, hold, recovery and removal are met in every mode and corner, so
-the slack row of the pending list is removed. The worst slacks are:
+the slack row of the pending list is removed. The run's figures include
+cell area 1,936,900 um2, 10.18 m of wire and 16.72 mW for the workload
+run. The worst slacks are:
 
 ======  ===========  ==========  =========
 Mode    Corner       Setup ns    Hold ns
@@ -250,8 +256,8 @@ shift session's 68 delay cells.
 * A further repair round for the two antenna nets and the SRAM output.
 * The tests of findings 8 to 10 of the buffer protocol document, and a
   run that fills a pending free register while the next chain is due.
-* The IR-drop check and the gate-level bench of the sign-off command,
-  which were still running when this record was written.
+* The gate-level bench of the sign-off command, which was still running
+  when this record was written.
 * The goals check, which needs the bench's figures in the same run; the
   bench's run at commit cdec42e gave line rate 100% and cut-through 21.
 * The bench with ``MSG_QUEUES`` = 3, and the weakness of

@@ -49,7 +49,7 @@ and removal in every mode and corner, and passes DRC, LVS, clocks,
 crossings, equivalence, the rtl check, placement and the grid. It fails
 on 2 nets over the antenna ratio and one SRAM output at 66.14 fF against
 64 fF, both listed in `signoff/pending`, and routing fails only on its
-`tool:` row. Power passes; the IR-drop check and the gate-level bench (gatesim) had not ended when this was written. `scripts/utilization.py` reads 54.0% of the
+`tool:` row. Power (16.72 mW for the workload run) and IR drop pass; the gate-level bench (gatesim) had not ended when this was written. `scripts/utilization.py` reads 54.0% of the
 free area, over its limit of 53%. The hand-off views, the project's own
 checks of the final layout (`make checks`), the pin list and release 1.0
 are not made for run 037.
@@ -155,8 +155,8 @@ Closed:
   the RTL before its mend.
 - On run 037's sealed GDS (sign-off command): setup, hold, recovery and
   removal in every mode and corner, clocks, crossings, equivalence, the
-  rtl check, placement, the grid, DRC and LVS, and routing but for its
-  `tool:` row.
+  rtl check, placement, the grid, power, IR drop, DRC and LVS, and
+  routing but for its `tool:` row.
 - Placement by region, the scripted clock trunks and tree, global-route
   repair rounds, the shift session's delay cells, the ECO stage and the
   antenna stage (runs 027 to 037).
