@@ -81,11 +81,13 @@ module rx_assembler
   logic             skip_decision;
   close_state_t     close_state;
 
-  // Free of the last unqueued chain, held apart from the frame state so
-  // that the next frame starts while the queue manager is busy
+  // Unqueued chains to free, held apart from the frame state so that the
+  // next frame starts while the queue manager is busy. A chain that closes
+  // while the register holds one is linked onto its tail.
   logic                 free_pending;
   logic [CELL_BITS-1:0] pending_head;
   logic [CELL_BITS-1:0] pending_tail;
+  logic                 append_wait;
 
   // Cell chain
   logic                 have_head;
@@ -447,6 +449,7 @@ module rx_assembler
 
   logic                 head_link_load;
   logic                 last_link_load;
+  logic                 append_link_load;
   logic                 body_link_load;
   logic [2:0]           head_readers;
   logic [5:0]           last_count;
@@ -470,6 +473,9 @@ module rx_assembler
     end else if (body_link_load) begin
       load_cell = tail_cell;
       load_data = {7'b0, alloc_cell};
+    end else if (append_link_load) begin
+      load_cell = pending_tail;
+      load_data = {7'b0, head_cell};
     end else begin
       load_cell = tail_cell;
       load_data = last_link;
@@ -477,7 +483,7 @@ module rx_assembler
   end
 
   always_ff @(posedge clk) begin
-    if (head_link_load | body_link_load | last_link_load) begin
+    if (head_link_load | body_link_load | last_link_load | append_link_load) begin
       link_cell <= load_cell;
       link_data <= load_data;
     end
@@ -486,7 +492,7 @@ module rx_assembler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_req <= 1'b0;
-    end else if (head_link_load | body_link_load | last_link_load) begin
+    end else if (head_link_load | body_link_load | last_link_load | append_link_load) begin
       link_req <= 1'b1;
     end else if (link_grant) begin
       link_req <= 1'b0;
@@ -536,9 +542,11 @@ module rx_assembler
                         | (~frame_md & (readers == 3'd0));
   assign last_link_load = close_go & have_head & ~free_path;
 
-  // A chain to free goes to the pending register as soon as it is empty, or
-  // as the queue manager takes the one that it holds
-  assign free_taken     = (close_state == CLOSE_FREE) & (~free_pending | free_grant);
+  // A chain to free is taken in its one cycle in CLOSE_FREE: into the empty
+  // register, or as the queue manager takes the one that it holds, or else
+  // linked onto the held chain's tail. No close waits for a walk.
+  assign free_taken       = (close_state == CLOSE_FREE);
+  assign append_link_load = free_taken & free_pending & ~free_grant;
 
   always_comb begin
     case (close_state)
@@ -580,9 +588,7 @@ module rx_assembler
           end
         end
         CLOSE_FREE: begin
-          if (free_taken) begin
-            close_state <= CLOSE_DONE;
-          end
+          close_state <= CLOSE_DONE;
         end
         default: begin
           if (finish) begin
@@ -640,14 +646,31 @@ module rx_assembler
   end
 
   always_ff @(posedge clk) begin
-    if (free_taken) begin
+    if (free_taken & ~append_link_load) begin
       pending_head <= head_cell;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_taken) begin
       pending_tail <= tail_cell;
     end
   end
 
+  // The held chain is not offered while the link into its new part is out,
+  // so the walk never reads the old tail's link word before it is written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_wait <= 1'b0;
+    end else if (append_link_load) begin
+      append_wait <= 1'b1;
+    end else if (link_grant) begin
+      append_wait <= 1'b0;
+    end
+  end
+
   assign free_close = free_taken;
-  assign free_req   = free_pending;
+  assign free_req   = free_pending & ~append_wait;
   assign free_head  = pending_head;
   assign free_tail  = pending_tail;
 
