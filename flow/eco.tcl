@@ -75,6 +75,7 @@ unset_output_delay -clock [get_clocks clk_core] [all_outputs]
 unset_path_exceptions -from [get_ports rst_n]
 read_sdc $::env(CHACHANI_SDC)
 set_propagated_clock [all_clocks]
+sram_output_margin
 report_figures func_before
 
 # Port registers of clk_rmii later than their mean by over 0.45 ns (the

@@ -24,6 +24,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(CHACHANI_ROOT)/flow/eco_procs.tcl
+sram_output_margin
 
 # The router takes the route stage's bound on its passes
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_antenna_drc.rpt -verbose 1 \
@@ -81,8 +82,14 @@ while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 source $::env(CHACHANI_ROOT)/flow/hold_cells.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_5_antenna_routed.odb
 annotate_routed 5_5_antenna_round $::env(RESULTS_DIR)/5_5_antenna_routed.odb
+# In run 037 one diode round after the repair left 2 of 6 nets over the
+# ratio, so the rounds after the repair are as many as those before it.
 if {[repair_round repair antenna_repair {} $route_args]} {
-  antenna_round "after the repair"
+  set rounds 0
+  while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    incr rounds
+    if {![antenna_round "after the repair, round $rounds"]} break
+  }
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_antenna.log

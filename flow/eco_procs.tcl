@@ -712,6 +712,20 @@ proc sram_edge_location {iterm inst} {
 
 # SRAM inputs over the slew target at slow, and SRAM outputs over their
 # capacitance limit, from the check's report
+# SRAM outputs are held to 56 fF in the routed stages, 8 fF under the
+# Liberty limit of 64 fF. Run 037's sign-off read bank 2's A_DOUT[25] at
+# 66.14 fF at slow after the antenna stage's last diode round and route,
+# which no repair follows; the margin leaves room for them. Outputs over
+# it are buffered by sram_pin_buffers and repair_design.
+proc sram_output_margin {} {
+  set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+  if {![llength $srams]} { error "eco: no SRAM found" }
+  set outputs [get_pins -of_objects $srams -filter "direction == output"]
+  if {![llength $outputs]} { error "eco: no SRAM output found" }
+  set_max_capacitance 0.056 $outputs
+  puts "eco: [llength $outputs] SRAM outputs held to 56 fF"
+}
+
 proc sram_pin_misses {slew_target} {
   set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
   if {![llength $srams]} { error "eco: no SRAM found" }
