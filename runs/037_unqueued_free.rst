@@ -219,6 +219,7 @@ lines:
   PASS  rtl          6 of 6 items passed, 1331 s
   PASS  drc          3 of 3 items passed, 2020 s
   PASS  lvs          25 of 25 items passed, 2752 s
+  PASS  gatesim      24 of 24 items passed, 7268 s
   PASS  power        5 of 5 items passed, 2966 s
   PASS  ir           2 of 2 items passed, 3213 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -256,8 +257,6 @@ shift session's 68 delay cells.
 * A further repair round for the two antenna nets and the SRAM output.
 * The tests of findings 8 to 10 of the buffer protocol document, and a
   run that fills a pending free register while the next chain is due.
-* The gate-level bench of the sign-off command, which was still running
-  when this record was written.
 * The goals check, which needs the bench's figures in the same run; the
   bench's run at commit cdec42e gave line rate 100% and cut-through 21.
 * The bench with ``MSG_QUEUES`` = 3, and the weakness of

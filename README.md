@@ -49,7 +49,7 @@ and removal in every mode and corner, and passes DRC, LVS, clocks,
 crossings, equivalence, the rtl check, placement and the grid. It fails
 on 2 nets over the antenna ratio and one SRAM output at 66.14 fF against
 64 fF, both listed in `signoff/pending`, and routing fails only on its
-`tool:` row. Power (16.72 mW for the workload run) and IR drop pass; the gate-level bench (gatesim) had not ended when this was written. `scripts/utilization.py` reads 54.0% of the
+`tool:` row. Power (16.72 mW for the workload run) and IR drop pass, and so does the gate-level bench (gatesim, 24 of 24 items in 7,268 s). `scripts/utilization.py` reads 54.0% of the
 free area, over its limit of 53%. The hand-off views, the project's own
 checks of the final layout (`make checks`), the pin list and release 1.0
 are not made for run 037.
@@ -86,7 +86,7 @@ newer measurement exists, and their records give the configuration used.
 | Scan shift through every chain | 8 chains | pass (run 029's final netlist); pass (run 023b's final netlist) | `scripts/scan_shift.py` on the final netlist |
 | BIST on the final netlist | pass | pass (run 029's final netlist); pass (run 023b's final netlist) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
-| Equivalence, gate-level bench | proved, 24 runs | equivalence pass, gate-level bench not ended when this was written (run 037); equivalence pass, gate-level bench not run (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
+| Equivalence, gate-level bench | proved, 24 runs | pass, 24 of 24 (run 037); equivalence pass, gate-level bench not run (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
 | Final netlist against the RTL | every output, register and reset | pass on run 037's final netlist against the RTL of commit a12ea44 (sign-off command); pass on run 035's final netlist against the RTL of commit f419424 (sign-off command); pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
 | Crossings and structure | every crossing listed | pass (run 037); pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (RTL and bench at HEAD, commit cdec42e; survivors in run 037's record); 26 of 30 and 19 of 20 (run 034) | `signoff` mutants |
