@@ -62,7 +62,7 @@ type
     ASM_DECIDE,     -- all words stored or aborted, decision not yet seen
     ASM_LAST,       -- last link word requested
     ASM_ENQUEUE,    -- MD enqueue requested
-    ASM_FREE        -- chain waits for the pending free register
+    ASM_FREE        -- unqueued chain closes, one step
   };
 
   outcome_t : enum { UNDECIDED, MISS, PD, MD };
@@ -85,11 +85,18 @@ type
     aborted  : boolean;       -- refused, dropped or ended bad
   end;
 
-  -- Free of the last unqueued chain, held while the next frame starts
+  -- Unqueued chains to free, held while the next frame starts
   pending_t : record
     valid : boolean;
     head  : cell_t;
     tail  : cell_t;
+  end;
+
+  -- Link write that joins a closed chain onto the held chain's tail
+  append_t : record
+    valid : boolean;
+    cell  : cell_t;
+    next  : cell_t;
   end;
 
   rd_state_t : enum {
@@ -123,6 +130,7 @@ var
   holding    : array [ingress_t] of boolean;     -- queue manager copy of holds
   assembler  : array [ingress_t] of assembler_t;
   pending    : array [ingress_t] of pending_t;
+  append     : array [ingress_t] of append_t;
   in_pending : array [cell_t] of boolean;        -- model only
   reader     : array [reader_t] of reader_t_rec;
   fifo       : array [reader_t] of descriptor_t;
@@ -199,6 +207,7 @@ begin
     done := cell = tail;
     if !done then
       assert !isundefined(link_ram[cell].next) "walk reads an unwritten link word";
+      assert !link_ram[cell].last "walk follows a last link word";
       assert same_tag(link_ram[cell].tag, tag) "walk follows a stale link word";
       next := link_ram[cell].next;
     end;
@@ -211,25 +220,100 @@ begin
   end;
 end;
 
--- Move the chain head to tail into the port's pending free register
-procedure take_free(port : ingress_t; head : cell_t; tail : cell_t);
+-- Chain head to tail into the empty register, or joined onto the tail of
+-- the chain that it holds. Its words and its tail's link word are never
+-- read again, so they are undefined to keep the state count down.
+procedure close_chain(port : ingress_t; head : cell_t; tail : cell_t);
 var cell : cell_t;
 var done : boolean;
 begin
-  assert !pending[port].valid "pending free overwritten";
   cell := head;
   done := false;
   while !done do
     assert !in_pending[cell] "chain handed to the free register twice";
     in_pending[cell] := true;
+    undefine data_ram[cell];
     done := cell = tail;
     if !done then
       cell := link_ram[cell].next;
     end;
   end;
-  pending[port].valid := true;
-  pending[port].head := head;
-  pending[port].tail := tail;
+  undefine link_ram[tail];
+  alias f : pending[port] do
+    if f.valid then
+      assert !append[port].valid "append overwrites a link request";
+      append[port].valid := true;
+      append[port].cell := f.tail;
+      append[port].next := head;
+    else
+      f.valid := true;
+      f.head := head;
+    end;
+    f.tail := tail;
+  end;
+end;
+
+-- Cell after this one on the held chain, through the append while it is out
+function held_next(port : ingress_t; cell : cell_t) : cell_t;
+begin
+  if append[port].valid then
+    if append[port].cell = cell then
+      return append[port].next;
+    end;
+  end;
+  return link_ram[cell].next;
+end;
+
+function at_append(port : ingress_t; cell : cell_t) : boolean;
+begin
+  if append[port].valid then
+    return append[port].cell = cell;
+  end;
+  return false;
+end;
+
+-- Held chain from head to tail through written link words of the port
+function held_linked(port : ingress_t) : boolean;
+var cell : cell_t;
+var steps : count_t;
+begin
+  cell := pending[port].head;
+  steps := 0;
+  while cell != pending[port].tail do
+    if steps = CELLS - 1 then
+      return false;
+    end;
+    if !at_append(port, cell) then
+      if isundefined(link_ram[cell].next) then
+        return false;
+      end;
+      if link_ram[cell].last | !same_tag(link_ram[cell].tag, port) then
+        return false;
+      end;
+    end;
+    cell := held_next(port, cell);
+    steps := steps + 1;
+  end;
+  return true;
+end;
+
+function on_held(port : ingress_t; target : cell_t) : boolean;
+var cell : cell_t;
+var steps : count_t;
+begin
+  if !pending[port].valid then
+    return false;
+  end;
+  cell := pending[port].head;
+  steps := 0;
+  while cell != target & cell != pending[port].tail & steps < CELLS - 1 do
+    if !at_append(port, cell) & isundefined(link_ram[cell].next) then
+      return false;
+    end;
+    cell := held_next(port, cell);
+    steps := steps + 1;
+  end;
+  return cell = target;
 end;
 
 procedure assembler_idle(port : ingress_t);
@@ -270,6 +354,8 @@ begin
     assembler_idle(port);
     undefine pending[port];
     pending[port].valid := false;
+    undefine append[port];
+    append[port].valid := false;
   end;
   for port : reader_t do
     reader_idle(port);
@@ -355,10 +441,11 @@ ruleset port : ingress_t do
     end;
   end;
 
-  -- First cell, taken also from the reserve
+  -- First cell, taken also from the reserve. One link request register
+  -- serves the port, so cell requests wait while the append's link is out.
   ruleset cell : cell_t do
     rule "first cell granted"
-      assembler[port].state = ASM_FIRST & free_list[cell]
+      assembler[port].state = ASM_FIRST & free_list[cell] & !append[port].valid
     ==>
     begin
       alias a : assembler[port] do
@@ -375,7 +462,7 @@ ruleset port : ingress_t do
   end;
 
   rule "first cell refused"
-    assembler[port].state = ASM_FIRST & free_cells = 0
+    assembler[port].state = ASM_FIRST & free_cells = 0 & !append[port].valid
   ==>
   begin
     alias a : assembler[port] do
@@ -439,7 +526,7 @@ ruleset port : ingress_t do
 
   -- Words of the new cell are counted only after this link write
   rule "link word accepted"
-    assembler[port].state = ASM_LINK
+    assembler[port].state = ASM_LINK & !append[port].valid
   ==>
   begin
     alias a : assembler[port] do
@@ -480,7 +567,7 @@ ruleset port : ingress_t do
   -- The enqueue comes a few cycles after the decision, long before the
   -- frame's last link word
   rule "last link word accepted"
-    assembler[port].state = ASM_LAST & !assembler[port].enqueue
+    assembler[port].state = ASM_LAST & !assembler[port].enqueue & !append[port].valid
   ==>
   begin
     alias a : assembler[port] do
@@ -498,19 +585,41 @@ ruleset port : ingress_t do
   -- The next frame can start before the queue manager frees this chain, so
   -- the hold bit is cleared here and not by the free grant. Cleared at the
   -- grant, it would refuse a PD frame that took its first cell meanwhile.
-  rule "free taken"
-    assembler[port].state = ASM_FREE & !pending[port].valid
+  rule "unqueued chain closed"
+    assembler[port].state = ASM_FREE
   ==>
   begin
     alias a : assembler[port] do
-      take_free(port, a.head, a.current);
+      close_chain(port, a.head, a.current);
       holding[port] := false;
       assembler_idle(port);
     end;
   end;
 
+  rule "append link word accepted"
+    append[port].valid
+  ==>
+  var word : link_t;
+  begin
+    alias j : append[port] do
+      assert pending[port].valid & in_pending[j.cell] & in_pending[j.next]
+             "append link write outside the held chain";
+      assert !free_list[j.cell] "append link write to a free cell";
+      undefine word;
+      word.next := j.next;
+      word.last := false;
+      word.bad := false;
+      word.readers := 0;
+      word.tag := port;
+      link_ram[j.cell] := word;
+      undefine j;
+      j.valid := false;
+    end;
+  end;
+
+  -- The held chain is offered only once the append's link word is written
   rule "pending free granted"
-    pending[port].valid
+    pending[port].valid & !append[port].valid
   ==>
   var cell : cell_t;
   var done : boolean;
@@ -523,9 +632,13 @@ ruleset port : ingress_t do
         in_pending[cell] := false;
         done := cell = f.tail;
         if !done then
+          assert !isundefined(link_ram[cell].next) "walk reads an unwritten link word";
           cell := link_ram[cell].next;
         end;
       end;
+      assert forall other : cell_t do
+               !(in_pending[other] & same_tag(owner[other], port))
+             end "cell of an appended chain left out of the walk";
       free_chain(f.head, f.tail, port);
       undefine f;
       f.valid := false;
@@ -813,7 +926,7 @@ end;
 function quiet() : boolean;
 begin
   return (forall port : ingress_t do
-            assembler[port].state = ASM_IDLE & !pending[port].valid
+            assembler[port].state = ASM_IDLE & !pending[port].valid & !append[port].valid
           end)
        & (forall port : reader_t do
             reader[port].state = RD_IDLE & !fifo[port].valid
@@ -858,6 +971,32 @@ invariant "every owned cell belongs to a live frame"
 invariant "pending cells are held by their register"
   forall cell : cell_t do
     in_pending[cell] -> (!free_list[cell] & pending[owner[cell]].valid)
+  end;
+
+invariant "pending cells are the held chains"
+  forall cell : cell_t do
+    in_pending[cell] = (exists port : ingress_t do on_held(port, cell) end)
+  end;
+
+invariant "held chain reaches its tail through written links"
+  forall port : ingress_t do
+    pending[port].valid -> held_linked(port)
+  end;
+
+invariant "append joins the held chain to a closed chain"
+  forall port : ingress_t do
+    append[port].valid
+    -> (pending[port].valid
+        & on_held(port, append[port].cell)
+        & on_held(port, append[port].next)
+        & append[port].cell != pending[port].tail)
+  end;
+
+-- The close's append needs only the port's link request register, which is
+-- always free by then
+invariant "an unqueued close never waits"
+  forall port : ingress_t do
+    assembler[port].state = ASM_FREE -> !append[port].valid
   end;
 
 invariant "all cells free when traffic stops"
