@@ -19,12 +19,13 @@ request is held with its data until its grant.
 Message                       From, to            Meaning
 ============================  ==================  ==================================================
 ``alloc_req``                 assembler, QM       Next cell (``alloc_md`` marks an MD frame after its decision)
-``link_req``                  assembler, QM       Link word of a full cell, or the last word of a frame
+``link_req``                  assembler, QM       Link word of a full cell, the last word of a frame, or an append
 decision (``dec_valid``)      classifier, all     PD admission in the QM, abort or continue in the assembler
 ``pd_admit_valid``            QM, assembler       Reader count of a PD frame (0 aborts it)
 ``md_enq_req``                assembler, QM       A good MD frame is complete
 ``md_enq_grant``              QM, assembler       Reader count of the MD frame (0: refused, the assembler frees it)
-``free_req``                  assembler, QM       Return the chain in the assembler's pending free register
+``free_close``                assembler, QM       An unqueued chain has closed, so the port's hold bit is cleared
+``free_req``                  assembler, QM       Return the chain held in the assembler's pending free register
 enqueue (``enq_valid``)       QM, slices          Descriptor into a PD or MD FIFO
 ``next_req``                  reader, QM          Link word of one cell
 ``release_req``               reader, QM          One reader has sent or discarded a frame
@@ -105,12 +106,23 @@ free request is accepted only while the queued jobs and the releases in the
 pipeline leave a job slot, so a job is never lost.
 
 Each assembler hands a chain that it must free (bad, unhit or dropped frame,
-PD frame without readers, refused MD frame) to a pending free register of
-one entry, which holds head and tail and raises ``free_req``. The chain goes
-in when the register is empty, or in the cycle in which ``free_grant`` takes
-the chain that it holds. The frame's close is then done and the next frame
-can start while the free engine is busy. Only while the register stays full
-does the close wait.
+PD frame without readers, refused MD frame) to a pending free register,
+which holds a head and a tail and raises ``free_req``. The hand-over takes
+the one cycle that the close spends in ``CLOSE_FREE``, and the next frame can
+start while the free engine is busy. The chain goes into the register when
+the register is empty, or when ``free_grant`` takes the held chain in that
+cycle. Otherwise it is appended to the held chain. The assembler requests one
+link write at ``pending_tail`` with the new head as next pointer and the last
+bit 0, and ``pending_tail`` moves to the new tail while ``pending_head``
+stays. ``free_req`` is held low until that link write is granted, so the
+walk from ``pending_head`` to ``pending_tail`` reads only written link words
+and counts every appended chain in one job.
+
+The append uses the assembler's single link request register. The next
+frame's cell requests and link writes therefore wait until the append's link
+write is granted. A close never finds the register busy, because its own
+frame's link writes and cell requests have all been granted by then, so no
+close waits for the queue manager.
 
 Splicing onto an empty list sets head and tail and writes nothing, because
 the old tail cell may already be in the prefetch FIFO or in a frame. A
@@ -157,11 +169,13 @@ holds cells frees them, after the decision if the frame is PD, so that the
 queue manager never enqueues a freed head. A frame that was refused its
 first cell owns no cell, and ``wr_head`` then still names an older frame. The
 queue manager therefore keeps one bit per ingress port, set by the grant of a
-frame's first cell and cleared by its last link write or by the hand-over of
-its chain to the pending free register. A PD decision for a port whose bit is
-clear enqueues nothing and answers a reader count of 0. The bit must not be
-cleared by ``free_grant``, because the next frame of the port may already
-hold its first cell when the pending chain is granted (finding 11).
+frame's first cell and cleared by its last link write or by ``free_close``,
+which the assembler asserts in the close cycle of every unqueued chain. The
+append's link word has the last bit 0 and leaves the bit alone. A PD
+decision for a port whose bit is clear enqueues nothing and answers a reader
+count of 0. The bit must not be cleared by ``free_grant``, because the next
+frame of the port may already hold its first cell when the held chain is
+granted (finding 11).
 
 An MD frame that no port accepts is refused at its enqueue. The queue manager
 grants ``md_enq_req`` with a reader count of 0 and frees nothing. The
@@ -196,23 +210,27 @@ cells, so no message survives a reset.
 Three Murphi models are run by ``make model`` (rumur, ``--deadlock-detection
 stuck``, C compiled with ``gcc -O2 -mcx16``, 4 threads). The first,
 ``model/murphi/buffer_protocol.m``, has the messages of section 1 with every
-request and answer as one atomic step, except that a PD check and its
-FIFO write are two steps. It also has ``PORT_CONTROL[0]`` of one egress
-port, cleared and set during traffic, the refusal and discard of section 3,
-and an RMII soft reset that catches a copy being sent before its preamble
-and holds it for a new start. The second,
-``model/murphi/qm_pipeline.m``, has the link SRAM port of the queue manager
-cycle by cycle: link words, ``A_DOUT`` and capture flops, the two read stages,
-the write-back register, free-list head and tail, prefetch FIFO, free count,
-job queue, walk and splice. It has one assembler with its pending free
-register and the readers as requesters. In the message model the pending
-free register is a step of its own, and its grant frees the chain at once.
-The third, ``model/murphi/bank_bus.m``, has the bank buses of
-section 2.5 cycle by cycle: the assemblers' word requests and ``wr_bytes``,
-the write grant and bank write, the read grant, reservation, bank read,
-capture and output stages, and readers that follow ``wr_bytes``. Its grants
-are free choices among the eligible requests, taken whenever one is
-eligible. Idle fields are undefined in all models.
+request and answer as one atomic step, except that a PD check and its FIFO
+write are two steps. It also has ``PORT_CONTROL[0]`` of one egress port,
+cleared and set during traffic, the refusal and discard of section 3, and an
+RMII soft reset that catches a copy being sent before its preamble and holds
+it for a new start. The second, ``model/murphi/qm_pipeline.m``, has the link
+SRAM port of the queue manager cycle by cycle: link words, ``A_DOUT`` and
+capture flops, the two read stages, the write-back register, free-list head
+and tail, prefetch FIFO, free count, job queue, walk and splice. It has one
+assembler with its pending free register, the append and the append's link
+write, and the readers as requesters. In any cycle another port's free
+request can take the free grant, and another port's link write can take the
+link port, which stands for the seven other assemblers. In the message model
+the close, the append's link write and the grant of the held chain are steps
+of their own, and the grant frees the chain at once. A closed chain's words
+and its tail's link word are undefined there, because nothing reads them
+again. The third, ``model/murphi/bank_bus.m``, has the bank buses of section
+2.5 cycle by cycle: the assemblers' word requests and ``wr_bytes``, the
+write grant and bank write, the read grant, reservation, bank read, capture
+and output stages, and readers that follow ``wr_bytes``. Its grants are free
+choices among the eligible requests, taken whenever one is eligible. Idle
+fields are undefined in all models.
 
 The properties are listed in the following table.
 
@@ -225,6 +243,10 @@ Reader reads no unwritten or freed word        yes                  no          
 Words of a frame read in order, none missing   yes                  no                  yes
 No release lost or counted twice               yes                  yes                 no
 No chain lost or freed twice in the register   yes                  yes                 no
+Register holds exactly its chains' cells       yes                  yes                 no
+Held chain linked to its tail when granted     yes                  yes                 no
+Unqueued close never waits                     yes                  yes                 no
+One link request per assembler                 no                   yes                 no
 Every cell free when traffic stops             yes                  yes                 no
 No read and write in one bank in one cycle     no                   no                  yes
 Traffic can always drain (liveness)            yes                  yes                 yes
@@ -232,19 +254,23 @@ Traffic drains with a port left disabled       yes                  no          
 No state without a successor                   yes                  yes                 yes
 =============================================  ===================  ==================  ==========
 
-The sizes and run times, as measured by one run of ``make model`` on the
-project's build machine, are given in the following table.
+The sizes and run times, as measured by one run of ``make model`` at commit
+b810f5e on the project's build machine, are given in the following table.
 
 ==================  ===========================================================  ==========  =======
 Model               Size                                                         States      Time
 ==================  ===========================================================  ==========  =======
-buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     4,555,770   240 s
+buffer_protocol     1 assembler, 2 readers, 4 cells, 1-word cells, frames of     3,313,540   178 s
                     1 or 2 cells, 1 descriptor per egress port, reserve 1,
-                    1 port enable, 1 pending free register
-qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    1,385,677   19 s
-                    1 pending free register, frames of 1 or 2 cells
-bank_bus            2 assemblers, 2 readers, 2 banks, frames of 4 words          39,283      9 s
+                    1 port enable, 1 pending free register with appends
+qm_pipeline         1 assembler, 2 readers, 3 cells, prefetch 2, 2 job slots,    2,575,079   40 s
+                    1 pending free register with appends, frames of 1 or 2
+                    cells
+bank_bus            2 assemblers, 2 readers, 2 banks, frames of 4 words          39,283      8 s
 ==================  ===========================================================  ==========  =======
+
+The message model spends 43 s exploring and the rest in the liveness proof,
+which rumur runs on one thread.
 
 5. Limits of the Models
 =======================
@@ -262,17 +288,16 @@ or byte order, and its assembler writes link words in order without the
 read-while-write limits of section 2.2. Neither of these two models has the
 read arbiter, the banks or ``tx_ready``.
 
-With three cells the pipeline model's pending free register is always
-granted before the assembler holds a second chain to free, so a close that
-waits for a full register is not reached. It is reached with one job slot
-(``JOBS`` set to 1, 1,152,758 states in 14 s, no error), where a take into a
-full register fails "pending cells are the pending chain". With four cells
-and two job slots the run did not finish within five minutes (42 million
-states explored in 146 s, liveness still open after 400 s). The pending free
-register doubled the message model's states, and its run takes 240 s of the
-five minutes, most of it in the liveness proof. Offering the grant only
-where the assembler reads the free list left 4,554,070 states, so it was
-not kept.
+The pipeline model reaches an append with three cells only because the free
+grant can go to another port, and its held chain then has at most three
+cells. The chains of the other ports, and their link words, are not in it.
+With four cells it did not finish within five minutes (64.6 million states
+explored in 298 s, about 1.6 million still queued). The message model holds
+chains of up to four cells, joined by up to three appends. It frees a
+granted chain at once, so the order of the walk's reads against the append's
+link write is checked in the pipeline model alone. Both models require the
+held chain to be linked through to its tail when it is granted, which is
+what the low ``free_req`` gives.
 
 In the message model only port 1 can be disabled, and port 2 stays
 enabled. With both enables changing it took 197 s to 244 s (4,071,290
@@ -356,13 +381,27 @@ No.    Failing case                                                 Rule taken, 
        clears the bit of the new frame. Its PD decision is then     free engine busy, then a PD frame on port 0; the
        refused with a reader count of 0 (buffer_protocol, "first    PD frame is sent.
        cell while the frame holds cells", 8 rules).
+12     An unqueued chain is appended to the held chain, and the     ``free_req`` is held low while the append's link
+       queue manager takes the held chain while the append's link   write is out (section 2.4). Test: a full-size
+       write is still out. The walk reads the old tail's link       frame closed unqueued on every port, each followed
+       word, which is unwritten or the last word of a refused MD    at the minimum gap by a 64-byte frame with a bad
+       frame, and leaves the chain (buffer_protocol, "walk reads    FCS, which is appended while the free engine is
+       an unwritten link word", 12 rules, and qm_pipeline, "chain   busy, ``FREE_CELLS`` back to 512.
+       not linked through to its tail", 12 rules).
+13     A chain is appended, and the port's next frame takes its     Cell requests and link writes wait for the link
+       first cell and closes unqueued before the append's link      request register, which the append holds
+       write is granted. Its close finds the link request           (section 2.4). Test: as for finding 12, with two
+       register busy, and its own append would overwrite the        bad 64-byte frames after each full-size frame.
+       first (buffer_protocol, "an unqueued close never waits",
+       15 rules, and qm_pipeline, "one link request per
+       assembler", 11 rules).
 =====  ===========================================================  ==================================================
 
-Findings 1, 2, 7, 8, 9 and 10 are counterexamples found by removing the
-rule from the model. Finding 11 is a counterexample of the first model of
+Findings 1, 2, 7 to 10, 12 and 13 are counterexamples found by removing
+the rule from the model. Finding 11 is a counterexample of the first model of
 the pending free register, in which ``free_grant`` cleared the bit. Findings
 3 to 6 are rules built into the models from the start, which then found no
 error. Finding 11 is tested by the admission run's check of unqueued closes
 (``+test=unqueued_close``), in which long frames freed on seven and eight
 ports keep the free engine busy while PD frames follow at the minimum gap.
-The tests of findings 8 to 10 are not yet in the testbench.
+The tests of findings 8 to 10, 12 and 13 are not yet in the testbench.
