@@ -497,7 +497,8 @@ module chachani_tb;
     string   name  = "";
     void'($value$plusargs("test=%s", name));
     if (name inside {"resets", "reset_crossing"}) limit = 8000000.0;
-    if (name == "admission") limit = 12000000.0;
+    if (name == "admission") limit = 20000000.0;
+    if (name == "runt_close") limit = 8000000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     board.account(test_name);
@@ -3394,12 +3395,16 @@ module chachani_tb;
     expect_free_cells($sformatf("after %s", what));
   endtask
 
-  task automatic check_unqueued_close();
-    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+  task automatic load_close_entries();
     for (int port = 0; port < PORTS; port++) begin
       load_entry(CLOSE_MD_COMID + port, 12'h000, 8'h01 << port, 1, 0);
       load_entry(CLOSE_PD_COMID + port, 12'h000, 8'h01 << port, 0, 0);
     end
+  endtask
+
+  task automatic check_unqueued_close();
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    load_close_entries();
     write_register(port_register(CLOSE_DISABLED, PORT_CONTROL), 0);
     expect_free_cells("before full-size frames closed unqueued");
 
@@ -3411,6 +3416,142 @@ module chachani_tb;
     unqueued_round(PORTS, 1'b1, 0, "full-size MD frames with a bad FCS from all eight ports");
 
     board.account("unqueued closes at the minimum gap");
+  endtask
+
+  // ==========================================================================
+  // Test: runts after unqueued closes
+  // ==========================================================================
+
+  localparam int RUNT_LENGTHS [5]  = '{1, 4, 8, 12, 16};
+  localparam int RUNT_TRAIN        = 4;
+  localparam int RUNT_NEXT_BYTES   = 64;
+  localparam int PREAMBLE_DIBITS   = 32;
+
+  int runt_errors [PORTS];
+  int runt_drops  [PORTS];
+
+  // Leading header bytes of a frame, with their FCS where one fits
+  function automatic frame runt_frame(int ingress, int length);
+    frame item = plain_frame(ingress, KIND_OTHER_UDP, 0, 0, RUNT_NEXT_BYTES);
+    if (length > 4) begin
+      item.data = item.data[0:length-5];
+      append_fcs(item.data);
+    end else begin
+      item.data = item.data[0:length-1];
+    end
+    return item;
+  endfunction
+
+  function automatic string parity_name(int parity);
+    if (parity == 0) return "even";
+    return "odd";
+  endfunction
+
+  function automatic string train_kind(frame item, int position);
+    if (position == 1) return "MD with a bad FCS";
+    if (position == 2) return "runt";
+    return (item.kind == KIND_MD) ? "MD" : "PD";
+  endfunction
+
+  // Every port sends four frames to the next port, each after the minimum gap:
+  // a good full-size MD frame, the same with a bad FCS, a runt and a 64-byte
+  // frame. The bad frame closes unqueued while the runt arrives, and the runt
+  // closes while the 64-byte frame arrives.
+  task automatic runt_round(int runt_length, int md_parity);
+    frame  trains[PORTS][RUNT_TRAIN];
+    int    starts[RUNT_TRAIN];
+    int    value;
+    string what = $sformatf("%0d-byte runts, 64-byte MD on %s ports", runt_length, parity_name(md_parity));
+
+    for (int port = 0; port < PORTS; port++) begin
+      int egress = (port + 1) % PORTS;
+      int kind   = (port % 2 == md_parity) ? KIND_MD : KIND_PD;
+      trains[port][0] = close_frame(port, egress, KIND_MD, FULL_BYTES);
+      trains[port][1] = close_frame(port, egress, KIND_MD, FULL_BYTES);
+      trains[port][1].data[FULL_BYTES-1] ^= 8'h01;
+      trains[port][1].good_mask = 8'h00;
+      trains[port][2] = runt_frame(port, runt_length);
+      trains[port][3] = close_frame(port, egress, kind, RUNT_NEXT_BYTES);
+      for (int position = 1; position < RUNT_TRAIN; position++) begin
+        trains[port][position].gap_cycles = CLOSE_GAP;
+      end
+    end
+
+    starts[0] = 0;
+    for (int position = 1; position < RUNT_TRAIN; position++) begin
+      starts[position] = starts[position-1] + PREAMBLE_DIBITS + 4 * trains[0][position-1].data.size()
+                         + CLOSE_GAP;
+    end
+
+    // Every PHY takes its first frame on the next edge
+    @(posedge clk_rmii);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int position = 0; position < RUNT_TRAIN; position++) send(trains[port][position]);
+    end
+    for (int port = 0; port < PORTS; port++) wait_sent(trains[port][RUNT_TRAIN-1]);
+    wait_quiet(2000.0);
+
+    // Starts as driven, in clk_rmii cycles from the first
+    for (int port = 0; port < PORTS; port++) begin
+      for (int position = 0; position < RUNT_TRAIN; position++) begin
+        realtime offset = trains[port][position].send_start - trains[0][0].send_start;
+        if (offset < starts[position] * RMII_PERIOD - 1.0 || offset > starts[position] * RMII_PERIOD + 1.0) begin
+          board.error($sformatf("%s: port %0d started frame %0d at cycle %0.2f, expected %0d", what, port,
+                                position + 1, offset / RMII_PERIOD, starts[position]));
+        end
+      end
+    end
+
+    // Good frames forwarded whole
+    for (int port = 0; port < PORTS; port++) begin
+      int egress = (port + 1) % PORTS;
+      for (int position = 0; position < RUNT_TRAIN; position += RUNT_TRAIN - 1) begin
+        frame item = trains[port][position];
+        if (!item.received_mask[egress]) begin
+          board.error($sformatf("%s: frame %0d (%0d-byte %s, ident %0d) from port %0d not forwarded to port %0d",
+                                what, position + 1, item.data.size(), train_kind(item, position), item.ident,
+                                port, egress));
+          item.optional_mask = item.good_mask;
+        end
+      end
+    end
+
+    // Bad frame and runt as errors, nothing dropped
+    for (int port = 0; port < PORTS; port++) begin
+      read_counter(port, RX_ERRORS, value);
+      if (value - runt_errors[port] != 2) begin
+        board.error($sformatf("%s: RX_ERRORS %0d counted %0d, expected 2 (%0d-byte MD with a bad FCS, %0d-byte runt)",
+                              what, port, value - runt_errors[port], FULL_BYTES, runt_length));
+      end
+      runt_errors[port] = value;
+
+      read_counter(port, DROPS, value);
+      if (value != runt_drops[port]) begin
+        board.error($sformatf("%s: DROPS %0d counted %0d, expected 0", what, port, value - runt_drops[port]));
+      end
+      runt_drops[port] = value;
+    end
+    expect_free_cells($sformatf("after %s", what));
+  endtask
+
+  task automatic check_runt_close();
+    write_register(REG_PD_RESERVE, 0);
+    load_close_entries();
+    for (int port = 0; port < PORTS; port++) write_register(port_register(port, PORT_CONTROL), 1);
+    expect_free_cells("before runts after unqueued closes");
+
+    for (int port = 0; port < PORTS; port++) begin
+      read_counter(port, RX_ERRORS, runt_errors[port]);
+      read_counter(port, DROPS, runt_drops[port]);
+    end
+
+    foreach (RUNT_LENGTHS[index]) begin
+      runt_round(RUNT_LENGTHS[index], 0);
+      runt_round(RUNT_LENGTHS[index], 1);
+    end
+
+    write_register(REG_PD_RESERVE, PD_RESERVE_RESET);
+    board.account("runts after unqueued closes");
   endtask
 
   // ==========================================================================
@@ -3438,6 +3579,7 @@ module chachani_tb;
         check_disable_discard();
         check_disabled_md();
         check_unqueued_close();
+        check_runt_close();
       end
       "errors":         test_errors();
 
@@ -3511,6 +3653,10 @@ module chachani_tb;
       "unqueued_close": begin
         start_chip();
         check_unqueued_close();
+      end
+      "runt_close": begin
+        start_chip();
+        check_runt_close();
       end
       "bank_contention": begin
         start_chip();
