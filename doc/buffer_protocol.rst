@@ -404,4 +404,8 @@ the pending free register, in which ``free_grant`` cleared the bit. Findings
 error. Finding 11 is tested by the admission run's check of unqueued closes
 (``+test=unqueued_close``), in which long frames freed on seven and eight
 ports keep the free engine busy while PD frames follow at the minimum gap.
-The tests of findings 8 to 10, 12 and 13 are not yet in the testbench.
+Finding 12 is tested by the check of runts after unqueued closes
+(``+test=runt_close``, also in the admission run), in which every port
+closes a full-size frame with a bad FCS and then a runt of 1 to 16 bytes
+while the free engine is busy, and ``FREE_CELLS`` must return to 512. The
+tests of findings 8 to 10 and 13 are not yet in the testbench.

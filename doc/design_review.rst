@@ -409,6 +409,14 @@ R31   Serious   A frame that is not queued held its           The assembler move
                 minimum gap on the last ports was dropped     section 4.4).
                 at ingress.
 
+R32   Serious   The pending free register held one chain,     A chain that closes while the register holds  +test=admission and +test=runt_close (all
+                and a close waited while it was full. A       one is linked onto the held chain's tail by   eight ports: a full-size frame, the same with
+                bad frame shorter than about 37 bytes after   one link write, so every unqueued close ends  a bad FCS, a runt of 1, 4, 8, 12 or 16 bytes
+                an unqueued full-size frame closed while      in one cycle (specification, section 4.4).    and a 64-byte MD or PD frame, each after the
+                the register still waited for the queue                                                     minimum gap)
+                manager, and the next frame at the minimum
+                gap was dropped at ingress.
+
 ====  ========  ============================================  ============================================  ============================================
 
 2. Coverage

@@ -538,18 +538,31 @@ readers that finish in adjacent cycles both count. The last release of a
 frame returns its chain to the free list.
 
 A frame that is not queued (bad, missed, dropped, or with no accepted
-port) is returned by its assembler. The assembler moves the head and tail
-into a one-entry pending register, raises ``free_req`` from it and takes
-the next frame at once. The queue manager holds two free jobs and walks
-one chain at a time at about 3 cycles a cell, so a 24-cell chain takes
-about 71 cycles, and it grants pending frees ahead of releases when a job
-slot opens. With all eight ports ending 1,522-byte frames at once, the last
-pending chain is taken after at most ten walks (about 710 cycles, 6.2 us).
-A close waits only while the register still holds the chain of the frame
-before, and a 64-byte frame with its preamble and the minimum gap takes
-773 cycles, so no frame waits for an earlier chain to be freed. The protocol, and what its
-Murphi models check and leave out, are given in `Chachani-CNS Buffer
-Protocol <buffer_protocol.rst>`_.
+port) is returned by its assembler, in one cycle of its close. The chain
+goes into the assembler's pending free register when that is empty or
+being granted. Otherwise it is linked onto the tail of the chain held
+there by one link write, and the register's tail moves to the new chain's
+tail. The register raises ``free_req`` only while no such link write is
+out, and the queue manager walks its whole content from head to tail at
+about 3 cycles a cell before it splices it onto the free list. It holds
+two free jobs, walks one at a time, and grants pending frees ahead of
+releases when a job slot opens.
+
+No close waits for a walk. A bad or missed frame is freed two cycles
+after its last word is written. An MD frame is refused first through the
+enqueue stage, which takes the assemblers one at a time in about three
+cycles each, so with eight ports closing at once the last close ends
+about 24 cycles after its last word. The link write that appends a chain
+waits at most behind the write-backs, MD head writes and the other seven
+assemblers' link writes, and it delays only the next frame's first cell
+request while that frame's bytes fill the two word slots. The shortest
+frame that can close has one preamble dibit, the SFD and one byte, so
+with the minimum gap the next frame's first byte reaches the assembler
+at least 54 clk_rmii cycles (124 core cycles) after that frame's last
+byte, and it always finds the assembler ready.
+
+The protocol, and what its Murphi models check and leave out, are given
+in `Chachani-CNS Buffer Protocol <buffer_protocol.rst>`_.
 
 5. Floorplan
 ============
