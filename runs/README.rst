@@ -53,6 +53,7 @@ Run   Record                      Stage reached     WNS ns    TNS ns    Hold ns 
 035   035_disabled_discard.rst    sealed GDS        +0.10     0.00      +0.03     0         0      2760 x 1940
 036   037_unqueued_free.rst       global route      +0.01     n/a       -0.01     0         n/a    2760 x 1940
 037   037_unqueued_free.rst       sealed GDS        +0.02     0.00      +0.03     0         0      2760 x 1940
+038   038_runt_append.rst         sealed GDS        -0.29     -1.28     +0.03     2         0      2760 x 1940
 ====  ==========================  ================  ========  ========  ========  ========  =====  ===============
 
 Run 005 repeats run 004 on a later revision of the transmit reader and was

@@ -20,22 +20,37 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Run 037 is the layout of the RTL at HEAD.
+The design is not signed off. The last finished layout is run 037, of
+the RTL of commit a12ea44, which does not hold the mend of run 038 below.
+Run 038, `make gds` from synthesis on the RTL of commit d964009 with the
+flow of commit a13d8de, finished its sealed GDS: no global-route overflow
+after repair, every detailed route with no violation, and no net over the
+antenna ratio in the flow's own check. The flow's last extraction reads
+setup -0.29 ns at slow (an estimate), so setup is likely missed. Its
+sign-off run had not ended when this was written, and nothing of run 038
+is signed off.
 
-The RTL at HEAD (commit a12ea44) refuses every copy for a disabled port,
+The RTL at HEAD (commit d964009) refuses every copy for a disabled port,
 discards the copies queued before a disable, sends a queued frame again
 after an RMII soft reset that catches it before or just after its SFD,
 and returns the chain of a frame that is not queued through a pending
-free register in its assembler, so that the next frame at the minimum gap
-is never dropped while that chain waits to be freed (the records of runs
-035 and 037). The interface specification, sections 8.2, 8.3, 9.2 and 11,
-gives the rules, and rows R14 to R31 of the review table give their
-review.
+free register in its assembler. A chain that closes while the register
+holds one is linked onto the held chain's tail, so every such close ends
+in one cycle and no frame at the minimum gap is dropped because an
+earlier close waits for the queue manager. The shortest frame that can
+close (one preamble dibit, the SFD and one byte) leaves 124 core cycles
+to the next frame's first byte, against a close that ends 2 cycles after
+the frame's last word, or about 24 with eight refused MD frames at once
+(specification, section 4.4). The interface specification, sections
+8.2, 8.3, 9.2 and 11, gives the rules, and rows R14 to R32 of the review
+table give their review (the records of runs 035, 037 and 038).
 
-The sign-off command's bench, coverage and mutants pass on the RTL and
-bench of commit cdec42e, which HEAD's RTL and bench equal: all 12 runs,
-line rate 100%, cut-through 21 core cycles, 98.55% of lines and 98.03% of
-branches, 26 of 30 and 17 of 20 mutants caught.
+The sign-off command's bench passes on the RTL and bench at HEAD
+(`signoff run --only bench,mutants,coverage` at commit 50c2df6: 17 of 17
+items, with the runt check of run 038); its mutants and coverage had not
+ended when this was written. At commit d964009 with the bench before the
+runt check, the bench passed all 12 runs with line rate 100% and
+cut-through 21 core cycles.
 
 Run 037 is `make gds` from synthesis on the RTL of commit a12ea44 with
 the flow of commit 093c80a, whose shift session now puts delay cells
@@ -91,7 +106,7 @@ newer measurement exists, and their records give the configuration used.
 | Crossings and structure | every crossing listed | pass (run 037); pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (RTL and bench at HEAD, commit cdec42e; survivors in run 037's record); 26 of 30 and 19 of 20 (run 034) | `signoff` mutants |
 | Coverage | 90% of lines and branches | 98.55% of lines, 98.03% of branches (RTL and bench at HEAD, commit cdec42e); 98.19% and 97.59% (run 034) | `signoff` coverage |
-| Buffer protocol | no error | pass, with the pending free register (buffer_protocol 4,555,770 states, 240 s; qm_pipeline 1,385,677, 19 s; bank_bus 39,283, 9 s; commit e6a9119) | `make model` |
+| Buffer protocol | no error | pass, with the pending free register and its append (buffer_protocol 3,313,540 states, 178 s; qm_pipeline 2,575,079, 40 s; bank_bus 39,283, 8 s; commit b810f5e) | `make model` |
 
 The flow stages of runs 022 to 033 are given in the following table
 (slow corner, the flow's constraints; placement figures with ideal
@@ -142,17 +157,17 @@ rest, and those of runs 019 and 020.
 ## Closed and open
 
 Closed:
-- Specification, interface document, review table (rows R14 to R31 for
+- Specification, interface document, review table (rows R14 to R32 for
   the admission rule of disabled ports and the free of unqueued frames),
   integration notes and the pin list (`doc/pins.rst`, from run 017's
   database).
 - RTL of every unit in the plan, with each change after the freeze
-  recorded in `runs/` (runs 018, 021, 028, 034, 035 and 037).
+  recorded in `runs/` (runs 018, 021, 028, 034, 035, 037 and 038).
 - The reference model and three Murphi models, with the pending free
-  register (`make model`, run 037's record).
-- Bench, coverage and mutants of the sign-off command at HEAD, with the
-  checks of the faults that runs 035 and 037 mend, each of which fails on
-  the RTL before its mend.
+  register and its append (`make model`, run 038's record).
+- The bench of the sign-off command at HEAD, with the checks of the
+  faults that runs 035, 037 and 038 mend, each of which fails on the RTL
+  before its mend.
 - On run 037's sealed GDS (sign-off command): setup, hold, recovery and
   removal in every mode and corner, clocks, crossings, equivalence, the
   rtl check, placement, the grid, power, IR drop, DRC and LVS, and
@@ -162,6 +177,9 @@ Closed:
   antenna stage (runs 027 to 037).
 
 Open:
+- Run 038's sign-off, and its mutants and coverage at HEAD, which had
+  not ended when this was written. Run 037 is the last layout with a
+  sign-off run, and it does not hold the mend of run 038.
 - Run 037: 2 nets over the antenna ratio and one SRAM output over its
   capacitance limit (`chachani:antenna`, `chachani:electrical`), which a
   further repair round on the routed database would take.
@@ -171,9 +189,8 @@ Open:
 - The hand-off views (`make handoff`), the project's own checks of run
   037's final layout (`make checks`), the pin list of run 037 and release
   1.0.
-- The tests of findings 8 to 10 of the buffer protocol document are not
-  in the bench, and no run reaches the wait for a full pending free
-  register.
+- The tests of findings 8 to 10 and 13 of the buffer protocol document
+  are not in the bench.
 - Mutants 105 and 109 survive (run 037's record): the first changes the
   resend window inside the bound of interface 9.2, the second only the
   clock gating of one assembler.
