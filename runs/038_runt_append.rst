@@ -126,17 +126,79 @@ the repair round ahead of the last diode rounds did not hold.
 6. Sign-off run
 ===============
 
-The sign-off command on run 038's sealed GDS, in three ``signoff run
---only`` runs side by side from commit 50c2df6 (drc, lvs, and every
-other check but bench, mutants, coverage and gatesim), had not ended
-when this record was written. Run 037's misses stay in the pending list
-until a layout meets them.
+``signoff run signoff/chachani.toml --only`` (signoff 1.6d) in three runs
+side by side from a checkout of commit 50c2df6 on run 038's final
+database and sealed GDS: ``drc`` (``-j 3``), ``lvs`` (``-j 3``), and
+every other check but bench, mutants, coverage and gatesim (``-j 5``).
+Their lines:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 17 s
+  PASS  structure    6 of 6 items passed, 46 s
+  PASS  placement    3 of 3 items passed, 67 s
+  FAIL  antenna      1 of 2 items passed, 121 s
+          fail pending/*: nothing fails under the pending row
+          chachani:antenna: remove the row
+  PASS  crossings    16 of 16 items passed, 144 s
+  PASS  equiv        6 of 6 items passed, 169 s
+  PASS  parasitics   3 of 3 items passed, 604 s
+  OPEN  electrical   16 of 28 items passed, 605 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+          u_core.u_bank[6].u_unit.u_ram.u_ram/A_DOUT[47] 65.5 fF (at most 64)
+          fail slew/func/slow_1p08V_125C: 2 pins over; worst
+          u_core.u_bank[7].u_unit.u_ram.u_ram/A_ADDR[8] 0.6438 ns (at most
+          0.5952), u_core.u_bank[2].u_unit.u_ram.u_ram/A_BIST_WEN 0.6213 ns
+  PASS  grid         11 of 11 items passed, 605 s
+  PASS  corners      15 of 15 items passed, 608 s
+  FAIL  slack        60 of 63 items passed, 609 s
+          fail setup/func/slow_1p08V_125C: -0.29158 ns (at least 0),
+          u_core.frame_accept$_DFF_PN0_/Q to
+          u_core.u_clk.gen_port_gates[6].u_port_core_gate.u_cell/GATE; 11 of
+          35936 endpoints miss, by 1.28 ns in all
+          fail hold/shift/fast_1p32V_m40C: -0.011246 ns (at least 0), rst_n
+          to u_core.u_port[5].u_slice.u_rmii_rx.state[1]$_DFFE_PN0P_/D
+  PASS  constrained  26 of 26 items passed, 1126 s
+  PASS  clocks       21 of 21 items passed, 1126 s
+  PASS  exceptions   3 of 3 items passed, 1127 s
+  PASS  sdc          31 of 31 items passed, 1127 s
+  OPEN  routing      5 of 6 items passed, 1292 s
+  PASS  macros       11 of 11 items passed, 1296 s
+  PASS  rtl          6 of 6 items passed, 1406 s
+  PASS  drc          3 of 3 items passed, 1959 s
+  PASS  lvs          25 of 25 items passed, 2793 s
+  PASS  power        5 of 5 items passed, 3428 s
+  PASS  ir           2 of 2 items passed, 3652 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  ERROR goals        1 of 3 items passed, 0 s
+  OPEN  record       4 of 14 items passed, 0 s
+
+No net breaks an antenna rule, so the antenna row of the pending list is
+removed. Setup misses by 0.292 ns at slow in func and bist, where the
+flow's own extraction after the antenna stage read -0.29 ns, and shift
+hold by 0.011 ns at fast; both stand in a new slack row. The SRAM
+outputs held to 56 fF in the flow did not keep bank 6's ``A_DOUT[47]``
+under 64 fF, and two SRAM inputs are over slew. These pins and the
+setup paths change in the antenna stage's diode rounds after its repair
+round, which no repair follows. The electrical row now gives run 038's
+figures. Power reads 16.95 mW for the workload run. ``scripts/utilization.py`` reads 54.5% of the free area
+(100,898 cells without fillers) against its limit of 53%.
+
+At commit 50c2df6, ``signoff run --only bench,mutants,coverage -j 4``
+passed all three: 17 of 17 bench items, line rate 100% and cut-through
+21 core cycles, 98.56% of lines and 98.14% of branches, 26 of 30 and 17
+of 20 (control) mutants caught. The survivors are those of run 037's
+record (7, 9, 18, 26, 104, 105, and 108, which was 109 there: the clock
+request of port 4's assembler stuck at 1).
 
 7. Not checked
 ==============
 
-* Run 038's sign-off, the gate-level bench on its netlist, the hand-off
-  views, ``make checks`` and the pin list.
-* Mutants and coverage at commit 50c2df6, still running; the bench there
-  passed (17 of 17 items).
+* The gate-level bench on run 038's netlist, which was not started, and
+  the goals check, which needs the bench's figures in the same run.
+* An ECO round on run 038's routed database for the setup and hold
+  misses, the SRAM output over capacitance and the two inputs over slew.
+* The hand-off views, ``make checks`` and the pin list of run 038.
 * The tests of findings 8 to 10 and 13 of the buffer protocol document.

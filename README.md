@@ -10,7 +10,7 @@ buffer of eight 512x64 SRAM banks chained through a 512x16 link SRAM. An SPI
 register port loads the table and reads the counters. The chip is one flat
 level, `chachani`, with 86 pads and eleven SRAMs.
 
-![Layout of run 037 (the RTL of commit a12ea44 through the flow of commit 093c80a, `make gds`), drawn by flow/picture.tcl from its final database; not a signed-off layout](doc/images/layout.png)
+![Layout of run 038 (the RTL of commit d964009 through the flow of commit a13d8de, `make gds`), drawn by flow/picture.tcl from its final database; not a signed-off layout](doc/images/layout.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`specification.rst`), the interface seen at the pins and registers
@@ -20,15 +20,23 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The last finished layout is run 037, of
-the RTL of commit a12ea44, which does not hold the mend of run 038 below.
+The design is not signed off. Run 038 is the layout of the RTL at HEAD.
+Run 037, of the RTL of commit a12ea44, is the last layout that met setup
+and hold, and it does not hold the mend of run 038 below.
+
 Run 038, `make gds` from synthesis on the RTL of commit d964009 with the
-flow of commit a13d8de, finished its sealed GDS: no global-route overflow
-after repair, every detailed route with no violation, and no net over the
-antenna ratio in the flow's own check. The flow's last extraction reads
-setup -0.29 ns at slow (an estimate), so setup is likely missed. Its
-sign-off run had not ended when this was written, and nothing of run 038
-is signed off.
+flow of commit a13d8de, holds the mend. The sign-off command on its
+sealed GDS (three `signoff run --only` runs from commit 50c2df6: drc,
+lvs, and every other check but bench, mutants, coverage and gatesim)
+passes DRC, LVS (25 of 25 items), antenna, clocks, crossings,
+equivalence, the rtl check, placement, the grid, power (16.95 mW for the
+workload run) and IR drop, and routing fails only on its `tool:` row. It
+misses setup by 0.292 ns at slow in func and bist (11 endpoints) and
+shift hold by 0.011 ns at fast, and one SRAM output is at 65.5 fF
+against 64 fF with two SRAM inputs over slew, all listed in
+`signoff/pending`. No ECO round has been run on it, and its gate-level
+bench was not run. `scripts/utilization.py` reads 54.5% of the free area,
+over its limit of 53%.
 
 The RTL at HEAD (commit d964009) refuses every copy for a disabled port,
 discards the copies queued before a disable, sends a queued frame again
@@ -45,12 +53,11 @@ the frame's last word, or about 24 with eight refused MD frames at once
 8.2, 8.3, 9.2 and 11, gives the rules, and rows R14 to R32 of the review
 table give their review (the records of runs 035, 037 and 038).
 
-The sign-off command's bench passes on the RTL and bench at HEAD
-(`signoff run --only bench,mutants,coverage` at commit 50c2df6: 17 of 17
-items, with the runt check of run 038); its mutants and coverage had not
-ended when this was written. At commit d964009 with the bench before the
-runt check, the bench passed all 12 runs with line rate 100% and
-cut-through 21 core cycles.
+The sign-off command's bench, coverage and mutants pass on the RTL and
+bench at HEAD (`signoff run --only bench,mutants,coverage` at commit
+50c2df6, with the runt check of run 038): all 12 runs, line rate 100%,
+cut-through 21 core cycles, 98.56% of lines and 98.14% of branches, 26 of
+30 and 17 of 20 mutants caught.
 
 Run 037 is `make gds` from synthesis on the RTL of commit a12ea44 with
 the flow of commit 093c80a, whose shift session now puts delay cells
@@ -70,28 +77,29 @@ checks of the final layout (`make checks`), the pin list and release 1.0
 are not made for run 037.
 
 The targets are given against the measured results in the following
-table. Each row names its run. Run 037's figures come from `signoff run
+table. Each row names its run. Run 038's figures come from `signoff run
 --only` on its sealed GDS (signoff 1.6d, the configuration at commit
-33cb39b) and the bench's from `signoff run --only bench,mutants,coverage`
-at commit cdec42e; earlier runs' figures stand where no
+50c2df6), run 037's from the same on its own (commit 33cb39b), and the
+bench's from `signoff run --only bench,mutants,coverage` at commit
+50c2df6; earlier runs' figures stand where no
 newer measurement exists, and their records give the configuration used.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench at HEAD, commit cdec42e; run 034 the same) |
-| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench at HEAD, commit cdec42e; all phases tried in run 021) |
-| Global route | no overflow | none, run 037 (12.26 m); none, run 035 (12.22 m); none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
-| Routing | no violation | run 037: every item but the `tool:` row passes (sign-off command); run 035: the same; run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
-| DRC | no marker of the kit's main, wells and density decks | pass, run 037: no marker; pass, run 035: no marker; pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
-| LVS | the layout matches its netlist | pass, run 037 (25 of 25 items); pass, run 035; pass, run 034; pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
-| Setup at 115 MHz, every corner | WNS at least 0 | pass, run 037 (sign-off command on its sealed GDS, RTL of commit a12ea44): +0.019 ns at slow, met in every mode and corner; pass, run 035 (sign-off command on its sealed GDS, RTL of commit f419424): met in every mode and corner; pass, run 034 (whole sign-off run on its sealed GDS, RTL of commit a6bf57c): met in every mode and corner; run 033 after one antenna round (`r033d`): -0.261 ns slow (2 endpoints), no repair after the antenna route yet; pass, run 033 (`r033c`, ahead of the antenna repair): +0.074 ns slow, every mode and corner met; run 031 (`r029e`, whole ECO stage on run 030): -0.164 ns slow (4 endpoints, TNS -0.469 ns), typical and fast met; run 031 (`r028f`, first ECO round only on run 028): -1.835 ns slow (63 endpoints); run 030 (route stage, no ECO stage): -0.367 ns slow (43 endpoints, TNS -4.49 ns); run 029 (ECO stage): -2.342 ns slow (112 endpoints) (sign-off command) | `signoff` slack, open |
-| Hold, every corner | at least 0 | pass, run 037: +0.009 ns (shift, fast), every mode and corner met; run 035: shift -0.069 ns fast (2 endpoints, `rmii_crs_dv[7]` to `crs_dv_captured` of port 7), func and bist met; run 034: shift -0.139 ns fast (1 endpoint, `rmii_rxd[4]` to a chain head's scan input), func and bist met; pass, run 033 (`r033d` after one antenna round, and `r033c`: +0.014 ns, shift, fast), every mode and corner met; run 031 (`r029e`): -0.018 ns fast (1 endpoint) in func, shift and bist; run 031 (`r028f`): met in every mode and corner (worst +0.008 ns); run 030 (route stage): func -0.025 ns fast, shift -0.508 ns slow; run 029: met (sign-off command) | `signoff` slack, open |
+| Line rate, full load | at least 99% | 100.0% | `+test=workload`, `signoff run --only bench` (RTL and bench at HEAD, commit 50c2df6; commit cdec42e the same) |
+| Cut-through, last ComId bit to first preamble dibit | at most 26 core cycles | 21 | `+test=cut_through` (RTL and bench at HEAD, commit 50c2df6; all phases tried in run 021) |
+| Global route | no overflow | run 038: 2 (one each on Metal3 and Metal5) in its first route, none reported after its repair rounds; none, run 037 (12.26 m); none, run 035 (12.22 m); none (runs 023, 027, 028 and 030); one after 30 iterations (run 024) | global router's report, runs 023, 024, 027, 028 and 030 |
+| Routing | no violation | run 038: every item but the `tool:` row passes (sign-off command); run 037: every item but the `tool:` row passes (sign-off command); run 035: the same; run 033 (`r033c`, the ECO stage's checkpoint ahead of its antenna rounds): every item but the `tool:` row passes; run 031 (`r029e`, whole ECO stage): opens pass, 1 Metal2 spacing marker where a written-back segment of `spi_trunk_5_net` ends; run 031 (`r028f`): opens pass, 2 Metal2 spacing markers at a written-back segment of `spi_trunk_3_net`; run 030 (route stage, no ECO stage): the router's rules, opens and shorts pass; run 029 (ECO stage): 9 trunk nets open (sign-off command) | `signoff` routing, open (the 66 bond pads above Metal5 stand as a `tool:` row) |
+| DRC | no marker of the kit's main, wells and density decks | pass, run 038: no marker; pass, run 037: no marker; pass, run 035: no marker; pass, run 034: no marker; run 031: one M2.b notch at the end of a written-back trunk segment (`r029e` at (1,827.12, 1,608.93) um, `r028f` at (1,731.92, 1,963.71) um); pass, run 029: no marker (the kit's extra decks left out; 1,016 recommended-rule markers where each bond pad meets its I/O cell are not counted) | `signoff` drc, open |
+| LVS | the layout matches its netlist | pass, run 038 (25 of 25 items); pass, run 037 (25 of 25 items); pass, run 035; pass, run 034; pass, run 031 (`r029e`, whole ECO stage: 25 of 25 items; `r028f`: every item but the stale pending row); fail, run 029: the 9 open trunk nets | `signoff` lvs |
+| Setup at 115 MHz, every corner | WNS at least 0 | run 038 (sign-off command on its sealed GDS, RTL of commit d964009): -0.292 ns at slow in func and bist (11 endpoints, TNS -1.28 ns), typical and fast met; pass, run 037 (sign-off command on its sealed GDS, RTL of commit a12ea44): +0.019 ns at slow, met in every mode and corner; pass, run 035 (sign-off command on its sealed GDS, RTL of commit f419424): met in every mode and corner; pass, run 034 (whole sign-off run on its sealed GDS, RTL of commit a6bf57c): met in every mode and corner; run 033 after one antenna round (`r033d`): -0.261 ns slow (2 endpoints), no repair after the antenna route yet; pass, run 033 (`r033c`, ahead of the antenna repair): +0.074 ns slow, every mode and corner met; run 031 (`r029e`, whole ECO stage on run 030): -0.164 ns slow (4 endpoints, TNS -0.469 ns), typical and fast met; run 031 (`r028f`, first ECO round only on run 028): -1.835 ns slow (63 endpoints); run 030 (route stage, no ECO stage): -0.367 ns slow (43 endpoints, TNS -4.49 ns); run 029 (ECO stage): -2.342 ns slow (112 endpoints) (sign-off command) | `signoff` slack, open |
+| Hold, every corner | at least 0 | run 038: shift -0.011 ns fast (1 endpoint, `rst_n` to `u_rmii_rx.state[1]` of port 5), func and bist met; pass, run 037: +0.009 ns (shift, fast), every mode and corner met; run 035: shift -0.069 ns fast (2 endpoints, `rmii_crs_dv[7]` to `crs_dv_captured` of port 7), func and bist met; run 034: shift -0.139 ns fast (1 endpoint, `rmii_rxd[4]` to a chain head's scan input), func and bist met; pass, run 033 (`r033d` after one antenna round, and `r033c`: +0.014 ns, shift, fast), every mode and corner met; run 031 (`r029e`): -0.018 ns fast (1 endpoint) in func, shift and bist; run 031 (`r028f`): met in every mode and corner (worst +0.008 ns); run 030 (route stage): func -0.025 ns fast, shift -0.508 ns slow; run 029: met (sign-off command) | `signoff` slack, open |
 | Recovery and removal | at least 0 | pass, run 037: met in every mode and corner (shift removal +0.009 ns fast); run 035: shift removal -1.168 ns slow, -0.641 ns fast (5 endpoints, `rst_n` to the reset pins of `u_spi.spi_req_toggle` and `u_free_reset.stage1`); run 033 (`r033c`): met; runs 029, 030 and 031 (`r028f`, `r029e`): met (sign-off command) | `signoff` slack |
-| Antenna | no violation | run 037: 2 nets on Metal3 (ratios 267.07 and 210.51) after the antenna stage; pass, run 035: no net over the ratio after the antenna stage; run 034: 3 nets (worst ratio 369.20) after the antenna stage's rounds; run 033 (`r033d`): 38 nets after one round of the antenna stage; run 033 (`r033c`): 680 nets ahead of the antenna repair, the route stage having left them to it; run 031 (`r029e`): 1 net after the ECO stage's two antenna rounds (ratio 360.36); run 031 (`r028f`): 33 nets, having had no antenna round; pass, run 029 (sign-off command) | `signoff` antenna, open |
-| Design rules, func slow | none over | run 037: bank 2's `A_DOUT[25]` at 66.14 fF against 64 fF at slow, no pin over slew; pass, run 035: no pin over slew or capacitance in any mode or corner; run 034: banks 4 and 5's `A_DIN[25]` over slew (0.634 ns against 0.595 ns), bank 1's `A_DOUT[7]` at 65.34 fF against 64 fF; run 033 (`r033d`, after one antenna round): 5 SRAM data inputs over slew, one SRAM output over capacitance; pass, run 033 (`r033c`): no pin over slew or capacitance in any mode or corner; run 031 (`r029e`): one SRAM output over capacitance (bank 5's `A_DOUT[59]`, 67.5 fF against 64 fF), no pin over the slew limit; run 031 (`r028f`): no SRAM pin over, 25 pins over slew and 4 over capacitance on repair-made nets; run 030 (route stage): 51 SRAM inputs over slew, 11 SRAM outputs over capacitance (sign-off command) | `signoff` electrical, open |
+| Antenna | no violation | pass, run 038: no net over the ratio after the antenna stage; run 037: 2 nets on Metal3 (ratios 267.07 and 210.51) after the antenna stage; pass, run 035: no net over the ratio after the antenna stage; run 034: 3 nets (worst ratio 369.20) after the antenna stage's rounds; run 033 (`r033d`): 38 nets after one round of the antenna stage; run 033 (`r033c`): 680 nets ahead of the antenna repair, the route stage having left them to it; run 031 (`r029e`): 1 net after the ECO stage's two antenna rounds (ratio 360.36); run 031 (`r028f`): 33 nets, having had no antenna round; pass, run 029 (sign-off command) | `signoff` antenna, open |
+| Design rules, func slow | none over | run 038: bank 6's `A_DOUT[47]` at 65.5 fF against 64 fF at slow, bank 7's `A_ADDR[8]` and bank 2's `A_BIST_WEN` over slew (0.644 and 0.621 ns against 0.595 ns at slow, `A_BIST_WEN` also at typical and fast); run 037: bank 2's `A_DOUT[25]` at 66.14 fF against 64 fF at slow, no pin over slew; pass, run 035: no pin over slew or capacitance in any mode or corner; run 034: banks 4 and 5's `A_DIN[25]` over slew (0.634 ns against 0.595 ns), bank 1's `A_DOUT[7]` at 65.34 fF against 64 fF; run 033 (`r033d`, after one antenna round): 5 SRAM data inputs over slew, one SRAM output over capacitance; pass, run 033 (`r033c`): no pin over slew or capacitance in any mode or corner; run 031 (`r029e`): one SRAM output over capacitance (bank 5's `A_DOUT[59]`, 67.5 fF against 64 fF), no pin over the slew limit; run 031 (`r028f`): no SRAM pin over, 25 pins over slew and 4 over capacitance on repair-made nets; run 030 (route stage): 51 SRAM inputs over slew, 11 SRAM outputs over capacitance (sign-off command) | `signoff` electrical, open |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | run 033 (`r033c`, with the sign-off run's SPEF): 3.420/0.474 ns slow, 2.221/0.319 typical, 1.523/0.223 fast, pass; run 032 (new tree, routed as a trial without antenna rounds or ECO stage): 3.456/0.519 ns slow, 2.260/0.356 typical, 1.556/0.258 fast, pass; run 031 (`r028f`, run 028's tree, whole trunk): 3.708/1.122 ns slow, 2.535/0.855 typical, 1.818/0.669 fast | `scripts/clock_tree.py`, pass on run 033's routed checkpoint; its final layout not yet made |
-| Core utilization of the free area | 52%, at most 53% | run 037: 54.0%, fail; run 035: 53.6%, fail; run 034: 53.4%, fail; run 033: 53.4% with one antenna round's diodes (`r033d`), 53.2% without (`r033c`), fail; run 031 (`r028f`): 53.0%; run 029: 52.9%; run 032's tree adds 0.3 points at the tree stage | `scripts/utilization.py`, open |
-| Standard cells | at most 126,000 (twice the 62,785 planned) | run 037: 99,764 without fillers; run 033 (`r033c`): 97,447 without fillers; run 031 (`r028f`): 97,814 without fillers; run 029: 97,702 | `scripts/utilization.py` on the final layout |
+| Core utilization of the free area | 52%, at most 53% | run 038: 54.5%, fail; run 037: 54.0%, fail; run 035: 53.6%, fail; run 034: 53.4%, fail; run 033: 53.4% with one antenna round's diodes (`r033d`), 53.2% without (`r033c`), fail; run 031 (`r028f`): 53.0%; run 029: 52.9%; run 032's tree adds 0.3 points at the tree stage | `scripts/utilization.py`, open |
+| Standard cells | at most 126,000 (twice the 62,785 planned) | run 038: 100,898 without fillers; run 037: 99,764 without fillers; run 033 (`r033c`): 97,447 without fillers; run 031 (`r028f`): 97,814 without fillers; run 029: 97,702 | `scripts/utilization.py` on the final layout |
 | Metal density | the kit's density rules | pass: no density marker (run 023b, with the project's fill) | `signoff` drc |
 | Static IR drop per rail | 2% at 1.25 times full-load power | run 031 (`r028f`) at 1.25 times the 53.47 mW of its core cells and SRAMs (pads left out): 0.381% VDD, 0.355% VSS (estimate, pass); run 029: the same; the sign-off command gave 0.046% at the 16.20 mW of its whole workload run, fed at every TopMetal2 pin (run 023b) | `scripts/ir_drop.py`; `signoff` ir |
 | Idle and partial-load power | 15% and 30% of full load | 5.4% and 16.6% of 64.52 mW (run 031, `r028f`: gate-level activity of its final netlist, extracted parasitics, typical corner; SRAM part estimate); run 029: 5.3% and 16.5% of 64.47 mW | `scripts/power_ratios.py` on the routed database |
@@ -101,11 +109,11 @@ newer measurement exists, and their records give the configuration used.
 | Scan shift through every chain | 8 chains | pass (run 029's final netlist); pass (run 023b's final netlist) | `scripts/scan_shift.py` on the final netlist |
 | BIST on the final netlist | pass | pass (run 029's final netlist); pass (run 023b's final netlist) | `scripts/bist_netlist.sh` |
 | No unknown control output after reset | four-state run | pass | `scripts/four_state.py` (Icarus, RTL) |
-| Equivalence, gate-level bench | proved, 24 runs | pass, 24 of 24 (run 037); equivalence pass, gate-level bench not run (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
-| Final netlist against the RTL | every output, register and reset | pass on run 037's final netlist against the RTL of commit a12ea44 (sign-off command); pass on run 035's final netlist against the RTL of commit f419424 (sign-off command); pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
-| Crossings and structure | every crossing listed | pass (run 037); pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (RTL and bench at HEAD, commit cdec42e; survivors in run 037's record); 26 of 30 and 19 of 20 (run 034) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 98.55% of lines, 98.03% of branches (RTL and bench at HEAD, commit cdec42e); 98.19% and 97.59% (run 034) | `signoff` coverage |
+| Equivalence, gate-level bench | proved, 24 runs | equivalence pass, gate-level bench not run (run 038); pass, 24 of 24 (run 037); equivalence pass, gate-level bench not run (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` equiv, gatesim |
+| Final netlist against the RTL | every output, register and reset | pass on run 038's final netlist against the RTL of commit d964009 (sign-off command); pass on run 037's final netlist against the RTL of commit a12ea44 (sign-off command); pass on run 035's final netlist against the RTL of commit f419424 (sign-off command); pass on run 034's final netlist (sign-off command); pass on run 029's final netlist (sign-off command); pass on run 028's synthesized netlist (`signoff run --only rtl`, RTL at HEAD); fail, run 023b: 14 of 26 outputs, 5,184 registers and 347 resets differ (state machines recoded by synthesis) | `signoff` rtl |
+| Crossings and structure | every crossing listed | pass (run 038); pass (run 037); pass (run 035); pass (run 034); pass (run 029); pass (run 023b) | `signoff` crossings, structure |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (RTL and bench at HEAD, commit 50c2df6; survivors in run 038's record); the same at commit cdec42e; 26 of 30 and 19 of 20 (run 034) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 98.56% of lines, 98.14% of branches (RTL and bench at HEAD, commit 50c2df6); 98.55% and 98.03% (commit cdec42e); 98.19% and 97.59% (run 034) | `signoff` coverage |
 | Buffer protocol | no error | pass, with the pending free register and its append (buffer_protocol 3,313,540 states, 178 s; qm_pipeline 2,575,079, 40 s; bank_bus 39,283, 8 s; commit b810f5e) | `make model` |
 
 The flow stages of runs 022 to 033 are given in the following table
@@ -165,9 +173,9 @@ Closed:
   recorded in `runs/` (runs 018, 021, 028, 034, 035, 037 and 038).
 - The reference model and three Murphi models, with the pending free
   register and its append (`make model`, run 038's record).
-- The bench of the sign-off command at HEAD, with the checks of the
-  faults that runs 035, 037 and 038 mend, each of which fails on the RTL
-  before its mend.
+- Bench, coverage and mutants of the sign-off command at HEAD, with the
+  checks of the faults that runs 035, 037 and 038 mend, each of which
+  fails on the RTL before its mend.
 - On run 037's sealed GDS (sign-off command): setup, hold, recovery and
   removal in every mode and corner, clocks, crossings, equivalence, the
   rtl check, placement, the grid, power, IR drop, DRC and LVS, and
@@ -177,13 +185,12 @@ Closed:
   antenna stage (runs 027 to 037).
 
 Open:
-- Run 038's sign-off, and its mutants and coverage at HEAD, which had
-  not ended when this was written. Run 037 is the last layout with a
-  sign-off run, and it does not hold the mend of run 038.
-- Run 037: 2 nets over the antenna ratio and one SRAM output over its
-  capacitance limit (`chachani:antenna`, `chachani:electrical`), which a
-  further repair round on the routed database would take.
-- Utilization: 54.0% on run 037 against 52% and its tolerance to 53%.
+- Run 038: setup -0.292 ns at slow, shift hold -0.011 ns at fast, one
+  SRAM output over its capacitance limit and two SRAM inputs over slew
+  (`chachani:slack`, `chachani:electrical`), for an ECO round on its
+  routed database; its gate-level bench was not run. Run 037 met setup
+  and hold but does not hold the mend of run 038.
+- Utilization: 54.5% on run 038 against 52% and its tolerance to 53%.
 - The routing check counts the 66 signal pads' bond pads on TopMetal2 as
   nets above Metal5 (a `tool:` row, tried again on run 037).
 - The hand-off views (`make handoff`), the project's own checks of run
