@@ -176,6 +176,9 @@ Closed:
 - Bench, coverage and mutants of the sign-off command at HEAD, with the
   checks of the faults that runs 035, 037 and 038 mend, each of which
   fails on the RTL before its mend.
+- On run 038's sealed GDS (sign-off command): antenna, recovery and
+  removal, clocks, crossings, equivalence, the rtl check, placement, the
+  grid, power, IR drop, DRC and LVS, and routing but for its `tool:` row.
 - On run 037's sealed GDS (sign-off command): setup, hold, recovery and
   removal in every mode and corner, clocks, crossings, equivalence, the
   rtl check, placement, the grid, power, IR drop, DRC and LVS, and
